@@ -1,0 +1,231 @@
+Tilefish-RTR interface specification
+====================================
+
+The block ``rtr_top`` receives request headers from the transaction layer on
+header in, returns header credits, and delivers each header on header out with
+the number of the function that it addresses. Flow-control events from the
+functions stop and restart each function's classes. An AXI4-Lite slave holds
+the BARs, VF ranges, caps and counters. Every port is registered inside the
+block, on inputs and on outputs.
+
+Ports
+-----
+
+==================  ====  =====  ========  =====================================
+Port                Dir   Width  Clock     Description
+==================  ====  =====  ========  =====================================
+core_clk            in    1                datapath clock, 850 MHz
+ctl_clk             in    1                register clock, core_clk / 2,
+                                           edge-aligned
+core_rst_n          in    1      core_clk  datapath reset, active low
+ctl_rst_n           in    1      ctl_clk   register reset, active low
+hdr_in_valid        in    1      core_clk  a header is on ``hdr_in_data``
+hdr_in_data         in    128    core_clk  TLP header, DW0 in bits 31:0
+hdr_in_side         in    32     core_clk  sideband; bits 30:0 are carried,
+                                           bit 31 is ignored
+crd_p_return        out   1      core_clk  one posted header credit returned
+crd_np_return       out   1      core_clk  one non-posted header credit returned
+hdr_out_valid_p     out   1      core_clk  a posted header transfers
+hdr_out_valid_np    out   1      core_clk  a non-posted header transfers
+hdr_out_ready_p     in    1      core_clk  a posted header may transfer in the
+                                           next cycle
+hdr_out_ready_np    in    1      core_clk  a non-posted header may transfer in
+                                           the next cycle
+hdr_out_data        out   128    core_clk  TLP header as received
+hdr_out_side        out   32     core_clk  sideband bits 30:0 as received, bit
+                                           31 set for an Unsupported Request
+hdr_out_func        out   11     core_clk  function number, 0 for an
+                                           Unsupported Request
+fc_valid            in    1      core_clk  ``fc_event`` holds an event
+fc_event            in    16     core_clk  function (10:0), class (11, 1 for
+                                           NP), stop (12, 0 for go), 15:13 zero
+axil_awvalid        in    1      ctl_clk   write address valid
+axil_awready        out   1      ctl_clk   write address ready
+axil_awaddr         in    12     ctl_clk   write byte address
+axil_wvalid         in    1      ctl_clk   write data valid
+axil_wready         out   1      ctl_clk   write data ready
+axil_wdata          in    32     ctl_clk   write data
+axil_wstrb          in    4      ctl_clk   write byte strobes
+axil_bvalid         out   1      ctl_clk   write response valid
+axil_bready         in    1      ctl_clk   write response ready
+axil_bresp          out   2      ctl_clk   OKAY (0) or SLVERR (2)
+axil_arvalid        in    1      ctl_clk   read address valid
+axil_arready        out   1      ctl_clk   read address ready
+axil_araddr         in    12     ctl_clk   read byte address
+axil_rvalid         out   1      ctl_clk   read data valid
+axil_rready         in    1      ctl_clk   read data ready
+axil_rdata          out   32     ctl_clk   read data
+axil_rresp          out   2      ctl_clk   OKAY (0) or SLVERR (2)
+scan_en             in    1                scan shift enable, 0 in function
+scan_in             in    37               scan chain inputs
+scan_out            out   37               scan chain outputs
+==================  ====  =====  ========  =====================================
+
+Scan chains 0 to 31 are the tiles' (chain ``4 * t + k`` is chain ``k`` of tile
+``t``), chains 32 to 35 are the top's ``core_clk`` registers and chain 36 its
+``ctl_clk`` registers.
+
+Header in
+---------
+
+A header transfers in every cycle in which ``hdr_in_valid`` is high. Header in
+has no ready and is flow-controlled by credits: the transaction layer sends a
+header only against a credit of the header's class, and the class follows from
+Fmt and Type as the design specification gives it. A pulse of ``crd_p_return``
+or ``crd_np_return`` in cycle ``t`` returns one credit, which the transaction
+layer may use from cycle ``t + 1``. The transaction layer starts with no
+credits and clears its credits while ``core_rst_n`` is asserted. A header sent
+without a credit, or while ``core_rst_n`` is asserted, is a protocol error and
+its outcome is undefined.
+
+After ``core_rst_n`` ends the block returns credits of each class one a cycle
+until the transaction layer holds the smallest of ``INIT_CREDITS``, the
+smallest tile cap of the class and the UR queue depth (8). It then returns one
+credit for each header that it has charged to a tile or UR queue and that has
+since left, whenever the credit rule of the design specification allows.
+
+Header out
+----------
+
+``hdr_out_valid_p`` or ``hdr_out_valid_np`` is high in exactly the cycles in
+which a header transfers, and the receiver must accept it. The block raises
+``hdr_out_valid_p`` in cycle ``t`` only if ``hdr_out_ready_p`` was high in
+cycle ``t - 1``, and likewise for the NP class. So the ready-to-transfer
+latency is one cycle: a receiver that drives ready high in cycle ``t`` must
+accept a header of that class in cycle ``t + 1``. At most one of the two valids
+is high in any cycle. ``hdr_out_data``, ``hdr_out_side`` and ``hdr_out_func``
+are meaningful only while a valid is high.
+
+When both classes have a header and both readies allow, the block alternates
+between the classes. Within a class, the merge serves the eight tiles and the
+UR queue round robin.
+
+An idle function's header appears on header out 10 cycles after it is on
+header in (the design specification's pipeline table), with
+``hdr_out_ready_*`` held high.
+
+Flow-control events
+-------------------
+
+An event transfers in every cycle in which ``fc_valid`` is high. A stop event
+for function ``f`` and class ``c`` stops the picking of that queue, and a go
+event restarts it. Events for a function at or beyond the block's function
+count are ignored.
+
+Headers already picked are still delivered after a stop. After a stop event in
+cycle ``t``, at most 11 headers of that function and class appear on header out
+in cycles ``t + 1`` and later: 4 picked before the event reaches the tile, at
+most 6 between the tile's pick register and the merge buffer, and 1 in the
+output register. The function must therefore send stop while it still has room
+for 11 headers of the class. A go event in cycle ``t`` lets the queue be picked
+from cycle ``t + 4``.
+
+``core_rst_n`` marks every function and class as stopped. Events that arrive
+while ``core_rst_n`` is asserted are ignored, and events are accepted from the
+first cycle after it ends. The event source must then send go for every
+function and class that can accept headers.
+
+AXI4-Lite
+---------
+
+The slave handles one write and one read at a time. ``axil_awready`` and
+``axil_wready`` are high together when no write response is pending, and a
+write is taken in the cycle in which both ``axil_awvalid`` and ``axil_wvalid``
+are high; ``axil_bvalid`` follows in the next cycle and stays high until
+``axil_bready``. ``axil_arready`` is high when no read response is pending, and
+``axil_rvalid`` follows an accepted address in the next cycle and stays high
+until ``axil_rready``. Byte strobes apply to every writable register. A write
+to a read-only or unmapped address changes nothing and returns SLVERR, and a
+read of an unmapped address returns 0 with SLVERR.
+
+Registers
+---------
+
+All registers are 32 bits wide. ``p`` is a PF (0 to 3), ``b`` a BAR of that PF
+(0 to 2 for the PF BARs, 3 to 5 for the VF BARs), ``t`` a tile (0 to 7).
+
+==========================  ====  ===========  ======================================
+Address                     Kind  Reset        Contents
+==========================  ====  ===========  ======================================
+0x000 INFO                  RO    see text     15:0 function count, 19:16 tiles, 23:20
+                                               PFs
+0x004 BUS_BASE              RW    0            7:0 bus number of function 0
+0x040 RX_P                  RO    0            posted headers received
+0x044 RX_NP                 RO    0            non-posted headers received
+0x048 TX_P                  RO    0            posted headers delivered
+0x04C TX_NP                 RO    0            non-posted headers delivered
+0x050 UR_P                  RO    0            posted Unsupported Requests
+0x054 UR_NP                 RO    0            non-posted Unsupported Requests
+0x080 INIT_CREDITS          RW    0x0080_0080  8:0 posted, 24:16 non-posted credit
+                                               limit
+0x0C0 + 4t TILE_CAP         RW    0x0080_0080  8:0 posted cap, 24:16 non-posted cap
+0x100 + 0x80p + 0x10b       RW    0            BAR base, bits 31:0
+BAR_LO
+0x104 + 0x80p + 0x10b       RW    0            BAR base, bits 63:32
+BAR_HI
+0x108 + 0x80p + 0x10b       RW    0            5:0 size_log2 of the BAR or of one
+BAR_SIZE                                       VF window, 0 for disabled
+0x160 + 0x80p VF_COUNT      RW    0            10:0 number of VFs of PF ``p``
+0x164 + 0x80p VF_OFFSET     RW    0            10:0 function number of VF 0 of PF
+                                               ``p``
+==========================  ====  ===========  ======================================
+
+The counters count in the ``core_clk`` domain, wrap at 32 bits, are cleared by
+``core_rst_n`` alone and keep counting through ``ctl_rst_n``. TX counts include
+Unsupported Requests, and RX counts every received header.
+
+A TILE_CAP write whose resulting posted and non-posted caps sum to more than
+256 is refused with SLVERR and changes nothing. The caps and INIT_CREDITS take
+effect only at the next ``core_rst_n``, because the core domain copies them
+only while that reset is asserted.
+
+A BAR write takes effect at the ``ctl_clk`` edge that ends the write handshake.
+A header whose classification (cycle 1 of the pipeline) comes after that edge
+sees the new value, and one before it the old value. A 64-bit base is written
+in two halves, so software disables a BAR (BAR_SIZE 0) before it moves the
+base. The same edge rule holds for VF_COUNT, VF_OFFSET and BUS_BASE.
+
+Resets
+------
+
+``core_rst_n`` alone empties every queue and buffer, clears the credit state,
+the occupancies and the counters, marks every function and class as stopped,
+returns no credit and drives both ``hdr_out_valid_*`` low while it is asserted.
+The register file keeps its contents. At the end of the reset the caps and
+INIT_CREDITS are those of the register file, and credits are returned from the
+first cycle after the reset ends.
+
+``ctl_rst_n`` alone returns the register file and the AXI4-Lite slave to their
+reset values and holds ``axil_awready``, ``axil_wready`` and ``axil_arready``
+low, and ``axil_bvalid`` and ``axil_rvalid`` low, while it is asserted. The
+datapath keeps running and sees the reset values: every BAR is disabled, so
+every request routed by address becomes an Unsupported Request. Queued headers,
+credits, caps and counters are not affected. The slave accepts an address in
+the first cycle after the reset ends.
+
+Requests that meet on one resource
+----------------------------------
+
+============================================  =================================
+Case                                          Outcome
+============================================  =================================
+stop event for a queue in the cycle in which  the pick stands; the header is
+the tile picks it                             one of the 11 that may follow
+go and stop for one queue in one cycle        only one event transfers a cycle
+enqueue into a queue whose last entry is      both complete; the new entry
+leaving in the same cycle                     becomes the head
+two headers of one queue in consecutive       both are kept in arrival order and
+cycles                                        may leave in consecutive cycles
+BAR write while a header is classified        edge rule above
+TILE_CAP or INIT_CREDITS write under traffic  no effect until the next core
+                                              reset
+ctl_rst_n under traffic                       headers already classified go on;
+                                              later ones become URs
+P and NP header of one function both ready    the P header leaves first when
+                                              it is the older and the NP header
+                                              may not pass it; otherwise either
+                                              order
+NP header with IDO behind a stopped P header  passes it when the requester IDs
+of another requester                          differ and the P queue has one
+                                              requester hash
+============================================  =================================

@@ -1,0 +1,48 @@
+package rtr_pkg;
+
+  // sizing
+  localparam int FUNCS_PER_TILE = 256;
+  localparam int TILES = 8;
+  localparam int FUNCS = TILES * FUNCS_PER_TILE;
+  localparam int PFS = 4;
+  localparam int FUNC_W = 11;
+  localparam int TILE_W = 3;
+  localparam int TILE_FUNC_W = $clog2(FUNCS_PER_TILE);
+
+  // header and sideband
+  localparam int HDR_W = 128;
+  localparam int SIDE_W = 32;
+  localparam int SIDE_UR_BIT = 31;
+
+  // slots: {bank, index} over two banks of 256
+  localparam int BANK_DEPTH = 256;
+  localparam int INDEX_W = 8;
+  localparam int SLOT_W = INDEX_W + 1;
+  localparam int TILE_SLOT_CAP = 256;
+  localparam int CAP_W = 9;
+
+  // tail table: one 32-bit field a function, two functions a word when 256
+  localparam int TAIL_WORDS = 128;
+  localparam int TAIL_FIELDS_PER_WORD = FUNCS_PER_TILE / TAIL_WORDS;
+  localparam int RID_HASH_W = 13;
+
+  // merge and UR buffering
+  localparam int MERGE_DEPTH = 6;
+  localparam int UR_DEPTH = 8;
+
+  // scan chains
+  localparam int TILE_SCAN_CHAINS = 4;
+  localparam int TOP_CORE_SCAN_CHAINS = 4;
+  localparam int TOP_CTL_SCAN_CHAINS = 1;
+  localparam int SCAN_CHAINS = TILES * TILE_SCAN_CHAINS + TOP_CORE_SCAN_CHAINS + TOP_CTL_SCAN_CHAINS;
+
+  // classes
+  localparam logic CLASS_P = 1'b0;
+  localparam logic CLASS_NP = 1'b1;
+
+  // flow-control event fields
+  localparam int FC_FUNC_LSB = 0;
+  localparam int FC_CLASS_BIT = 11;
+  localparam int FC_STOP_BIT = 12;
+
+endpackage
