@@ -1,0 +1,178 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, by reviewers who had no part in
+it and worked from the requirements and the plan alone. Each row gives the
+failing case that was shown, its severity, the fix in the design specification,
+and the test or run that covers it. Status is that of the commit that holds
+this table.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - One function receives a posted write every cycle with a backlog. The link
+       words need a write of the new slot, a write into the old tail and a read
+       of the head in one cycle, more than two single-port macros give.
+     - high
+     - Next pointers in a 1R1W register file with a bit mask, written by the
+       enqueue and read by the dequeue. The attribute words hold only the
+       sideband.
+     - bench run ``backlog``, pipeline model
+   * - DR-2
+     - A function drains at one a cycle while new requests land on idle
+       functions of the same tile. Heads would need two writes a cycle in one
+       register file.
+     - high
+     - Heads and counts in flip-flops, tails in a register file used only by
+       the enqueue, links in the other.
+     - bench run ``backlog``, pipeline model
+   * - DR-3
+     - ``hdr_out_ready_np`` low for 200 cycles holds a non-posted header in a
+       tile's only output register, and posted traffic of every function stops
+       behind it.
+     - high
+     - Separate P and NP paths from the pick to the port, a pick only for a
+       class with room, a UR queue per class, a ready for each class.
+     - bench run ``np_hold``, message model
+   * - DR-4
+     - One tile streaming alone through a one-entry merge buffer with a
+       five-cycle back-pressure loop delivers one header in five cycles.
+     - high
+     - Merge buffers of 6 entries per tile and class, credit-controlled.
+     - bench runs ``one_tile`` and ``workload`` (throughput figure)
+   * - DR-5
+     - ``ctl_rst_n`` alone turns every request into a UR while the
+       transaction layer holds credits, and a full UR queue loses headers.
+     - high
+     - The UR queues' free entries join the credit bound.
+     - bench run ``resets``, message model
+   * - DR-6
+     - A cap written or reset under traffic moves the credit bound past a
+       tile's free slots.
+     - high
+     - Caps and initial credits are copied into the core domain only during
+       ``core_rst_n``. The bound is the smallest ``cap - occupancy`` over the
+       tiles. Cap writes that sum to more than 256 are refused.
+     - bench runs ``caps`` and ``resets``, message model
+   * - DR-7
+     - A stopped function fills the bank that is not read while another
+       function drains, and the next enqueue has no bank to write.
+     - high
+     - Caps of a tile sum to at most 256, so the bank that is not read always
+       has a free slot.
+     - bench run ``bank_fill``, pipeline model
+   * - DR-8
+     - With scan stitched, ``scan_out`` has no delay in ``func`` and the
+       functional ports none in ``shift``.
+     - medium
+     - Every port has delays in every mode.
+     - ``signoff run --early`` on both levels in CI
+   * - DR-9
+     - The kit's macro views OR each write into the old word, so a reused slot
+       returns the OR of two headers.
+     - medium
+     - The project's own macro models with the Liberty pin names and a plain
+       overwrite.
+     - bench run ``slot_reuse``, gate-level simulation
+   * - DR-10
+     - ``ctl_clk`` registers land near 250 ps of insertion against 600 ps on
+       ``core_clk``, and every crossing bit fails hold at the fast corner.
+     - medium
+     - ``ctl_clk`` is balanced to the insertion of ``core_clk``.
+     - flat timing and skew scripts (not run yet)
+   * - DR-11
+     - With every fifth M6 and every fourth M7 track reserved, no wide strap
+       fits, and single V5 cuts over a register file can take the tile's whole
+       drop share.
+     - medium
+     - The grid is derived from the spacing rule and the drop budget in the
+       floorplan section, with minimum-width M6 groups and dense M5 straps.
+     - sign-off ``ir`` at both levels (not run yet)
+   * - DR-12
+     - A head pointer read from a register file after the pick made the idle
+       latency 11 cycles with no spare.
+     - medium
+     - Heads in flip-flops, 10 cycles.
+     - bench run ``latency`` (figure ``idle_latency_cycles``)
+   * - DR-13
+     - At the fast corner about 640 macro input pins a tile fail the macros'
+       50 ps hold.
+     - medium
+     - Hold buffers counted in the tile budget, with room along the macro pin
+       edges.
+     - hold figures of the first routed run (not run yet)
+   * - DR-14
+     - ``FUNCS_PER_TILE`` as a parameter of both levels would need an override
+       on the hardened tiles.
+     - medium
+     - One constant of ``rtr_pkg`` imported by both levels.
+     - sign-off ``design`` and ``levels`` checks at the top
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - Function 7 receives write W and then read R without IDO while
+       ``hdr_out_ready_p`` is 0. W is picked and waits in the merge, its P
+       queue is empty, and R is picked and leaves first. Inside the tile R
+       could also pass a W that waits for lane room.
+     - high
+     - In the tile the NP head waits while its function's P queue is not
+       empty, unless its pass bit is set. In the merge each NP header waits
+       until every P header that its tile sent before it has been delivered.
+     - bench run ``ordering``, message model
+   * - SR-2
+     - Function 9's P queue holds W1 from requester A and W2 from requester B.
+       Read R from B with IDO is checked only against the head W1 and passes
+       W2.
+     - high
+     - The pass bit is computed at enqueue against every queued posted request
+       of the function, from a requester hash and a mixed bit kept in the tail
+       table.
+     - bench run ``ordering``, message model
+   * - SR-3
+     - A VF BAR aligned only to one VF's size, or an address beyond the last
+       VF, is misrouted by a masked compare.
+     - high
+     - The VF BAR test subtracts the base and compares the VF index with the
+       PF's VF count.
+     - bench run ``ur_axi``
+   * - SR-4
+     - Caps of 256 and 256 let stopped functions fill one bank, and every
+       later enqueue then needs the bank that the dequeue reads, halving the
+       tile's rate.
+     - high
+     - Cap writes that sum to more than 256 are refused.
+     - bench run ``bank_fill``, pipeline model
+   * - SR-5
+     - Stop and go state across ``core_rst_n`` is undefined, and a go sent
+       during the reset is lost.
+     - high
+     - ``core_rst_n`` marks every queue stopped, events are accepted from the
+       first cycle after the reset, and the event source sends go after it.
+     - bench runs ``resets`` and ``stop_go``
+   * - SR-6
+     - The number of headers that may follow a stop event is not stated.
+     - medium
+     - Headers already picked are delivered. At most 11 follow a stop event,
+       which the function must hold in reserve.
+     - bench run ``stop_go``
