@@ -19,7 +19,7 @@ check-design:
 
 check-early: early-tile early-top
 
-ci: check-design place-tile eqcheck-tile check-floorplan check-early
+ci: check-design place-tile equiv-tile check-floorplan check-early
 
 signoff-tile:
 	signoff run signoff/rtr_tile.toml

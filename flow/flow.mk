@@ -1,0 +1,115 @@
+FLOW_BUILD = build/flow
+ORFS_RESULTS = orfs/results/asap7
+
+RTL_PACKAGE = rtl/rtr_pkg.sv
+RTL_SOURCES = $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv)))
+COMMON_SCRIPTS = flow/common/tracks.tcl flow/common/scan_swap.tcl flow/common/padding.tcl flow/common/power_groups.tcl
+
+# the flow's checks of a placed level: $(call flow_checks,level,def,constraints folder,log)
+define flow_checks
+DEF=$(abspath $(2)) CONSTRAINTS_DIR=$(abspath $(3)) $(call orfs_script,$(1),flow/common/flow_checks.tcl,flow_checks) \
+  > $(4).partial 2>&1 || { grep -E '^FAIL|Error' $(4).partial; exit 1; }
+grep -E '^Flow checks' $(4).partial
+mv $(4).partial $(4)
+endef
+
+TILE = $(FLOW_BUILD)/rtr_tile
+TILE_RESULTS = $(TILE)/$(ORFS_RESULTS)/rtr_tile/base
+TOP = $(FLOW_BUILD)/rtr_top
+TOP_RESULTS = $(TOP)/$(ORFS_RESULTS)/rtr_top/base
+
+.PHONY: synth-tile synth-top floorplan-tile place-tile abstract-tile floorplan-top place-top
+.PHONY: equiv-tile early-tile early-top check-floorplan check-floorplan-tile check-floorplan-top
+
+# synthesis
+synth-tile: $(TILE)/synth/rtr_tile.v
+synth-top: $(TOP)/synth/rtr_top.v
+
+$(TILE)/synth/rtr_tile.v: $(RTL_SOURCES) constraints/rtr_tile.func.sdc tools/synth.tcl
+	$(call synthesize,rtr_tile,$(TILE)/synth,constraints/rtr_tile.func.sdc,,$(RTL_SOURCES))
+
+$(TOP)/synth/rtr_top.v: $(RTL_SOURCES) constraints/rtr_top.func.sdc tools/synth.tcl
+	$(call synthesize,rtr_top,$(TOP)/synth,constraints/rtr_top.func.sdc,rtr_tile,$(RTL_SOURCES))
+
+# tile floorplan and placement
+floorplan-tile: $(TILE)/floorplan.def
+place-tile: $(TILE)/placed.def $(TILE)/flow_checks.log
+
+$(TILE_RESULTS)/2_floorplan.odb: $(TILE)/synth/rtr_tile.v constraints/rtr_tile.func.sdc flow/rtr_tile/config.mk \
+    flow/rtr_tile/footprint.tcl flow/rtr_tile/pdn.tcl flow/rtr_tile/pdn_groups.tcl $(COMMON_SCRIPTS)
+	$(call orfs,rtr_tile,clean_floorplan floorplan)
+
+$(TILE)/floorplan.def: $(TILE_RESULTS)/2_floorplan.odb flow/common/export.tcl
+	STAGE=2_floorplan EXPORT=$(abspath $(TILE))/floorplan $(call orfs_script,rtr_tile,flow/common/export.tcl,export_floorplan)
+
+$(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/2_floorplan.odb flow/common/padding.tcl
+	$(call orfs,rtr_tile,clean_place place)
+
+$(TILE)/placed.def: $(TILE_RESULTS)/3_place.odb flow/common/export.tcl
+	STAGE=3_place REPORT_TIMING=1 EXPORT=$(abspath $(TILE))/placed $(call orfs_script,rtr_tile,flow/common/export.tcl,export_place)
+
+$(TILE)/flow_checks.log: $(TILE)/placed.def flow/common/flow_checks.tcl constraints/rtr_tile.func.sdc constraints/rtr_tile.shift.sdc
+	$(call flow_checks,rtr_tile,$(TILE)/placed.def,$(abspath constraints),$@)
+
+# the tile's views for the top, one corner a session
+abstract-tile: $(TILE)/abstract/rtr_tile.lef
+
+$(TILE)/abstract/rtr_tile.lef: $(TILE_RESULTS)/3_place.odb flow/common/abstract.tcl
+	mkdir -p $(TILE)/abstract
+	VIEW_CORNER=fast VIEWS=$(abspath $(TILE))/abstract $(call orfs_script,rtr_tile,flow/common/abstract.tcl,abstract_fast)
+	VIEW_CORNER=slow VIEWS=$(abspath $(TILE))/abstract $(call orfs_script,rtr_tile,flow/common/abstract.tcl,abstract_slow)
+
+# top floorplan and placement on the tile's abstract
+floorplan-top: $(TOP)/floorplan.def
+place-top: $(TOP)/placed.def $(TOP)/flow_checks.log
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP)/synth/rtr_top.v constraints/rtr_top.func.sdc flow/rtr_top/config.mk \
+    flow/rtr_top/footprint.tcl flow/rtr_top/pdn.tcl flow/rtr_top/pdn_groups.tcl $(COMMON_SCRIPTS) \
+    $(TILE)/abstract/rtr_tile.lef
+	$(call orfs,rtr_top,clean_floorplan floorplan)
+
+$(TOP)/floorplan.def: $(TOP_RESULTS)/2_floorplan.odb flow/common/export.tcl
+	STAGE=2_floorplan EXPORT=$(abspath $(TOP))/floorplan $(call orfs_script,rtr_top,flow/common/export.tcl,export_floorplan)
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb flow/common/padding.tcl
+	$(call orfs,rtr_top,clean_place place)
+
+$(TOP)/placed.def: $(TOP_RESULTS)/3_place.odb flow/common/export.tcl
+	STAGE=3_place REPORT_TIMING=1 EXPORT=$(abspath $(TOP))/placed $(call orfs_script,rtr_top,flow/common/export.tcl,export_place)
+
+$(TOP)/flow_checks.log: $(TOP)/placed.def flow/common/flow_checks.tcl constraints/rtr_top.func.sdc constraints/rtr_top.shift.sdc
+	$(call flow_checks,rtr_top,$(TOP)/placed.def,$(abspath constraints),$@)
+
+# the placed tile against its RTL
+equiv-tile: $(TILE)/equivalence/passed
+
+$(TILE)/equivalence/passed: $(TILE)/placed.def $(RTL_SOURCES)
+	$(call equivalence,rtr_tile,$(TILE)/equivalence,$(TILE)/placed.equivalence.v,core_clk,$(RTL_SOURCES),$(TILE)/synth/stages)
+	touch $@
+
+# sign-off's early checks: the placed tile, and the top's netlist, which CI does not place
+early-tile: $(TILE)/placed.def
+	signoff run signoff/rtr_tile.toml --early $(TILE)/placed.def
+
+early-top: $(TOP)/synth/rtr_top.v
+	signoff run signoff/rtr_top.toml --early $(TOP)/synth/rtr_top.v
+
+# floorplan and scan targets, and the fault cases of the project's own checks
+check-floorplan: check-floorplan-tile
+	for fault in tests/faults/*.sh; do $$fault || exit 1; done
+
+check-floorplan-tile: $(TILE)/placed.def scripts/check_floorplan.tcl
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) floorplan-rules LEVEL=rtr_tile CHECK_DEF=$(TILE)/placed.def
+
+check-floorplan-top: $(TOP)/placed.def scripts/check_floorplan.tcl
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) floorplan-rules LEVEL=rtr_top CHECK_DEF=$(TOP)/placed.def
+
+# either check on other inputs, as the fault cases give them
+.PHONY: floorplan-rules flow-rules
+floorplan-rules:
+	DEF=$(abspath $(CHECK_DEF)) $(call orfs_script,$(LEVEL),scripts/check_floorplan.tcl,check_floorplan) \
+	  > $(CHECK_DEF).rules 2>&1 || { grep -E '^(PASS|FAIL)|Error' $(CHECK_DEF).rules; exit 1; }
+	grep -E '^(PASS|FAIL)' $(CHECK_DEF).rules
+
+flow-rules:
+	$(call flow_checks,$(LEVEL),$(CHECK_DEF),$(CHECK_CONSTRAINTS),$(CHECK_DEF).flow_checks)

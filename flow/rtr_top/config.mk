@@ -1,0 +1,45 @@
+export PLATFORM = asap7
+export DESIGN_NAME = rtr_top
+export DESIGN_NICKNAME = rtr_top
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export FLOW_SCRIPTS = $(PROJECT_DIR)/flow
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/flow/rtr_top/synth/rtr_top.v
+export CONSTRAINTS_DIR ?= $(PROJECT_DIR)/constraints
+export SDC_FILE = $(CONSTRAINTS_DIR)/rtr_top.func.sdc
+
+# libraries: every threshold, slow and fast corners, the tile by its abstract
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+TILE_VIEWS = $(PROJECT_DIR)/build/flow/rtr_tile/abstract
+export ADDITIONAL_LEFS = $(TILE_VIEWS)/rtr_tile.lef
+export ADDITIONAL_LIBS = $(TILE_VIEWS)/rtr_tile.slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/rtr_tile.slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/rtr_tile.fast.lib
+
+# The platform sets this list after the design's own file, so it is overridden here.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFASRHQN* DFFL* DHL* DLL* \
+  DFFHQN*_ASAP7_75t_L DFFHQN*_ASAP7_75t_SL SDFH*_ASAP7_75t_L SDFH*_ASAP7_75t_SL
+
+# floorplan
+export DIE_AREA = 0 0 569.952 285.536
+export CORE_AREA = 1.08 0 568.836 285.39
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/rtr_top/footprint.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/common/scan_swap.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(FLOW_SCRIPTS)/rtr_top/pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/rtr_top/pdn_groups.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.40
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/common/padding.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/common/padding.tcl
+export SKIP_REPORT_METRICS = 1

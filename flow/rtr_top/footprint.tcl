@@ -1,0 +1,136 @@
+source $::env(FLOW_SCRIPTS)/common/tracks.tcl
+
+# every fourth M7 track stays free for the SoC
+reserve_tracks M7 4
+
+set block [ord::get_db_block]
+set units [expr {double([$block getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+set die_width [expr {[$die xMax] / $units}]
+set die_height [expr {[$die yMax] / $units}]
+
+# Two rows of four tiles face the spine. The upper row is mirrored (MX), so that every tile's
+# pins, on its north edge in R0, face the spine. Tiles go west to east in name order, the
+# first four in the lower row.
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "rtr_tile"} {
+    lappend tiles [$inst getName]
+  }
+}
+set tiles [lsort -dictionary $tiles]
+set tile_master [[ord::get_db] findMaster rtr_tile]
+set tile_width [expr {[$tile_master getWidth] / $units}]
+set tile_height [expr {[$tile_master getHeight] / $units}]
+set channel [expr {($die_width - 4 * $tile_width) / 3}]
+set spine [expr {$die_height - 2 * $tile_height}]
+
+# The tiles reach the die edges, outside the rows of the core, so they are placed directly.
+foreach tile $tiles {
+  set inst [$block findInst $tile]
+  set column [expr {[lsearch $tiles $tile] % 4}]
+  set x [expr {round($column * ($tile_width + $channel) * $units)}]
+  if {[lsearch $tiles $tile] < 4} {
+    $inst setOrient R0
+    $inst setLocation $x 0
+  } else {
+    $inst setOrient MX
+    $inst setLocation $x [expr {round(($tile_height + $spine) * $units)}]
+  }
+  $inst setPlacementStatus FIRM
+}
+
+# The 30 um process-monitor keep-out stands in the lower half of the spine, centred on the
+# channel between the first and second lower tiles, and blocks placement and M1 to M5.
+set keepout_size 30.0
+set keepout_left [expr {$tile_width + $channel / 2 - $keepout_size / 2}]
+set keepout_bottom [expr {$tile_height + ($spine / 2 - $keepout_size) / 2}]
+set keepout [list $keepout_left $keepout_bottom \
+  [expr {$keepout_left + $keepout_size}] [expr {$keepout_bottom + $keepout_size}]]
+create_blockage -region $keepout
+foreach layer {M1 M2 M3 M4 M5} {
+  create_obstruction -region $keepout -layer $layer
+}
+
+# Rows through the keep-out are cut at its edges, so that no tap or rail lands inside it.
+lassign [lmap value $keepout {expr {round($value * $units)}}] keepout_left keepout_bottom keepout_right keepout_top
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $keepout_bottom || [$box yMin] >= $keepout_top} {
+    continue
+  }
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set left_sites [expr {($keepout_left - [$box xMin]) / $site_width}]
+  set right_start [expr {[$box xMin] + (($keepout_right - [$box xMin] + $site_width - 1) / $site_width) * $site_width}]
+  set right_sites [expr {([$box xMax] - $right_start) / $site_width}]
+  odb::dbRow_destroy $row
+  if {$left_sites > 0} {
+    odb::dbRow_create $block ${name}_west $site [$box xMin] [$box yMin] $orient HORIZONTAL $left_sites $site_width
+  }
+  if {$right_sites > 0} {
+    odb::dbRow_create $block ${name}_east $site $right_start [$box yMin] $orient HORIZONTAL $right_sites $site_width
+  }
+}
+
+# Ports of one interface spread evenly over a stretch of one edge, on free tracks of a layer.
+proc spread_pins {patterns edge layer_name low high} {
+  set block [ord::get_db_block]
+  set units [expr {double([$block getDbUnitsPerMicron])}]
+  set die [$block getDieArea]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set grid [$block findTrackGrid $layer]
+
+  set ports {}
+  foreach pattern $patterns {
+    foreach bterm [$block getBTerms] {
+      if {[string match $pattern [$bterm getName]] && [$bterm getSigType] eq "SIGNAL"} {
+        lappend ports [$bterm getName]
+      }
+    }
+  }
+  set ports [lsort -dictionary -unique $ports]
+
+  if {$edge in {west east}} {
+    set tracks [$grid getGridY]
+  } else {
+    set tracks [$grid getGridX]
+  }
+  set free {}
+  foreach track [lsort -integer -unique $tracks] {
+    set position [expr {$track / $units}]
+    if {$position >= $low && $position <= $high} {
+      lappend free $position
+    }
+  }
+  set count [llength $ports]
+  if {$count * 2 > [llength $free]} {
+    error "$count ports need [expr {2 * $count}] $layer_name tracks on the $edge edge, [llength $free] are free"
+  }
+
+  set index 0
+  foreach port $ports {
+    set position [lindex $free [expr {int(($index + 0.5) * [llength $free] / $count)}]]
+    switch $edge {
+      west { set location [list 0 $position] }
+      east { set location [list [expr {[$die xMax] / $units}] $position] }
+      north { set location [list $position [expr {[$die yMax] / $units}]] }
+      south { set location [list $position 0] }
+    }
+    place_pin -pin_name $port -layer $layer_name -location $location -force_to_die_boundary
+    incr index
+  }
+}
+
+# Header in and credits on the west edge and header out and flow-control events on the east
+# edge, both within the spine. AXI4-Lite, clocks and resets take the middle of the north edge
+# and scan the middle of the south edge, on M7 over the tiles, which route up to M6 only.
+set spine_low [expr {$tile_height + 2.0}]
+set spine_high [expr {$tile_height + $spine - 2.0}]
+spread_pins {hdr_in_* crd_*} west M4 $spine_low $spine_high
+spread_pins {hdr_out_* fc_*} east M4 $spine_low $spine_high
+set middle [expr {$die_width / 2}]
+spread_pins {axil_* core_clk ctl_clk core_rst_n ctl_rst_n} north M7 [expr {$middle - 20}] [expr {$middle + 20}]
+spread_pins {scan_*} south M7 [expr {$middle - 15}] [expr {$middle + 15}]

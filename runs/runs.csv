@@ -1,0 +1,7 @@
+run,date,level,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,area um2,cells,note
+synth-1-tile,2026-12-20,rtr_tile,synthesis,0.001,0.000,,,,12945.4,61225,FUNCS_PER_TILE 256; 11467 registers; slack is the synthesis estimate
+synth-1-top,2026-12-20,rtr_top,synthesis,0.000,0.000,,,,9864.0,50048,tiles as black boxes; 22637 registers; slack is the synthesis estimate
+synth-2-tile,2026-12-20,rtr_tile,synthesis,0.005,0.000,,,,8666.3,28138,FUNCS_PER_TILE 128; 6468 registers; SLVT 2.5%
+synth-2-top,2026-12-20,rtr_top,synthesis,0.010,0.000,,,,9851.2,50262,FUNCS_PER_TILE 128; 22538 registers; SLVT 6.7%
+place-1-tile,2026-12-20,rtr_tile,detailed placement,0.079,0.000,-0.007,,,9477,32537,133.488 x 110.752 um; 54.0% of the free core; ideal clocks; hold at the fast corner before any repair
+place-1-top,2026-12-20,rtr_top,detailed placement,-0.147,-3.022,0.000,,,131162,71111,569.952 x 285.536 um on the tile's placed abstract; 69 endpoints fail; area and cells include the eight tiles
