@@ -30,7 +30,14 @@ Tile          rtr_tile    u_tile0 to u_tile7, one hardened   queues of FUNCS_PER
 
 ``FUNCS_PER_TILE`` is one constant of the package ``rtr_pkg``, imported by both
 levels. The tiles are instantiated without parameter overrides. The block
-serves ``8 * FUNCS_PER_TILE`` functions. Functions 0 to 3 are the physical
+serves ``FUNCS = 8 * FUNCS_PER_TILE`` functions.
+
+``FUNCS_PER_TILE`` is 128, so the block serves 1,024 functions (4 PFs and
+1,020 VFs). The first synthesis of the tile gave 50,960 cells at 256 functions
+and 28,137 at 128, against an estimate of 27,000. Most of the difference lies
+in the head and count flip-flops of 512 queues, the inverters that ASAP7's
+QN-only flip-flops need, and the head write multiplexers. The macros keep
+their sizes, so the banks hold 512 slots for 256 queues. Functions 0 to 3 are the physical
 functions (PFs) and every other function is a virtual function (VF). The tile
 of function ``f`` is ``f / FUNCS_PER_TILE`` and its index inside the tile is
 ``f % FUNCS_PER_TILE``.

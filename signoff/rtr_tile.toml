@@ -1,0 +1,40 @@
+include = "signoff/rtr_tile.limits.toml"
+design = "designs/rtr_tile.json"
+
+[files]
+synth = "build/flow/rtr_tile/synth/rtr_tile.v"
+def = "build/flow/rtr_tile/final.def"
+gds = "build/flow/rtr_tile/final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rtr_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rtr_tile.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# port budgets of the tile, derived from the top's spine timing in the floorplan section
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.700]
+output_ns = [0.0, 0.700]
