@@ -3,6 +3,7 @@ ORFS_RESULTS = orfs/results/asap7
 
 RTL_PACKAGE = rtl/rtr_pkg.sv
 RTL_SOURCES = $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv)))
+TILE_RTL_SOURCES = $(shell python3 -c 'import json; print(*json.load(open("designs/rtr_tile.json"))["files"])')
 COMMON_SCRIPTS = flow/common/tracks.tcl flow/common/scan_swap.tcl flow/common/padding.tcl flow/common/power_groups.tcl
 
 # the flow's checks of a placed level: $(call flow_checks,level,def,constraints folder,log)
@@ -19,13 +20,14 @@ TOP = $(FLOW_BUILD)/rtr_top
 TOP_RESULTS = $(TOP)/$(ORFS_RESULTS)/rtr_top/base
 
 .PHONY: synth-tile synth-top floorplan-tile place-tile abstract-tile floorplan-top place-top
+.PHONY: scan-tile cts-tile route-tile final-tile views-tile picture-tile
 .PHONY: equiv-tile early-tile early-top check-floorplan check-floorplan-tile check-floorplan-top
 
 # synthesis
 synth-tile: $(TILE)/synth/rtr_tile.v
 synth-top: $(TOP)/synth/rtr_top.v
 
-$(TILE)/synth/rtr_tile.v: $(RTL_SOURCES) constraints/rtr_tile.func.sdc tools/synth.tcl
+$(TILE)/synth/rtr_tile.v: $(TILE_RTL_SOURCES) constraints/rtr_tile.func.sdc tools/synth.tcl
 	$(call synthesize,rtr_tile,$(TILE)/synth,constraints/rtr_tile.func.sdc,,$(RTL_SOURCES))
 
 $(TOP)/synth/rtr_top.v: $(RTL_SOURCES) constraints/rtr_top.func.sdc tools/synth.tcl
@@ -36,13 +38,13 @@ floorplan-tile: $(TILE)/floorplan.def
 place-tile: $(TILE)/placed.def $(TILE)/flow_checks.log
 
 $(TILE_RESULTS)/2_floorplan.odb: $(TILE)/synth/rtr_tile.v constraints/rtr_tile.func.sdc flow/rtr_tile/config.mk \
-    flow/rtr_tile/footprint.tcl flow/rtr_tile/pdn.tcl flow/rtr_tile/pdn_groups.tcl $(COMMON_SCRIPTS)
+    flow/rtr_tile/footprint.tcl flow/rtr_tile/pdn.tcl flow/rtr_tile/pdn_groups.tcl flow/rtr_tile/fastroute.tcl $(COMMON_SCRIPTS)
 	$(call orfs,rtr_tile,clean_floorplan floorplan)
 
 $(TILE)/floorplan.def: $(TILE_RESULTS)/2_floorplan.odb flow/common/export.tcl
 	STAGE=2_floorplan EXPORT=$(abspath $(TILE))/floorplan $(call orfs_script,rtr_tile,flow/common/export.tcl,export_floorplan)
 
-$(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/2_floorplan.odb flow/common/padding.tcl
+$(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/2_floorplan.odb flow/common/padding.tcl flow/common/scan_stitch.tcl
 	$(call orfs,rtr_tile,clean_place place)
 
 $(TILE)/placed.def: $(TILE_RESULTS)/3_place.odb flow/common/export.tcl
@@ -51,13 +53,95 @@ $(TILE)/placed.def: $(TILE_RESULTS)/3_place.odb flow/common/export.tcl
 $(TILE)/flow_checks.log: $(TILE)/placed.def flow/common/flow_checks.tcl constraints/rtr_tile.func.sdc constraints/rtr_tile.shift.sdc
 	$(call flow_checks,rtr_tile,$(TILE)/placed.def,$(abspath constraints),$@)
 
-# the tile's views for the top, one corner a session
-abstract-tile: $(TILE)/abstract/rtr_tile.lef
+# tile scan chains, traced on the placed tile
+scan-tile: $(TILE)/scan_chains.txt
 
-$(TILE)/abstract/rtr_tile.lef: $(TILE_RESULTS)/3_place.odb flow/common/abstract.tcl
+$(TILE)/scan_chains.txt: $(TILE_RESULTS)/3_place.odb flow/common/scan_chains.tcl
+	STAGE=3_place CHAINS=$(abspath $@).partial $(call orfs_script,rtr_tile,flow/common/scan_chains.tcl,scan_chains_place)
+	mv $@.partial $@
+
+# tile clock tree and the repair after it
+cts-tile: $(TILE)/cts.timing.rpt
+
+$(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb flow/common/cts_pre.tcl flow/common/cts_post.tcl \
+    flow/common/padding.tcl
+	$(call orfs,rtr_tile,clean_cts cts)
+
+$(TILE)/cts.timing.rpt: $(TILE_RESULTS)/4_cts.odb flow/common/export.tcl
+	STAGE=4_cts REPORT_TIMING=1 EXPORT=$(abspath $(TILE))/cts $(call orfs_script,rtr_tile,flow/common/export.tcl,export_cts)
+
+# Tile routing. Detailed routing starts only from a global route without overflow, which the
+# router refuses to end with, and with setup and hold within these slacks (ps) on its wires.
+GLOBAL_ROUTE_SETUP_FLOOR = -20
+GLOBAL_ROUTE_HOLD_FLOOR = 0
+
+route-tile: $(TILE_RESULTS)/5_route.odb
+
+$(TILE_RESULTS)/5_1_grt.odb: $(TILE_RESULTS)/4_cts.odb flow/common/padding.tcl
+	$(call orfs,rtr_tile,clean_route grt)
+
+$(TILE)/grt.timing.rpt: $(TILE_RESULTS)/5_1_grt.odb flow/common/export.tcl
+	STAGE=5_1_grt REPORT_TIMING=1 PARASITICS=global_routing EXPORT=$(abspath $(TILE))/grt \
+	  SETUP_FLOOR=$(GLOBAL_ROUTE_SETUP_FLOOR) HOLD_FLOOR=$(GLOBAL_ROUTE_HOLD_FLOOR) \
+	  $(call orfs_script,rtr_tile,flow/common/export.tcl,export_grt)
+
+$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_1_grt.odb $(TILE)/grt.timing.rpt
+	$(call orfs,rtr_tile,route)
+
+# the routed tile for sign-off: DEF, GDS, netlist, SPEF of each corner, its report and rules
+final-tile: $(TILE)/final.def $(TILE)/final.gds $(TILE)/final.v $(TILE)/final.slow.spef $(TILE)/final.fast.spef \
+    $(TILE)/final.timing.rpt $(TILE)/final.rules $(TILE)/final.scan_chains.txt
+
+$(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/5_route.odb
+	$(call orfs,rtr_tile,clean_finish finish)
+
+# The platform has one set of extraction rules, so both corners take the same extraction.
+$(TILE)/final.def $(TILE)/final.gds $(TILE)/final.v $(TILE)/final.slow.spef $(TILE)/final.fast.spef &: $(TILE_RESULTS)/6_final.gds
+	cp $(TILE_RESULTS)/6_final.def $(TILE)/final.def
+	cp $(TILE_RESULTS)/6_final.gds $(TILE)/final.gds
+	cp $(TILE_RESULTS)/6_final.v $(TILE)/final.v
+	cp $(TILE_RESULTS)/6_final.spef $(TILE)/final.slow.spef
+	cp $(TILE_RESULTS)/6_final.spef $(TILE)/final.fast.spef
+
+$(TILE)/final.timing.rpt: $(TILE)/final.slow.spef $(TILE)/final.fast.spef flow/common/export.tcl
+	STAGE=6_final WRITE_LAYOUT=0 REPORT_TIMING=1 PARASITICS=$(abspath $(TILE))/final EXPORT=$(abspath $(TILE))/final \
+	  $(call orfs_script,rtr_tile,flow/common/export.tcl,export_final)
+
+$(TILE)/final.rules: $(TILE_RESULTS)/6_final.gds flow/common/route_rules.tcl
+	STAGE=6_final RULES=$(abspath $@).partial $(call orfs_script,rtr_tile,flow/common/route_rules.tcl,route_rules)
+	mv $@.partial $@
+
+$(TILE)/final.scan_chains.txt: $(TILE_RESULTS)/6_final.gds flow/common/scan_chains.tcl
+	STAGE=6_final CHAINS=$(abspath $@).partial $(call orfs_script,rtr_tile,flow/common/scan_chains.tcl,scan_chains_final)
+	mv $@.partial $@
+
+# the routed tile's views for the top: abstract, Liberty of each corner, pin order
+views-tile: $(TILE)/abstract/rtr_tile.lef $(TILE)/abstract/rtr_tile.slow.lib $(TILE)/abstract/rtr_tile.fast.lib \
+    $(TILE)/abstract/rtr_tile.pins
+
+abstract-tile: views-tile
+
+$(TILE)/abstract/rtr_tile.slow.lib $(TILE)/abstract/rtr_tile.fast.lib &: $(TILE)/final.slow.spef $(TILE)/final.fast.spef \
+    flow/common/timing_model.tcl constraints/rtr_tile.func.sdc
 	mkdir -p $(TILE)/abstract
-	VIEW_CORNER=fast VIEWS=$(abspath $(TILE))/abstract $(call orfs_script,rtr_tile,flow/common/abstract.tcl,abstract_fast)
-	VIEW_CORNER=slow VIEWS=$(abspath $(TILE))/abstract $(call orfs_script,rtr_tile,flow/common/abstract.tcl,abstract_slow)
+	for corner in slow fast; do \
+	  VIEW_CORNER=$$corner STAGE=6_final SPEF=$(abspath $(TILE))/final.$$corner.spef VIEWS=$(abspath $(TILE))/abstract \
+	    $(call orfs_script,rtr_tile,flow/common/timing_model.tcl,timing_model_$$corner) || exit 1; \
+	done
+
+$(TILE)/abstract/rtr_tile.lef $(TILE)/abstract/rtr_tile.pins &: $(TILE)/final.def flow/common/abstract.tcl
+	mkdir -p $(TILE)/abstract
+	STAGE=6_final VIEWS=$(abspath $(TILE))/abstract $(call orfs_script,rtr_tile,flow/common/abstract.tcl,abstract)
+
+# a picture of the routed tile, drawn by OpenROAD from the DEF
+OPENROAD ?= openroad
+picture-tile: doc/tile_layout.png
+
+doc/tile_layout.png: $(TILE)/final.def flow/common/picture.tcl
+	DEF=$(abspath $<) PICTURE=$(abspath $@) PICTURE_WIDTH=480 QT_QPA_PLATFORM=offscreen \
+	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/rtr_tile/config.mk) \
+	  WORK_HOME=$(abspath $(TILE))/orfs OPENROAD_EXE=$(shell command -v $(OPENROAD)) NUM_CORES=$(NUM_CORES) \
+	  RUN_SCRIPT=$(abspath flow/common/picture.tcl) RUN_LOG_NAME_STEM=picture run
 
 # top floorplan and placement on the tile's abstract
 floorplan-top: $(TOP)/floorplan.def
@@ -83,7 +167,7 @@ $(TOP)/flow_checks.log: $(TOP)/placed.def flow/common/flow_checks.tcl constraint
 # the placed tile against its RTL
 equiv-tile: $(TILE)/equivalence/passed
 
-$(TILE)/equivalence/passed: $(TILE)/placed.def $(RTL_SOURCES)
+$(TILE)/equivalence/passed: $(TILE)/placed.def $(TILE_RTL_SOURCES)
 	$(call equivalence,rtr_tile,$(TILE)/equivalence,$(TILE)/placed.equivalence.v,core_clk,$(RTL_SOURCES),$(TILE)/synth/stages)
 	touch $@
 

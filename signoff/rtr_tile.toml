@@ -38,3 +38,14 @@ name = "*"
 modes = ["func"]
 input_ns = [0.0, 0.700]
 output_ns = [0.0, 0.700]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
+# shift mode: scan ports and the functional ports against the 10 ns clock
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2

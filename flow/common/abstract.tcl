@@ -1,33 +1,126 @@
-# With several corners loaded, a model takes the slow corner's arcs, so each session reads one.
-set corner $::env(VIEW_CORNER)
-foreach lib $::env([string toupper $corner]_LIB_FILES) {
-  read_liberty $lib
-}
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(RESULTS_DIR)/$::env(STAGE).odb
 
-# The clock port's driver would count into every arc of the model, so the level's own
-# constraints are read without it. The flow's copy of them names the slow library.
-set source [open $::env(SDC_FILE)]
-set constraints [open $::env(VIEWS)/model.$corner.sdc w]
-foreach line [split [read $source] "\n"] {
-  if {![regexp {set_driving_cell.*core_clk} $line]} {
-    puts $constraints $line
+# reserved M6 tracks: the places at the layer's pitch that the track grid skips
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set layer [[ord::get_db_tech] findLayer M6]
+set grid [$block findTrackGrid $layer]
+set kept {}
+set origins {}
+for {set index 0} {$index < [$grid getNumGridPatternsY]} {incr index} {
+  lassign [$grid getGridPatternY $index] origin count step
+  lappend origins $origin
+  for {set track 0} {$track < $count} {incr track} {
+    dict set kept [expr {$origin + $track * $step}] 1
   }
 }
-close $source
-close $constraints
-read_sdc $::env(VIEWS)/model.$corner.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
-write_timing_model -library_name rtr_tile_$corner $::env(VIEWS)/rtr_tile.$corner.lib
+set origins [lsort -integer $origins]
+set pitch [expr {[lindex $origins 1] - [lindex $origins 0]}]
+set reserved {}
+for {set position [lindex $origins 0]} {$position < [$die yMax]} {incr position $pitch} {
+  if {![dict exists $kept $position]} {
+    lappend reserved $position
+  }
+}
+if {[llength $reserved] == 0 || [$layer getDirection] ne "HORIZONTAL"} {
+  error "no reserved tracks in the M6 grid"
+}
 
-# The obstructions of the reserved M6 tracks stay out of the abstract, so the top may use them.
-if {$corner eq "slow"} {
-  set block [ord::get_db_block]
-  foreach obstruction [$block getObstructions] {
-    if {[[[$obstruction getBBox] getTechLayer] getName] eq "M6"} {
-      odb::dbObstruction_destroy $obstruction
+# supply pins on M6
+set supply_pins {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] eq "M6"} {
+        lappend supply_pins [list [$box yMin] [$box yMax]]
+      }
     }
   }
-  write_abstract_lef $::env(VIEWS)/rtr_tile.lef
 }
+
+# M6 is blocked between reserved tracks, a wire and its spacing clear of each, except where the
+# free tracks carry the supply pins. The top may then route on every reserved track.
+set clearance [expr {[$layer getWidth] / 2 + [$layer getSpacing]}]
+set edges [concat [expr {[$die yMin] - $clearance}] $reserved [expr {[$die yMax] + $clearance}]]
+set blocked {}
+for {set index 1} {$index < [llength $edges]} {incr index} {
+  set low [expr {[lindex $edges [expr {$index - 1}]] + $clearance}]
+  set high [expr {[lindex $edges $index] - $clearance}]
+  if {$high <= $low} {
+    continue
+  }
+  set supply 0
+  foreach pin $supply_pins {
+    if {[lindex $pin 0] < $high && [lindex $pin 1] > $low} {
+      set supply 1
+    }
+  }
+  if {!$supply} {
+    lappend blocked [format "     RECT  %.3f %.3f %.3f %.3f ;" [expr {double([$die xMin]) / $units}] \
+      [expr {double($low) / $units}] [expr {double([$die xMax]) / $units}] [expr {double($high) / $units}]]
+  }
+}
+
+# The abstract blocks every layer that the tile uses, and its M6 blockage is then replaced.
+foreach obstruction [$block getObstructions] {
+  if {[[[$obstruction getBBox] getTechLayer] getName] eq "M6"} {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/rtr_tile.full.lef
+set full [open $::env(VIEWS)/rtr_tile.full.lef]
+set lines [split [read $full] "\n"]
+close $full
+set abstract [open $::env(VIEWS)/rtr_tile.lef w]
+set section ""
+set current ""
+set written 0
+foreach line $lines {
+  if {[regexp {^\s*OBS\s*$} $line]} {
+    set section obs
+  } elseif {$section eq "obs" && [regexp {^\s*LAYER\s+(\S+)} $line -> current]} {
+    if {$current eq "M6"} {
+      puts $abstract $line
+      puts $abstract [join $blocked "\n"]
+      set written 1
+      continue
+    }
+  } elseif {$section eq "obs" && [regexp {^\s*END\s*$} $line]} {
+    if {!$written} {
+      puts $abstract "    LAYER M6 ;"
+      puts $abstract [join $blocked "\n"]
+      set written 1
+    }
+    set section ""
+  }
+  if {$section eq "obs" && $current eq "M6" && [regexp {^\s*RECT} $line]} {
+    continue
+  }
+  puts $abstract $line
+}
+close $abstract
+file delete $::env(VIEWS)/rtr_tile.full.lef
+puts "Abstract: M6 blocked in [llength $blocked] stretches, [llength $reserved] reserved tracks open."
+
+# pin order: each signal pin's name, direction, layer and center in um, west to east
+set pins {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    set box [lindex [$bpin getBoxes] 0]
+    lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+      [$bterm getName] [string tolower [$bterm getIoType]] [[$box getTechLayer] getName]]
+  }
+}
+set order [open $::env(VIEWS)/rtr_tile.pins w]
+foreach pin [lsort -integer -index 0 $pins] {
+  lassign $pin x y name direction layer_name
+  puts $order [format "%s %s %s %.3f %.3f" $name $direction $layer_name [expr {double($x) / $units}] [expr {double($y) / $units}]]
+}
+close $order

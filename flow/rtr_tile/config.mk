@@ -9,6 +9,7 @@ export FLOW_SCRIPTS = $(PROJECT_DIR)/flow
 export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/flow/rtr_tile/synth/rtr_tile.v
 export CONSTRAINTS_DIR ?= $(PROJECT_DIR)/constraints
 export SDC_FILE = $(CONSTRAINTS_DIR)/rtr_tile.func.sdc
+export FUNC_SDC_FILE = $(SDC_FILE)
 
 # libraries: every threshold, slow and fast corners, the three memories
 export ASAP7_USE_VT = RVT LVT SLVT
@@ -44,3 +45,20 @@ export PLACE_DENSITY = 0.62
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/common/padding.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/common/padding.tcl
 export SKIP_REPORT_METRICS = 1
+
+# scan chains, stitched by location once the cells are spread
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/common/scan_stitch.tcl
+
+# clock tree of RVT buffers, with timing repaired against the constraints read again after it
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/common/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/common/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
+
+# routing: clock trunks on M5 and M6, fill, and the register files as empty cells in the GDS
+export MIN_CLK_ROUTING_LAYER = M5
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/rtr_tile/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/common/padding.tcl
+export GDS_ALLOW_EMPTY = fake.*

@@ -71,10 +71,43 @@ if {$stacked} {
 place_macro -macro_name $table_west -location [list $inner_west $core_bottom] -orientation MY
 place_macro -macro_name $table_east -location [list $inner_east $core_bottom] -orientation R0
 
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus FIRM
+# An M5 track inside a macro pin lets the router drop a via onto the pin, and the via's M4
+# enclosure then comes too near the macro's own supply bars beside the pin. Each macro moves by
+# the fewest sites that leave every pin between two M5 tracks.
+set tracks [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+lassign [$tracks getGridPatternX 0] track_origin track_count track_step
+set site [expr {round($site_width * $units)}]
+proc pins_on_tracks {inst origin step} {
+  set hits 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set track [expr {$origin + int(ceil(double([$box xMin] - $origin) / $step)) * $step}]
+    if {$track > [$box xMin] && $track < [$box xMax]} {
+      incr hits
+    }
   }
+  return $hits
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  $inst setPlacementStatus PLACED
+  lassign [$inst getLocation] x y
+  foreach shift {0 -1 1 -2 2 -3 3 -4 4} {
+    $inst setLocation [expr {$x + $shift * $site}] $y
+    set box [$inst getBBox]
+    if {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax] && [pins_on_tracks $inst $track_origin $track_step] == 0} {
+      break
+    }
+  }
+  if {[pins_on_tracks $inst $track_origin $track_step]} {
+    error "[$inst getName] has pins on M5 tracks wherever it stands"
+  }
+  $inst setPlacementStatus FIRM
 }
 
 # Pins go on the spine edge (north in R0) over the standard-cell columns only.

@@ -1,0 +1,212 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(STAGE).odb $::env(STAGE).sdc
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set units [expr {double([$block getDbUnitsPerMicron])}]
+set results {}
+
+proc rule {name count detail} {
+  global results
+  lappend results [format "%s %-16s %6d  %s" [expr {$count == 0 ? "PASS" : "FAIL"}] $name $count $detail]
+}
+
+# Every shape of a net's routing as {layer xMin yMin xMax yMax}, vias by their layers.
+proc net_shapes {net} {
+  set shapes {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $shapes
+  }
+  set walker [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $walker begin $wire
+  while {[$walker next $shape]} {
+    if {[$shape isVia]} {
+      lassign [$shape getViaXY] x y
+      set via [$shape getTechVia]
+      foreach box [$via getBoxes] {
+        lappend shapes [list [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+          [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}] via]
+      }
+    } else {
+      lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] wire]
+    }
+  }
+  return $shapes
+}
+
+# reserved M6 tracks: the places at the layer's pitch that the track grid skips
+set layer [$tech findLayer M6]
+set grid [$block findTrackGrid $layer]
+set routing [expr {[$layer getDirection] eq "HORIZONTAL" ? "Y" : "X"}]
+set kept {}
+set origins {}
+for {set index 0} {$index < [$grid getNumGridPatterns$routing]} {incr index} {
+  lassign [$grid getGridPattern$routing $index] origin count step
+  lappend origins $origin
+  for {set track 0} {$track < $count} {incr track} {
+    dict set kept [expr {$origin + $track * $step}] 1
+  }
+}
+set origins [lsort -integer $origins]
+set pitch [expr {[lindex $origins 1] - [lindex $origins 0]}]
+set die [$block getDieArea]
+set extent [expr {$routing eq "Y" ? [$die yMax] : [$die xMax]}]
+set reserved {}
+for {set position [lindex $origins 0]} {$position < $extent} {incr position $pitch} {
+  if {![dict exists $kept $position]} {
+    lappend reserved $position
+  }
+}
+set half_width [expr {[$layer getWidth] / 2}]
+
+# Clock nets above the leaf buffers, found from the clock ports through buffers, inverters and
+# gates: every net whose loads are all buffers or inverters. A net into clock gates, flops or
+# memories is a leaf net, as the router's clock layer range has it.
+set trunks {}
+set queue {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend queue [[$block findBTerm [get_full_name $source]] getNet]
+  }
+}
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set kind ""
+    if {[regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName] -> kind]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+    if {$kind ne "BUF" && $kind ne "INV"} {
+      set leaf 1
+    }
+  }
+  if {!$leaf} {
+    lappend trunks $net
+  }
+}
+
+# Wires and vias of signal and clock nets on a reserved track, and trunk wire below M5 that is
+# more than pin access. A trunk reaches its buffers' M1 pins through via stacks with short jogs,
+# which must stay within a micron of the pin.
+set reach [expr {round(1.0 * $units)}]
+set on_reserved 0
+set reserved_nets {}
+set low_trunks {}
+set low_length 0
+set access_length 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set trunk [expr {$net in $trunks}]
+  set pins [lmap iterm [$net getITerms] {$iterm getBBox}]
+  foreach shape [net_shapes $net] {
+    lassign $shape layer_name x_low y_low x_high y_high kind
+    if {$layer_name eq "M6"} {
+      foreach center $reserved {
+        if {$routing eq "Y" ? ($y_low < $center + $half_width && $y_high > $center - $half_width) :
+                              ($x_low < $center + $half_width && $x_high > $center - $half_width)} {
+          incr on_reserved
+          dict set reserved_nets [$net getName] 1
+        }
+      }
+    }
+    if {$trunk && $kind eq "wire" && [regexp {^M[1-4]$} $layer_name]} {
+      set length [expr {max($x_high - $x_low, $y_high - $y_low) - min($x_high - $x_low, $y_high - $y_low)}]
+      set near 0
+      foreach pin $pins {
+        if {$x_low <= [$pin xMax] + $reach && $x_high >= [$pin xMin] - $reach &&
+            $y_low <= [$pin yMax] + $reach && $y_high >= [$pin yMin] - $reach} {
+          set near 1
+          break
+        }
+      }
+      if {$near} {
+        incr access_length $length
+      } else {
+        incr low_length $length
+        dict set low_trunks [$net getName] 1
+      }
+    }
+  }
+}
+
+# supply wires on a reserved track
+set supply_on_reserved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M6"} {
+        continue
+      }
+      foreach center $reserved {
+        if {$routing eq "Y" ? ([$box yMin] < $center + $half_width && [$box yMax] > $center - $half_width) :
+                              ([$box xMin] < $center + $half_width && [$box xMax] > $center - $half_width)} {
+          incr supply_on_reserved
+        }
+      }
+    }
+  }
+}
+
+rule reserved_tracks [expr {$on_reserved + $supply_on_reserved + ([llength $reserved] == 0)}] \
+  "[llength $reserved] reserved M6 tracks; $on_reserved signal and clock shapes on them ([dict size $reserved_nets] nets, [lrange [dict keys $reserved_nets] 0 2]), $supply_on_reserved supply shapes"
+rule clock_layers [dict size $low_trunks] \
+  [format "of %d clock nets above the leaf buffers run %.2f um on M1 to M4 away from pins %s; pin access %.2f um" \
+    [llength $trunks] [expr {$low_length / $units}] [lrange [dict keys $low_trunks] 0 2] [expr {$access_length / $units}]]
+
+# one free site beside scan flops and cells of five or more signal pins, fill aside
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set by_row [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isCore] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  dict lappend by_row $y [list $x [expr {$x + [$master getWidth]}] $inst]
+}
+set padded 0
+set crowded {}
+dict for {y row} $by_row {
+  set row [lsort -integer -index 0 $row]
+  for {set index 0} {$index < [llength $row]} {incr index} {
+    lassign [lindex $row $index] left right inst
+    set signals 0
+    foreach mterm [[$inst getMaster] getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        incr signals
+      }
+    }
+    if {$signals < 5} {
+      continue
+    }
+    incr padded
+    if {($index > 0 && $left - [lindex $row [expr {$index - 1}] 1] < $site_width) ||
+        ($index < [llength $row] - 1 && [lindex $row [expr {$index + 1}] 0] - $right < $site_width)} {
+      lappend crowded [$inst getName]
+    }
+  }
+}
+rule padding [llength $crowded] "of $padded padded cells lack a free site beside them [lrange $crowded 0 2]"
+
+set rules [open $::env(RULES) w]
+puts $rules [join $results "\n"]
+close $rules
+puts [join $results "\n"]
+if {[llength [lsearch -all $results FAIL*]]} {
+  error "manufacturability rules fail on the routed tile"
+}

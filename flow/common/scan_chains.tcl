@@ -1,0 +1,103 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(STAGE).odb $::env(STAGE).sdc
+set block [ord::get_db_block]
+
+# From a net, the scan inputs and ports that it reaches through buffers and inverters, each
+# with the number of inverters passed.
+proc scan_loads {net} {
+  set found {}
+  set queue [list [list $net 0]]
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry net inversions
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found [list port $bterm $inversions]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend found [list flop $iterm $inversions]
+      } elseif {[regexp {^(BUF|HB|INV)} $master -> kind]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [list [$output getNet] [expr {$inversions + ($kind eq "INV")}]]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Each chain is followed from its scan input, one flop at a time, to its scan output. The
+# order file gives each flop's position from the scan input and whether it holds the
+# complement of the bit that entered the chain.
+set faults {}
+set seen [dict create]
+set order [open $::env(CHAINS) w]
+set chain 0
+while {[set start [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
+  set net [$start getNet]
+  set parity 0
+  set position 0
+  while {1} {
+    set loads [scan_loads $net]
+    if {[llength $loads] != 1} {
+      lappend faults "chain $chain breaks after position $position: [llength $loads] scan loads"
+      break
+    }
+    lassign [lindex $loads 0] kind load inversions
+    set parity [expr {($parity + $inversions) % 2}]
+    if {$kind eq "port"} {
+      if {[$load getName] ne "scan_out\[$chain\]"} {
+        lappend faults "chain $chain ends on [$load getName]"
+      } elseif {$parity} {
+        lappend faults "chain $chain gives the complement of its input at its output"
+      }
+      break
+    }
+    set inst [$load getInst]
+    incr position
+    if {[dict exists $seen [$inst getName]]} {
+      lappend faults "[$inst getName] is in chains [dict get $seen [$inst getName]] and $chain"
+      break
+    }
+    dict set seen [$inst getName] $chain
+    puts $order "$chain $position $parity [$inst getName]"
+    set parity [expr {1 - $parity}]
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      lappend faults "chain $chain ends at [$inst getName], whose QN is open"
+      break
+    }
+  }
+  puts "Scan chain $chain: $position flops."
+  incr chain
+}
+close $order
+
+set flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    incr flops
+  }
+}
+if {[dict size $seen] != $flops} {
+  lappend faults "[expr {$flops - [dict size $seen]}] of $flops scan flops are in no chain"
+}
+if {$chain == 0} {
+  lappend faults "no scan_in port"
+}
+if {[llength $faults]} {
+  foreach fault $faults {
+    puts "FAIL $fault"
+  }
+  error "[llength $faults] scan chain faults"
+}
+puts "Scan chains hold all $flops scan flops in $chain chains, each passing its input unchanged."
