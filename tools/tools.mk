@@ -37,10 +37,10 @@ $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   $(2)
 endef
 
-# a script of OpenROAD commands in the flow's setting: $(call orfs_script,level,script,log)
+# a script of OpenROAD commands in the flow's setting: $(call orfs_script,level,script,log[,work folder])
 define orfs_script
 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(abspath $(FLOW_BUILD)/$(1)/orfs) \
+  DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(abspath $(or $(4),$(FLOW_BUILD)/$(1)/orfs)) \
   OPENROAD_EXE=$(shell command -v $(PNR)) NUM_CORES=$(NUM_CORES) \
   RUN_SCRIPT=$(abspath $(2)) RUN_LOG_NAME_STEM=$(3) run
 endef
@@ -79,3 +79,9 @@ printf '%s\n' \
 cd "$$(realpath $(2))" && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -3 run.log; exit $$status
 endef
 comma := ,
+
+# a four-state run of one of the project's own checks, failing on $error or an assertion:
+#   $(call simulate_check,top,file list,log,threads)
+define simulate_check
+$(SIM) sim -f $(2) --top $(1) --seed 1 --threads $(4) > $(3) 2>&1
+endef
