@@ -8,6 +8,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tb/sim.mk
 include model/model.mk
+include scripts/checks.mk
 
 # sign-off gates
 .PHONY: check-design check-early ci signoff-tile signoff-top

@@ -1,0 +1,198 @@
+Checks
+======
+
+A level is signed off when the sign-off command passes on it and the project's own checks
+below pass too. The command judges function, equivalence, timing in every mode, the layout and
+the power grid. The own checks measure the rest: the scan chains in simulation, the state of
+the control outputs after reset, the clock tree against its skew and insertion targets, the
+threshold mix, the tile's utilization and the channels between tiles, and timing across the
+hierarchy.
+
+Own checks
+----------
+
+Each check is a make target that writes its report to ``build/checks/`` and fails when a
+figure misses its limit, when an input is missing or when a tool stops. A report holds one
+``PASS`` or ``FAIL`` line for each figure. ``make own-checks`` runs every check and then the
+fault cases. The checks read the routed views that ``make final-tile views-tile`` writes, and
+the top's when it is routed. They never build those views, which must therefore be current.
+
+==========================  =========================  =============================  ===================
+Target                      Script                     Measures                       Limit
+==========================  =========================  =============================  ===================
+check-scan-tile,            scripts/scan_shift.tcl     a pattern shifted through      every flop and scan
+check-scan-top                                         every chain of the routed      output as the chain
+                                                       netlist                        file gives
+check-reset                 tests/reset_xcheck_tb.sv   control outputs of both        never X or Z
+                                                       levels' RTL after reset
+check-clocks-tile           scripts/clock_report.tcl   skew and insertion of each     80 ps, 350 ps
+                                                       clock, slow and fast corners
+check-clocks-top            scripts/clock_report.tcl   the same, flat, and both       100 ps, 600 ps
+                                                       clocks as one set
+check-vt                    scripts/vt_share.tcl       SLVT share of each level's     at most 35%
+                                                       standard cells
+check-utilization           scripts/utilization.tcl    tile utilization at the        at most 52%,
+                                                       floorplan, channels between    at most 12 um
+                                                       the top's tiles
+check-flat                  scripts/flat_timing.tcl    setup and hold of the top      no negative slack
+                                                       with its tiles, both modes,
+                                                       slow and fast corners
+==========================  =========================  =============================  ===================
+
+Scan shift
+~~~~~~~~~~
+
+The routed netlist is simulated in four states with the kit's cell functions, which Yosys
+reads from the slow-corner Liberty files of all three thresholds. Liberty gives the integrated
+clock gates no function, so ``scan_shift.tcl`` writes a model of each one that the netlist uses
+(a latch open while the clock is low, holding ``ENA | SE``, and an AND gate). The memories use
+their simulation models from ``sim/``. The script also writes the bench from the chain file and
+the level's ports.
+
+Every clock input is driven from one 100 MHz clock, ``scan_en`` is high and every other input
+is low. A random pattern enters every chain for the longest chain's length plus 64 cycles. From
+edge ``L`` on, where ``L`` is the chain's length in the chain file, each scan output must give
+the bit that entered ``L`` edges before. After the last edge each flop's ``QN`` must be the
+complement of the bit at its position, taken once more where the chain file marks the flop as
+inverted. Because the flops start unknown, a break or a missing scan enable shows as X.
+
+The check also fails when the chain file and the level's scan inputs disagree on the number of
+chains, and when a chain skips a position. At the top the chain file must list every flop of a
+chain in order, a flop inside a tile as ``u_tileN/NAME``.
+
+Control outputs after reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench ``tests/reset_xcheck_tb.sv`` holds ``rtr_top`` and a separate ``rtr_tile``, both
+from their RTL with the memories' simulation models, in the simulator's four-state mode.
+``core_rst_n`` and ``ctl_rst_n`` are asserted together for 8 cycles and held for 8 more, then
+released together on a ``ctl_clk`` edge, and the outputs are checked for 32 cycles more. The
+clocks are edge-aligned at 1.176 ns and 2.352 ns. Every other input, ``scan_en`` included, is 0
+throughout. The outputs are sampled in the middle of each ``core_clk`` cycle, and every sample
+that is X or Z is a failure.
+
+=========  ====================================================================================
+Level      Outputs checked
+=========  ====================================================================================
+rtr_top    ``crd_p_return``, ``crd_np_return``, ``hdr_out_valid_p``, ``hdr_out_valid_np``,
+           ``axil_awready``, ``axil_wready``, ``axil_bvalid``, ``axil_bresp``,
+           ``axil_arready``, ``axil_rvalid``, ``axil_rresp``
+rtr_tile   ``tout_valid_p``, ``tout_valid_np``
+=========  ====================================================================================
+
+Clock skew and insertion
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``clock_report.tcl`` runs in the router. It reads the level's routed netlist with the slow and
+fast libraries, the functional constraints with propagated clocks, and each corner's SPEF. At
+the top it links the top's routed netlist with the tile's, and reads the tile's SPEF into each
+tile instance with ``read_spef -path``. The tiles' registers are thus timed flat, and the
+tiles' abstract views are not read.
+
+The sinks are the clock pins of the flops and every clock pin of the memories. Clock gates are
+part of the tree. A sink's arrival is the middle of its early and late arrival, which is its
+arrival without the 5% derates. For each clock at each corner, insertion is the latest arrival
+and skew is the latest less the earliest. Because ``ctl_clk`` is balanced to ``core_clk``, the
+top also judges the sinks of both clocks as one set against the skew limit. Note that the
+skew includes the memories' clock pins and is larger than that of the flops alone.
+
+=========  ==================  =============
+Level      Skew (ps)           Insertion (ps)
+=========  ==================  =============
+rtr_tile   80                  350
+rtr_top    100                 600
+=========  ==================  =============
+
+SLVT share
+~~~~~~~~~~
+
+``vt_share.tcl`` counts the standard cells of a level's routed netlist by the threshold in
+their names (``_R``, ``_L``, ``_SL``). Memories and tiles are not counted, and neither are tap,
+fill and decap cells. The share of SLVT cells must be at most 35%. The top counts its own cells,
+since each tile is judged at its own level. A cell of any other threshold fails the check.
+
+Utilization and channels
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``utilization.tcl`` runs in the router on a DEF. For the tile it reads the floorplan DEF, which
+holds the netlist as synthesized with the scan flops swapped in, and gives the figure at the
+RTL freeze. Utilization is the standard-cell area over the free core, which is the core less
+each macro with its 1.08 um row halo on every side. It must be at most 52%. Note that the
+floorplan check in CI accepts 48% to 56% of the placed tile, while this check holds the freeze
+figure to the specification's 52%.
+
+For the top it reads the top's floorplan DEF and measures the channel between each pair of
+neighbouring tiles in both rows. Every channel must be at least 0 and at most 12 um wide, and
+the top must hold eight tiles in two rows.
+
+Flat timing
+~~~~~~~~~~~
+
+``flat_timing.tcl`` runs in the router. It links the top's routed netlist with the tile's,
+reads the top's SPEF and the tile's SPEF into each of ``u_tile0`` to ``u_tile7`` with
+``read_spef -path``, and reads the constraints of one mode with propagated clocks.
+``check-flat-func`` and ``check-flat-shift`` report the worst setup and hold slack and the
+total negative slack at the slow and fast corners. A negative slack fails, and the report also
+holds the five worst paths of setup at the slow corner and of hold at the fast corner.
+
+Fault cases
+~~~~~~~~~~~
+
+Each check is seen to fail on one bad input. The cases are shell scripts in
+``tests/faults/checks/``, run by ``make own-faults``. Each writes a broken copy of its input
+under ``build/checks/faults/``, runs the check on it, and passes only when the check fails for
+that reason. They are kept apart from the floorplan check's cases because they need the routed
+tile, which CI does not build.
+
+=========================  ===================  ================================================
+Case                       Check                Input broken
+=========================  ===================  ================================================
+scan_enable_tied_low       check-scan-tile      the scan enable of flop 5 of chain 1 tied low
+reset_valid_unreset        check-reset          the reset of ``tout_valid_p`` removed from the
+                                                dequeue
+clock_leaf_detour          check-clocks-tile    a hundred times the wire resistance of one leaf
+                                                clock net at the slow corner
+vt_logic_slvt              check-vt             every logic cell of the tile moved to SLVT
+channel_wide               check-utilization    the second lower tile moved 3 um east
+flat_slow_tile             check-flat           ten times the resistance of every tile net at
+                                                the slow corner
+=========================  ===================  ================================================
+
+Results on the tile
+~~~~~~~~~~~~~~~~~~~
+
+The checks ran on the routed tile of run route-3-tile (``build/flow/rtr_tile/final.*``), and
+the channel check on the top's floorplan of run place-1-top, which comes before the top's
+present rework. The memories' timing views are typical only, and the clock figures that include
+them are estimates.
+
+=================  ============================================================  =======
+Check              Figure                                                        Result
+=================  ============================================================  =======
+scan shift         4 chains of 1,616, 1,616, 1,618 and 1,618 flops, 6,468 flops  pass
+                   in all, no mismatch in 1,682 shift cycles
+reset              tile outputs known from cycle 8 of reset on, top outputs      fail
+                   ``axil_bresp`` and ``axil_rresp`` X in every checked cycle,
+                   during and after reset
+clocks, slow       insertion 271.7 ps, skew 46.9 ps over 6,476 sinks (flops      pass
+                   224.9 to 238.3 ps, memories 240.5 to 271.7 ps)
+clocks, fast       insertion 143.3 ps, skew 24.7 ps (flops 118.6 to 128.9 ps,    pass
+                   memories 127.0 to 143.3 ps)
+SLVT share         0.5% of 32,171 cells (RVT 30,964, LVT 1,060, SLVT 147)        pass
+utilization        52.1% of the free core at the floorplan (4,473.7 of 8,581.1   fail
+                   um2, 28,339 cells)
+channels           12.000 um for each of the six channels                        pass
+=================  ============================================================  =======
+
+The reset check fails on two registers of the AXI4-Lite slave. ``axil_bresp`` and
+``axil_rresp`` in ``rtr_regs`` have no reset and stay X until the first write and read
+response. The utilization at the freeze is 0.1 points over its limit. The floorplan holds
+4,473.7 um2 of cells against the 4,459.6 um2 from which the core was sized, and the free core
+would need about 22 um2 more.
+
+Each fault case was seen to fail its check for its own reason, except ``flat_slow_tile``. The
+top is not routed, so ``check-scan-top``, ``check-clocks-top``, ``check-vt-top`` and
+``check-flat`` fail for want of their inputs, and ``flat_slow_tile`` fails with them. The
+flat linking and the ``read_spef -path`` reading of the eight tiles were tried on the top's
+placed netlist of run place-1-top without parasitics of its own. Both scripts linked and read
+all eight tiles there, but that netlist has no clock tree and gave no figure to judge.

@@ -1,0 +1,106 @@
+CHECKS = $(BUILD)/checks
+YOSYS ?= yosys
+
+# inputs: the routed views and floorplans of both levels, and the RTL
+CHECK_TILE_FINAL = $(FLOW_BUILD)/rtr_tile/final
+CHECK_TOP_FINAL = $(FLOW_BUILD)/rtr_top/final
+CHECK_TILE_FLOORPLAN = $(FLOW_BUILD)/rtr_tile/floorplan.def
+CHECK_TOP_FLOORPLAN = $(FLOW_BUILD)/rtr_top/floorplan.def
+CHECK_RTL = $(RTL_SOURCES)
+
+.PHONY: own-checks own-faults check-reset check-scan-tile check-scan-top check-clocks-tile check-clocks-top
+.PHONY: check-vt check-vt-tile check-vt-top check-utilization check-utilization-tile check-utilization-top
+.PHONY: check-flat check-flat-func check-flat-shift
+
+own-checks: check-reset check-scan-tile check-scan-top check-clocks-tile check-clocks-top check-vt \
+  check-utilization check-flat own-faults
+
+own-faults:
+	failed=0; for fault in tests/faults/checks/*.sh; do $$fault || failed=1; done; exit $$failed
+
+# A simulation passes when it exits cleanly, prints a PASS line and no FAIL line:
+#   $(call simulation_verdict,log,report)
+define simulation_verdict
+status=$$?; grep -E '^(PASS|FAIL)' $(1) > $(2); cat $(2); \
+  test $$status -eq 0 && grep -q '^PASS' $(2) && ! grep -q '^FAIL' $(2) || { echo "FAIL see $(1)"; exit 1; }
+endef
+
+# four-state reset of both levels' RTL
+check-reset:
+	mkdir -p $(CHECKS)/reset
+	printf '%s\n' $(abspath $(CHECK_RTL) $(sort $(wildcard sim/*.sv)) tests/reset_xcheck_tb.sv) > $(CHECKS)/reset/files.f
+	$(call simulate_check,reset_xcheck_tb,$(CHECKS)/reset/files.f,$(CHECKS)/reset/sim.log,1); \
+	  $(call simulation_verdict,$(CHECKS)/reset/sim.log,$(CHECKS)/reset_xcheck.rpt)
+
+# Scan shift on the routed netlist. The cells are the kit's Liberty functions, the clock gates
+# are modelled by the bench, and the memories by their simulation models.
+SCAN_CELLS = $(CHECKS)/scan/cells.v
+SCAN_MEMORIES = sim/fakeram_256x128.sv sim/fakeram_256x64.sv sim/fakeregfile_128x64.sv
+
+$(SCAN_CELLS): $(SLOW_CELL_LIBS)
+	mkdir -p $(@D)
+	$(YOSYS) -q -p '$(foreach lib,$^,read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@.partial'
+	mv $@.partial $@
+
+# $(call scan_shift,level,chain file,netlists)
+define scan_shift
+mkdir -p $(CHECKS)/scan/$(1)
+tclsh scripts/scan_shift.tcl $(1) $(2) $(CHECKS)/scan/$(1)/scan_shift_tb.sv $(3) 2> $(CHECKS)/scan/$(1)/bench.log \
+  || { sed 's/^/FAIL /' $(CHECKS)/scan/$(1)/bench.log | tee $(CHECKS)/scan_$(1).rpt; exit 1; }
+printf '%s\n' $(abspath $(SCAN_CELLS) $(SCAN_MEMORIES) $(3) $(CHECKS)/scan/$(1)/scan_shift_tb.sv) > $(CHECKS)/scan/$(1)/files.f
+$(call simulate_check,scan_shift_tb,$(CHECKS)/scan/$(1)/files.f,$(CHECKS)/scan/$(1)/sim.log,$(NUM_CORES)); \
+  $(call simulation_verdict,$(CHECKS)/scan/$(1)/sim.log,$(CHECKS)/scan_$(1).rpt)
+endef
+
+check-scan-tile: $(SCAN_CELLS)
+	$(call scan_shift,rtr_tile,$(CHECK_TILE_FINAL).scan_chains.txt,$(CHECK_TILE_FINAL).v)
+
+check-scan-top: $(SCAN_CELLS)
+	$(call scan_shift,rtr_top,$(CHECK_TOP_FINAL).scan_chains.txt,$(CHECK_TILE_FINAL).v $(CHECK_TOP_FINAL).v)
+
+# A script of OpenROAD commands in a level's flow setting, with the flow's own files kept under
+# the checks' folder. It writes its report and fails on a miss:
+#   $(call check_script,level,script,report name,settings)
+define check_script
+mkdir -p $(CHECKS)
+rm -f $(CHECKS)/$(3).rpt
+$(4) REPORT=$(abspath $(CHECKS))/$(3).rpt $(call orfs_script,$(1),$(2),$(3),$(CHECKS)/flow/$(1)) \
+  > $(CHECKS)/$(3).log 2>&1 || { grep -E '^(PASS|FAIL|Error)' $(CHECKS)/$(3).log | tee $(CHECKS)/$(3).rpt; exit 1; }
+cat $(CHECKS)/$(3).rpt
+endef
+
+# skew and insertion of each clock, flat at the top
+check-clocks-tile:
+	$(call check_script,rtr_tile,scripts/clock_report.tcl,clocks_rtr_tile,\
+	  FINAL=$(abspath $(CHECK_TILE_FINAL)) SDC=$(abspath constraints/rtr_tile.func.sdc))
+
+check-clocks-top:
+	$(call check_script,rtr_top,scripts/clock_report.tcl,clocks_rtr_top,\
+	  FINAL=$(abspath $(CHECK_TOP_FINAL)) TILE_FINAL=$(abspath $(CHECK_TILE_FINAL)) SDC=$(abspath constraints/rtr_top.func.sdc))
+
+# setup and hold of the top linked with the routed tiles, in each mode
+check-flat: check-flat-func check-flat-shift
+
+check-flat-func check-flat-shift: check-flat-%:
+	$(call check_script,rtr_top,scripts/flat_timing.tcl,flat_$*,\
+	  MODE=$* FINAL=$(abspath $(CHECK_TOP_FINAL)) TILE_FINAL=$(abspath $(CHECK_TILE_FINAL)) SDC=$(abspath constraints/rtr_top.$*.sdc))
+
+# SLVT share of the routed netlist of each level
+check-vt: check-vt-tile check-vt-top
+
+check-vt-tile:
+	mkdir -p $(CHECKS)
+	tclsh scripts/vt_share.tcl rtr_tile $(CHECK_TILE_FINAL).v $(CHECKS)/vt_rtr_tile.rpt
+
+check-vt-top:
+	mkdir -p $(CHECKS)
+	tclsh scripts/vt_share.tcl rtr_top $(CHECK_TOP_FINAL).v $(CHECKS)/vt_rtr_top.rpt
+
+# tile utilization at the floorplan, and the channels between the top's tiles
+check-utilization: check-utilization-tile check-utilization-top
+
+check-utilization-tile:
+	$(call check_script,rtr_tile,scripts/utilization.tcl,utilization_rtr_tile,DEF=$(abspath $(CHECK_TILE_FLOORPLAN)))
+
+check-utilization-top:
+	$(call check_script,rtr_top,scripts/utilization.tcl,utilization_rtr_top,DEF=$(abspath $(CHECK_TOP_FLOORPLAN)))
