@@ -1,0 +1,235 @@
+module rtr_merge
+  import rtr_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                rst_n,
+  input  logic                                scan_en,
+  input  logic [TILES-1:0]                    tout_valid_p,
+  input  logic [TILES-1:0]                    tout_valid_np,
+  input  logic [TILES-1:0][TILE_FUNC_W-1:0]   tout_func,
+  input  logic [TILES-1:0][HDR_W-1:0]         tout_data,
+  input  logic [TILES-1:0][SIDE_W-2:0]        tout_side,
+  output logic [TILES-1:0]                    tout_credit_p,
+  output logic [TILES-1:0]                    tout_credit_np,
+  output logic [CLASSES-1:0][TILES-1:0]       tile_left,
+  input  logic [CLASSES-1:0][UR_COUNT_W-1:0]  ur_count,
+  input  logic                                ur_np_clear,
+  input  logic [OUT_W-1:0]                    ur_head_p,
+  input  logic [OUT_W-1:0]                    ur_head_np,
+  output logic                                ur_pop_p,
+  output logic                                ur_pop_np,
+  input  logic                                hdr_out_ready_p,
+  input  logic                                hdr_out_ready_np,
+  output logic                                hdr_out_valid_p,
+  output logic                                hdr_out_valid_np,
+  output logic [HDR_W-1:0]                    hdr_out_data,
+  output logic [SIDE_W-1:0]                   hdr_out_side,
+  output logic [FUNC_W-1:0]                   hdr_out_func
+);
+
+  localparam int SOURCES = TILES + 1;
+  localparam int UR_SOURCE = TILES;
+  localparam int ENTRY_W = TILE_FUNC_W + SIDE_W - 1 + HDR_W;
+  localparam int BUFFER_COUNT_W = $clog2(MERGE_DEPTH + 1);
+
+  logic [SOURCES-1:0]            request_p;
+  logic [SOURCES-1:0]            request_np;
+  logic [SOURCES-1:0][OUT_W-1:0] candidate_p;
+  logic [SOURCES-1:0][OUT_W-1:0] candidate_np;
+  logic [SOURCES-1:0]            winner_p;
+  logic [SOURCES-1:0]            winner_np;
+  logic [SOURCES-1:0]            last_p;
+  logic [SOURCES-1:0]            last_np;
+  logic [SOURCES-1:0]            pop_p;
+  logic [SOURCES-1:0]            pop_np;
+  logic [OUT_W-1:0]              winner_data_p;
+  logic [OUT_W-1:0]              winner_data_np;
+
+  logic                          ready_p;
+  logic                          ready_np;
+  logic                          out_valid;
+  logic                          out_class;
+  logic [OUT_W-1:0]              out_data;
+  logic                          out_clk;
+  logic                          hold_valid;
+  logic [OUT_W-1:0]              hold_data;
+  logic                          hold_clk;
+  logic                          last_class;
+
+  logic                          transfer;
+  logic                          stalled;
+  logic                          go_p;
+  logic                          go_np;
+  logic                          pick_p;
+  logic                          pick_np;
+  logic                          swap;
+
+  function automatic logic [SOURCES-1:0] round_robin(input logic [SOURCES-1:0] request, input logic [SOURCES-1:0] last);
+    logic [SOURCES-1:0] after_last;
+    logic [SOURCES-1:0] masked;
+
+    after_last = ~(last | (last - 1'b1));
+    masked = request & after_last;
+    if (masked != '0) begin
+      return masked & (~masked + 1'b1);
+    end
+    return request & (~request + 1'b1);
+  endfunction
+
+  // tile buffers, written straight from the tile ports
+  for (genvar t = 0; t < TILES; t++) begin : g_tile
+    logic [BUFFER_COUNT_W-1:0] count_p;
+    logic [BUFFER_COUNT_W-1:0] count_np;
+    logic                      np_clear;
+    logic [ENTRY_W-1:0]        head_p;
+    logic [ENTRY_W-1:0]        head_np;
+
+    rtr_order_buffer #(
+      .DEPTH(MERGE_DEPTH),
+      .WIDTH(ENTRY_W)
+    ) u_buffer (
+      .clk(clk),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .write_p(tout_valid_p[t]),
+      .write_np(tout_valid_np[t]),
+      .write_data({tout_func[t], tout_side[t], tout_data[t]}),
+      .pop_p(pop_p[t]),
+      .pop_np(pop_np[t]),
+      .count_p(count_p),
+      .count_np(count_np),
+      .np_clear(np_clear),
+      .head_p(head_p),
+      .head_np(head_np)
+    );
+
+    assign request_p[t] = count_p != '0;
+    assign request_np[t] = count_np != '0 && np_clear;
+    assign candidate_p[t] = {FUNC_W'({TILE_W'(t), head_p[ENTRY_W-1 -: TILE_FUNC_W]}), 1'b0, head_p[HDR_W+SIDE_W-2:0]};
+    assign candidate_np[t] = {FUNC_W'({TILE_W'(t), head_np[ENTRY_W-1 -: TILE_FUNC_W]}), 1'b0, head_np[HDR_W+SIDE_W-2:0]};
+  end
+
+  assign request_p[UR_SOURCE] = ur_count[CLASS_P] != '0;
+  assign request_np[UR_SOURCE] = ur_count[CLASS_NP] != '0 && ur_np_clear;
+  assign candidate_p[UR_SOURCE] = ur_head_p;
+  assign candidate_np[UR_SOURCE] = ur_head_np;
+
+  // ready registers
+  always_ff @(posedge clk) begin
+    ready_p <= hdr_out_ready_p;
+    ready_np <= hdr_out_ready_np;
+  end
+
+  // class choice
+  assign transfer = out_valid && (out_class == CLASS_NP ? ready_np : ready_p);
+  assign stalled = out_valid && !transfer;
+
+  assign go_p = ready_p && request_p != '0 && (!stalled || out_class == CLASS_NP);
+  assign go_np = ready_np && (hold_valid || request_np != '0) && !stalled;
+  assign pick_np = go_np && (!go_p || last_class == CLASS_P);
+  assign pick_p = go_p && !pick_np;
+
+  // a non-posted header that was not taken steps aside for a posted one
+  assign swap = pick_p && stalled;
+
+  // source choice
+  assign winner_p = round_robin(request_p, last_p);
+  assign winner_np = round_robin(request_np, last_np);
+  assign pop_p = winner_p & {SOURCES{pick_p}};
+  assign pop_np = winner_np & {SOURCES{pick_np && !hold_valid}};
+
+  always_comb begin
+    winner_data_p = '0;
+    winner_data_np = '0;
+    for (int s = 0; s < SOURCES; s++) begin
+      winner_data_p |= candidate_p[s] & {OUT_W{winner_p[s]}};
+      winner_data_np |= candidate_np[s] & {OUT_W{winner_np[s]}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_p <= '0;
+      last_np <= '0;
+      last_class <= CLASS_NP;
+    end else begin
+      if (pick_p) begin
+        last_p <= winner_p;
+      end
+      if (pick_np && !hold_valid) begin
+        last_np <= winner_np;
+      end
+      if (pick_p || pick_np) begin
+        last_class <= pick_np;
+      end
+    end
+  end
+
+  // output register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      hold_valid <= 1'b0;
+    end else begin
+      out_valid <= pick_p || pick_np || stalled;
+      hold_valid <= swap || (hold_valid && !pick_np);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_p || pick_np) begin
+      out_class <= pick_np;
+    end
+  end
+
+  rtr_clock_gate u_out_gate (
+    .clk(clk),
+    .en(pick_p || pick_np),
+    .scan_en(scan_en),
+    .gclk(out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    if (pick_p) begin
+      out_data <= winner_data_p;
+    end else if (hold_valid) begin
+      out_data <= hold_data;
+    end else begin
+      out_data <= winner_data_np;
+    end
+  end
+
+  rtr_clock_gate u_hold_gate (
+    .clk(clk),
+    .en(swap),
+    .scan_en(scan_en),
+    .gclk(hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_data <= out_data;
+  end
+
+  // a valid needs the registered ready of its class, so every valid cycle is a transfer
+  assign hdr_out_valid_p = out_valid && out_class == CLASS_P && ready_p;
+  assign hdr_out_valid_np = out_valid && out_class == CLASS_NP && ready_np;
+  assign {hdr_out_func, hdr_out_side, hdr_out_data} = out_data;
+
+  // merge credits back to the tiles, and headers that left each tile
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tout_credit_p <= '0;
+      tout_credit_np <= '0;
+      tile_left <= '0;
+    end else begin
+      tout_credit_p <= pop_p[TILES-1:0];
+      tout_credit_np <= pop_np[TILES-1:0];
+      tile_left[CLASS_P] <= tout_valid_p;
+      tile_left[CLASS_NP] <= tout_valid_np;
+    end
+  end
+
+  assign ur_pop_p = pop_p[UR_SOURCE];
+  assign ur_pop_np = pop_np[UR_SOURCE];
+
+endmodule
