@@ -113,12 +113,15 @@ event restarts it. Events for a function at or beyond the block's function
 count are ignored.
 
 Headers already picked are still delivered after a stop. After a stop event in
-cycle ``t``, at most 11 headers of that function and class appear on header out
-in cycles ``t + 1`` and later: 4 picked before the event reaches the tile, at
-most 6 between the tile's pick register and the merge buffer, and 1 in the
-output register. The function must therefore send stop while it still has room
-for 11 headers of the class. A go event in cycle ``t`` lets the queue be picked
-from cycle ``t + 4``.
+cycle ``t``, at most 8 headers of that function and class appear on header out
+in cycles ``t + 1`` and later. The tile's six merge credits bound the headers
+that are picked and not yet taken by the output stage together with the picks
+of cycles ``t + 1`` to ``t + 3``, before the event reaches the pick. One more
+header can sit in the output register or the NP hold register, and one credit
+freed in cycle ``t + 1`` can reach the pick of cycle ``t + 3``. The function
+must therefore send stop while it still has room for 8 headers of the class. A
+go event in cycle ``t`` lets the queue be picked from cycle ``t + 4``.
+Unsupported Requests carry function 0 and are never stopped by events.
 
 ``core_rst_n`` marks every function and class as stopped. Events that arrive
 while ``core_rst_n`` is asserted are ignored, and events are accepted from the

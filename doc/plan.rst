@@ -160,10 +160,10 @@ Cycle  Unit                 Work
 0      rtr_hdr_in           input register captures the header at the end of
                             the cycle
 1      rtr_classify A       class, routing kind, BAR subtractions and compares
-2      rtr_classify B       hit selection, function number, destination; the
-                            credit unit charges the tile or the UR queue
+2      rtr_classify B       hit selection, function number, destination
 3      rtr_dispatch         the spine carries the header to the tile's input
-                            register
+                            register or into the UR queue; the credit unit
+                            charges the tile or the UR queue
 4      rtr_enqueue          slot allocation, bank and attribute write, head,
                             count and non-empty flip-flops set
 5      rtr_pick             ordering check and round-robin pick, registered
