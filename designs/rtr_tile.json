@@ -16,22 +16,57 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.176, "target_ns": 1.176}
+    {
+      "port": "core_clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "rtr_tile_tb",
-    "files": ["tb/rtr_ref_pkg.sv", "tb/rtr_tile_tb.sv"],
+    "files": [
+      "tb/rtr_ref_pkg.sv",
+      "tb/rtr_tile_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=stream"]
+    "plusargs": [
+      "+test=b2b",
+      "+test=stream",
+      "+test=bank_fill",
+      "+test=slot_reuse",
+      "+test=stop_go",
+      "+test=np_pass",
+      "+test=credits",
+      "+test=reset"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "tb/rtr_ref_pkg.sv",
-  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/rtr_tile/config.mk", "sdc": ["constraints/rtr_tile.func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/rtr_tile/config.mk",
+    "sdc": [
+      "constraints/rtr_tile.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,56 @@
+include = "signoff/rtr_top.limits.toml"
+design = "designs/rtr_top.json"
+patience = 3
+
+[files]
+synth = "build/flow/rtr_top/synth/rtr_top.v"
+def = "build/flow/rtr_top/final.def"
+gds = "build/flow/rtr_top/final.gds"
+
+[[macro]]
+name = "rtr_tile"
+lef = "build/flow/rtr_tile/abstract/rtr_tile.lef"
+gds = "build/flow/rtr_tile/final.gds"
+lib = { slow = "build/flow/rtr_tile/abstract/rtr_tile.slow.lib", fast = "build/flow/rtr_tile/abstract/rtr_tile.fast.lib" }
+report = "build/signoff/rtr_tile/report.json"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rtr_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rtr_top.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# drivers and loads of the block's ports, chosen in the floorplan section
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
