@@ -63,10 +63,10 @@ enters reset one cycle after the top, so with a one-cycle pulse a header that
 the tile sends in the cycle after the top's reset would enter a merge buffer
 that has already left reset.
 
-The AXI4-Lite ready and valid outputs are the AND of their state flip-flops and
-the registered ``ctl_rst_n``, so that a transfer can be accepted in the first
-cycle after the edge that samples the port high. No other output depends on a
-reset combinationally.
+Every functional output is driven by a flip-flop. The AXI4-Lite readies and
+valids take the ``ctl_rst_n`` port into their inputs, so they are low in the
+same cycles as the registered reset and a transfer can be accepted in the first
+cycle after the edge that samples the port high.
 
 Header in and classification
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -179,12 +179,13 @@ and the pick of ``p + 6`` can use it. Six entries a class therefore let one
 tile stream at one header a cycle when each header is popped in the cycle after
 it arrives.
 
-``hdr_out_ready_p`` and ``hdr_out_ready_np`` are registered on entry. In cycle
-``t`` the registered readies are the port values of ``t - 1``, and the output
-register, which was loaded at the end of ``t - 1``, is offered as
-``hdr_out_valid_*`` = valid AND class AND registered ready of that class. A
-valid is therefore high only in a transfer cycle. A header in the output
-register whose class was not ready stays there and is offered again.
+``hdr_out_ready_p`` and ``hdr_out_ready_np`` are registered on entry, so in
+cycle ``t`` the registered readies are the port values of ``t - 1``. The valid
+flip-flop of a class is set at the end of ``t - 1`` when the output register
+will hold a header of that class in cycle ``t`` and the port ready of the class
+is high in ``t - 1``. A valid is therefore high only in a transfer cycle. A
+header in the output register whose class was not ready stays there and is
+offered again.
 
 The output register is loaded in cycle ``t`` when it is empty or transfers in
 ``t``. Sources are the eight tile buffers and the UR queue of each class, in
@@ -212,6 +213,7 @@ last winner       2 x 9           one-hot, for each class
 last class        1               class last loaded, reset to non-posted so
                                   that posted goes first
 ready             2               registered ``hdr_out_ready_*``
+valid             2               ``hdr_out_valid_p`` and ``hdr_out_valid_np``
 ================  ==============  ===========================================
 
 Merge ordering

@@ -63,6 +63,8 @@ module rtr_merge
   logic                          pick_p;
   logic                          pick_np;
   logic                          swap;
+  logic                          next_valid;
+  logic                          next_class;
 
   function automatic logic [SOURCES-1:0] round_robin(input logic [SOURCES-1:0] request, input logic [SOURCES-1:0] last);
     logic [SOURCES-1:0] after_last;
@@ -121,7 +123,7 @@ module rtr_merge
   end
 
   // class choice
-  assign transfer = out_valid && (out_class == CLASS_NP ? ready_np : ready_p);
+  assign transfer = hdr_out_valid_p || hdr_out_valid_np;
   assign stalled = out_valid && !transfer;
 
   assign go_p = ready_p && request_p != '0 && (!stalled || out_class == CLASS_NP);
@@ -171,15 +173,13 @@ module rtr_merge
       out_valid <= 1'b0;
       hold_valid <= 1'b0;
     end else begin
-      out_valid <= pick_p || pick_np || stalled;
+      out_valid <= next_valid;
       hold_valid <= swap || (hold_valid && !pick_np);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pick_p || pick_np) begin
-      out_class <= pick_np;
-    end
+    out_class <= next_class;
   end
 
   rtr_clock_gate u_out_gate (
@@ -210,9 +210,20 @@ module rtr_merge
     hold_data <= out_data;
   end
 
-  // a valid needs the registered ready of its class, so every valid cycle is a transfer
-  assign hdr_out_valid_p = out_valid && out_class == CLASS_P && ready_p;
-  assign hdr_out_valid_np = out_valid && out_class == CLASS_NP && ready_np;
+  // a valid needs the ready of its class in the cycle before, so every valid cycle is a transfer
+  assign next_valid = pick_p || pick_np || stalled;
+  assign next_class = pick_p || pick_np ? pick_np : out_class;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hdr_out_valid_p <= 1'b0;
+      hdr_out_valid_np <= 1'b0;
+    end else begin
+      hdr_out_valid_p <= next_valid && next_class == CLASS_P && hdr_out_ready_p;
+      hdr_out_valid_np <= next_valid && next_class == CLASS_NP && hdr_out_ready_np;
+    end
+  end
+
   assign {hdr_out_func, hdr_out_side, hdr_out_data} = out_data;
 
   // merge credits back to the tiles, and headers that left each tile

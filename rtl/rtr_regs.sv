@@ -3,6 +3,7 @@ module rtr_regs
 (
   input  logic                                     clk,
   input  logic                                     rst_n,
+  input  logic                                     rst_n_next,
   input  logic                                     scan_en,
   input  logic                                     axil_awvalid,
   output logic                                     axil_awready,
@@ -132,7 +133,9 @@ module rtr_regs
   logic [CAP_W:0]             cap_sum;
   logic                       write_error;
   logic                       write_enable;
-  logic                       bvalid;
+  logic                       aw_held_next;
+  logic                       w_held_next;
+  logic                       bvalid_next;
 
   logic                       write_bus_base;
   logic                       write_init_credits;
@@ -146,14 +149,10 @@ module rtr_regs
   logic                       ar_take;
   reg_select_t                read_select;
   logic [AXIL_DATA_W-1:0]     read_value;
-  logic                       rvalid;
+  logic                       rvalid_next;
   logic                       read_clk;
 
   // write channels, address and data may come in either order
-  assign axil_awready = rst_n && !bvalid && !aw_held;
-  assign axil_wready = rst_n && !bvalid && !w_held;
-  assign axil_bvalid = rst_n && bvalid;
-
   assign aw_take = axil_awvalid && axil_awready;
   assign w_take = axil_wvalid && axil_wready;
   assign write_fire = (aw_take || aw_held) && (w_take || w_held);
@@ -162,20 +161,18 @@ module rtr_regs
   assign write_strobe = w_held ? w_strobe : axil_wstrb;
   assign write_select = decode(write_word);
 
+  assign aw_held_next = rst_n && (aw_take || aw_held) && !write_fire;
+  assign w_held_next = rst_n && (w_take || w_held) && !write_fire;
+  assign bvalid_next = rst_n && (write_fire || axil_bvalid && !axil_bready);
+
+  // Each ready and valid is a flip-flop fed with the reset port, which the reset register
+  // holds in the next cycle, so that an address is still taken in the first cycle after it ends.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      aw_held <= 1'b0;
-      w_held <= 1'b0;
-      bvalid <= 1'b0;
-    end else begin
-      aw_held <= (aw_take || aw_held) && !write_fire;
-      w_held <= (w_take || w_held) && !write_fire;
-      if (write_fire) begin
-        bvalid <= 1'b1;
-      end else if (axil_bready) begin
-        bvalid <= 1'b0;
-      end
-    end
+    aw_held <= aw_held_next;
+    w_held <= w_held_next;
+    axil_bvalid <= rst_n_next && bvalid_next;
+    axil_awready <= rst_n_next && !bvalid_next && !aw_held_next;
+    axil_wready <= rst_n_next && !bvalid_next && !w_held_next;
   end
 
   always_ff @(posedge clk) begin
@@ -186,7 +183,12 @@ module rtr_regs
       w_data <= axil_wdata;
       w_strobe <= axil_wstrb;
     end
-    if (write_fire) begin
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      axil_bresp <= RESP_OKAY;
+    end else if (write_fire) begin
       axil_bresp <= write_error ? RESP_SLVERR : RESP_OKAY;
     end
   end
@@ -381,9 +383,6 @@ module rtr_regs
   end
 
   // read channel
-  assign axil_arready = rst_n && !rvalid;
-  assign axil_rvalid = rst_n && rvalid;
-
   assign ar_take = axil_arvalid && axil_arready;
   assign read_select = decode(axil_araddr[AXIL_ADDR_W-1:2]);
 
@@ -404,26 +403,28 @@ module rtr_regs
     endcase
   end
 
+  assign rvalid_next = rst_n && (ar_take || axil_rvalid && !axil_rready);
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rvalid <= 1'b0;
-    end else if (ar_take) begin
-      rvalid <= 1'b1;
-    end else if (axil_rready) begin
-      rvalid <= 1'b0;
-    end
+    axil_rvalid <= rst_n_next && rvalid_next;
+    axil_arready <= rst_n_next && !rvalid_next;
   end
 
+  // the gate also opens in reset, which clears the response
   rtr_clock_gate u_read_gate (
     .clk(clk),
-    .en(ar_take),
+    .en(ar_take || !rst_n),
     .scan_en(scan_en),
     .gclk(read_clk)
   );
 
   always_ff @(posedge read_clk) begin
     axil_rdata <= read_value;
-    axil_rresp <= read_select.kind == REG_NONE ? RESP_SLVERR : RESP_OKAY;
+    if (!rst_n) begin
+      axil_rresp <= RESP_OKAY;
+    end else begin
+      axil_rresp <= read_select.kind == REG_NONE ? RESP_SLVERR : RESP_OKAY;
+    end
   end
 
 endmodule

@@ -457,6 +457,7 @@ module rtr_top
   rtr_regs u_regs (
     .clk(ctl_clk),
     .rst_n(ctl_rst_q),
+    .rst_n_next(ctl_rst_n),
     .scan_en(scan_en),
     .axil_awvalid(axil_awvalid),
     .axil_awready(axil_awready),
