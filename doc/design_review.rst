@@ -173,6 +173,6 @@ Second review
    * - SR-6
      - The number of headers that may follow a stop event is not stated.
      - medium
-     - Headers already picked are delivered. At most 11 follow a stop event,
+     - Headers already picked are delivered. At most 8 follow a stop event,
        which the function must hold in reserve.
      - bench run ``stop_go``

@@ -78,8 +78,8 @@ credits and clears its credits while ``core_rst_n`` is asserted. A header sent
 without a credit, or while ``core_rst_n`` is asserted, is a protocol error and
 its outcome is undefined.
 
-After ``core_rst_n`` ends the block returns credits of each class one a cycle
-until the transaction layer holds the smallest of ``INIT_CREDITS``, the
+After ``core_rst_n`` ends the block returns credits of each class one a cycle,
+from the second cycle after the reset, until the transaction layer holds the smallest of ``INIT_CREDITS``, the
 smallest tile cap of the class and the UR queue depth (8). It then returns one
 credit for each header that it has charged to a tile or UR queue and that has
 since left, whenever the credit rule of the design specification allows.
@@ -131,15 +131,19 @@ function and class that can accept headers.
 AXI4-Lite
 ---------
 
-The slave handles one write and one read at a time. ``axil_awready`` and
-``axil_wready`` are high together when no write response is pending, and a
-write is taken in the cycle in which both ``axil_awvalid`` and ``axil_wvalid``
-are high; ``axil_bvalid`` follows in the next cycle and stays high until
-``axil_bready``. ``axil_arready`` is high when no read response is pending, and
-``axil_rvalid`` follows an accepted address in the next cycle and stays high
-until ``axil_rready``. Byte strobes apply to every writable register. A write
-to a read-only or unmapped address changes nothing and returns SLVERR, and a
-read of an unmapped address returns 0 with SLVERR.
+The slave handles one write and one read at a time. It takes the write address
+and the write data in either order: ``axil_awready`` is high while no write
+response is pending and no address is held, and ``axil_wready`` likewise for the
+data. The write takes effect at the edge at which the later of the two channels
+transfers, and ``axil_bvalid`` is high from the next cycle until
+``axil_bready``. ``axil_arready`` is high while no read response is pending.
+The read data are those of the registers before the edge that takes the
+address, and ``axil_rvalid`` is high from the next cycle until
+``axil_rready``. With the response readies held high, a write or a read
+completes every second ``ctl_clk`` cycle. Address bits 1:0 are ignored. Byte
+strobes apply to every writable register. A write to a read-only or unmapped
+address changes nothing and returns SLVERR, and a read of an unmapped address
+returns 0 with SLVERR.
 
 Registers
 ---------
@@ -191,20 +195,33 @@ base. The same edge rule holds for VF_COUNT, VF_OFFSET and BUS_BASE.
 Resets
 ------
 
+Each reset is registered once on entry, so its effects lag the port by one
+cycle. In the table, ``a`` is the first cycle of the reset's own clock in which
+the port is low, and ``e`` the first in which it is high again. ``core_rst_n``
+must be low for at least two ``core_clk`` cycles.
+
+==========================================  ====================================
+Effect                                      Cycles
+==========================================  ====================================
+``crd_*_return`` and ``hdr_out_valid_*``    low from ``a + 2``
+low
+flow-control events dropped                 those of cycles ``a`` to ``e - 1``
+first credit returned                       ``e + 2``, then one a cycle
+AXI4-Lite readies and valids low            ``a + 1`` to ``e``
+first AXI4-Lite transfer                    the edge that ends ``e + 1``
+==========================================  ====================================
+
 ``core_rst_n`` alone empties every queue and buffer, clears the credit state,
-the occupancies and the counters, marks every function and class as stopped,
-returns no credit and drives both ``hdr_out_valid_*`` low while it is asserted.
-The register file keeps its contents. At the end of the reset the caps and
-INIT_CREDITS are those of the register file, and credits are returned from the
-first cycle after the reset ends.
+the occupancies and the counters, and marks every function and class as
+stopped. The register file keeps its contents. The caps and INIT_CREDITS that
+the register file holds at the end of the reset are the ones used after it.
 
 ``ctl_rst_n`` alone returns the register file and the AXI4-Lite slave to their
-reset values and holds ``axil_awready``, ``axil_wready`` and ``axil_arready``
-low, and ``axil_bvalid`` and ``axil_rvalid`` low, while it is asserted. The
-datapath keeps running and sees the reset values: every BAR is disabled, so
-every request routed by address becomes an Unsupported Request. Queued headers,
-credits, caps and counters are not affected. The slave accepts an address in
-the first cycle after the reset ends.
+reset values. An address or data word presented in the first cycle after the
+reset is held by its valid and taken at the end of ``e + 1``. The datapath
+keeps running and sees the reset values: every BAR is disabled, so every
+request routed by address becomes an Unsupported Request. Queued headers,
+credits, caps and counters are not affected.
 
 Requests that meet on one resource
 ----------------------------------
@@ -213,7 +230,7 @@ Requests that meet on one resource
 Case                                          Outcome
 ============================================  =================================
 stop event for a queue in the cycle in which  the pick stands; the header is
-the tile picks it                             one of the 11 that may follow
+the tile picks it                             one of the 8 that may follow
 go and stop for one queue in one cycle        only one event transfers a cycle
 enqueue into a queue whose last entry is      both complete; the new entry
 leaving in the same cycle                     becomes the head
