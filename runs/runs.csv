@@ -9,3 +9,5 @@ route-1-tile,2026-12-20,rtr_tile,detailed route,0.035,0.000,0.015,4,276,9713,,fi
 route-2-tile,2026-12-20,rtr_tile,GDS and views,0.081,0.000,0.009,0,0,9735,34816,extracted; cells include taps and memories; sign-off timing and layout fail in clocks (clock pin slew 102 ps at TT) and sdc (configuration)
 route-3-tile,2026-12-20,rtr_tile,GDS and views,0.076,0.000,0.012,0,0,9715,34553,extracted; memories on clock buffers of their own; sign-off setup 0.102 and hold 0.011; skew 12.5 ps; sdc fails on the configuration
 signoff-1-tile,2026-12-20,rtr_tile,whole sign-off,0.102,0.000,0.011,0,0,9715,34553,route-3 layout; SIGNOFF FAIL on mutants (8 of 30 caught) and sdc (configuration) and record; drc and lvs clean; IR 0.50%
+place-2-top,2026-12-20,rtr_top,detailed placement,-0.233,-28.921,0.015,,,131129,72254,head registers in the merge buffers; worse than place-1 rerun (-0.210 / -11.376); head registers removed afterwards; area and cells include the eight tiles
+place-3-top,2026-12-20,rtr_top,detailed placement,-0.758,-25.291,0.040,,,132665,,merge held in a placement region at the east end of the spine; worse than place-1; region not kept
