@@ -32,13 +32,19 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
 
-# port budgets of the tile, derived from the top's spine timing in the floorplan section
+# port budgets of the tile, derived from the top's spine timing in the floorplan section; the
+# clock port has a stronger driver than the data ports
+[[timing.port]]
+name = "core_clk"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
 [[timing.port]]
 name = "*"
 modes = ["func"]
 input_ns = [0.0, 0.700]
 output_ns = [0.0, 0.700]
-driver = "BUFx4_ASAP7_75t_R"
+driver = "BUFx2_ASAP7_75t_R"
 load_ff = 2
 
 # shift mode: scan ports and the functional ports against the 10 ns clock
@@ -47,5 +53,5 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
-driver = "BUFx4_ASAP7_75t_R"
+driver = "BUFx2_ASAP7_75t_R"
 load_ff = 2

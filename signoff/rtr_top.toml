@@ -11,7 +11,7 @@ gds = "build/flow/rtr_top/final.gds"
 name = "rtr_tile"
 lef = "build/flow/rtr_tile/abstract/rtr_tile.lef"
 gds = "build/flow/rtr_tile/final.gds"
-lib = { slow = "build/flow/rtr_tile/abstract/rtr_tile.slow.lib", fast = "build/flow/rtr_tile/abstract/rtr_tile.fast.lib" }
+lib = { slow = "build/flow/rtr_tile/abstract/rtr_tile.slow.lib", typical = "build/flow/rtr_tile/abstract/rtr_tile.typical.lib", fast = "build/flow/rtr_tile/abstract/rtr_tile.fast.lib" }
 report = "build/signoff/rtr_tile/report.json"
 
 [[macro]]
@@ -40,11 +40,40 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
 
-# drivers and loads of the block's ports, chosen in the floorplan section
+# budgets of the ports that the specification leaves to the block: the resets and, in the
+# functional mode, the scan ports, each half of its clock's period
+[[timing.port]]
+name = "core_rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.588]
+
+[[timing.port]]
+name = "ctl_rst_n"
+modes = ["func"]
+input_ns = [0.0, 1.176]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.588]
+output_ns = [0.0, 0.588]
+
+# drivers and loads of the block's ports, chosen in the floorplan section; the clock ports have
+# a stronger driver than the data ports
+[[timing.port]]
+name = "core_clk"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "ctl_clk"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 [[timing.port]]
 name = "*"
 modes = ["func"]
-driver = "BUFx4_ASAP7_75t_R"
+driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
@@ -52,5 +81,5 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
-driver = "BUFx4_ASAP7_75t_R"
+driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
