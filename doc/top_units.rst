@@ -23,8 +23,9 @@ Cycle  Unit            Work, registered at the end of the cycle
        rtr_dispatch    tile or the UR valid, with the shared header
 3      rtr_credit,     charge of the tile or UR queue, UR queue write, tile
        rtr_ur_queue    input register
-8      rtr_merge       tile output lane written into the merge buffer
-9      rtr_merge       arbitration into the output register
+8      rtr_merge       tile output lane written into the merge buffer, tile
+                       choice for cycle 9
+9      rtr_merge       class choice, chosen head into the output register
 10     port            ``hdr_out_valid_*`` high
 =====  ==============  ====================================================
 
@@ -151,7 +152,9 @@ UR queue
 entries, written from the dispatch register in cycle 3. An entry holds the
 header and sideband bits 30:0. A head leaves with sideband bit 31 set and
 function number 0. The non-posted head is offered only when no UR posted header
-that was written before it is still queued (see Merge ordering).
+that was written before it is still queued (see Merge ordering). That
+permission is kept in a flip-flop, set from the queue's state after each edge,
+because the merge reads it late in its cycle.
 
 The depth follows from the credit loop. A credit granted in cycle ``x`` is on
 the port in ``x + 1``, the header can arrive in ``x + 2`` and is charged at the
@@ -191,9 +194,30 @@ The output register is loaded in cycle ``t`` when it is empty or transfers in
 ``t``. Sources are the eight tile buffers and the UR queue of each class, in
 round robin: each class keeps a one-hot register of its last winner, and the
 next winner is the lowest requesting source above it, or the lowest requesting
-source when there is none above. A class may be chosen only when its
-registered ready is high and it has a request. When both classes may be
-chosen, the class other than the last one loaded is taken.
+source when there is none above. The UR queue ranks above tile 7, and after
+reset the last winner is the UR queue, so tile 0 goes first. A class may be
+chosen only when its registered ready is high and it has a request. When both
+classes may be chosen, the class other than the last one loaded is taken.
+
+The choice among the tiles is made one cycle early. In cycle ``t - 1`` each
+buffer gives, from the values its registers take at the end of the cycle,
+whether the head of each class may leave in ``t``. These values include the
+header written from the tile port in ``t - 1`` and the pop of ``t - 1``. The
+round robin runs on them with the last winner as it stands after the same
+edge, and registers for each class a one-hot tile choice, a bit that a tile
+requests, and a bit that the chosen tile goes before the UR queue. In cycle
+``t`` the output register takes the head of the chosen tile through an AND-OR
+of the registered choice. Only the class choice, a few gates on flip-flops,
+lies in front of the 166-bit select.
+
+A UR is written in cycle 3 from the dispatch register, which the merge does not
+see, so the UR queue joins the choice in cycle ``t`` itself. It is chosen when
+it requests and the registered bit does not put the chosen tile first. Its
+requests come from flip-flops (its counts and a registered permission of the
+non-posted head), and the class choice works on registered values alone. The
+result is the same cycle by cycle as an arbitration of all nine sources in
+cycle ``t``, and a header written into an empty buffer at the end of cycle 8
+is loaded into the output register at the end of cycle 9.
 
 A non-posted header that stays in the output register because its ready is low
 would block posted headers, so it steps aside. When a posted header may be
@@ -209,7 +233,10 @@ Register          Width           Contents
 ================  ==============  ===========================================
 output register   1 + 1 + 171     valid, class, function, sideband, header
 NP hold           1 + 171         valid and a non-posted header
-last winner       2 x 9           one-hot, for each class
+last winner       2 x 9           one-hot, for each class, reset to the UR
+                                  queue
+tile choice       2 x (8 + 2)     one-hot tile, a tile requests, the tile
+                                  goes before the UR queue
 last class        1               class last loaded, reset to non-posted so
                                   that posted goes first
 ready             2               registered ``hdr_out_ready_*``

@@ -32,16 +32,31 @@ module rtr_merge
   localparam int ENTRY_W = TILE_FUNC_W + SIDE_W - 1 + HDR_W;
   localparam int BUFFER_COUNT_W = $clog2(MERGE_DEPTH + 1);
 
-  logic [SOURCES-1:0]            request_p;
-  logic [SOURCES-1:0]            request_np;
-  logic [SOURCES-1:0][OUT_W-1:0] candidate_p;
-  logic [SOURCES-1:0][OUT_W-1:0] candidate_np;
+  logic [TILES-1:0]              request_next_p;
+  logic [TILES-1:0]              request_next_np;
+  logic [TILES-1:0][OUT_W-1:0]   candidate_p;
+  logic [TILES-1:0][OUT_W-1:0]   candidate_np;
+  logic                          ur_request_p;
+  logic                          ur_request_np;
+
+  logic [TILES-1:0]              select_p;
+  logic [TILES-1:0]              select_np;
+  logic                          tile_request_p;
+  logic                          tile_request_np;
+  logic                          ur_blocked_p;
+  logic                          ur_blocked_np;
+  logic                          choose_ur_p;
+  logic                          choose_ur_np;
   logic [SOURCES-1:0]            winner_p;
   logic [SOURCES-1:0]            winner_np;
   logic [SOURCES-1:0]            last_p;
   logic [SOURCES-1:0]            last_np;
+  logic [SOURCES-1:0]            last_next_p;
+  logic [SOURCES-1:0]            last_next_np;
   logic [SOURCES-1:0]            pop_p;
   logic [SOURCES-1:0]            pop_np;
+  logic [OUT_W-1:0]              tile_data_p;
+  logic [OUT_W-1:0]              tile_data_np;
   logic [OUT_W-1:0]              winner_data_p;
   logic [OUT_W-1:0]              winner_data_np;
 
@@ -66,23 +81,34 @@ module rtr_merge
   logic                          next_valid;
   logic                          next_class;
 
-  function automatic logic [SOURCES-1:0] round_robin(input logic [SOURCES-1:0] request, input logic [SOURCES-1:0] last);
-    logic [SOURCES-1:0] after_last;
-    logic [SOURCES-1:0] masked;
+  // Round robin over the tiles with the UR queue above tile 7. The tile part is the lowest
+  // tile requesting above the last winner, else the lowest tile, and the top bit tells
+  // whether that tile goes before a requesting UR queue.
+  function automatic logic [TILES:0] tile_round_robin(input logic [TILES-1:0] request, input logic [SOURCES-1:0] last);
+    logic [TILES-1:0] above;
+    logic [TILES-1:0] masked;
+    logic [TILES-1:0] lowest;
+    logic             blocked;
 
-    after_last = ~(last | (last - 1'b1));
-    masked = request & after_last;
+    above = ~(last[TILES-1:0] | (last[TILES-1:0] - 1'b1));
+    masked = request & above;
     if (masked != '0) begin
-      return masked & (~masked + 1'b1);
+      lowest = masked & (~masked + 1'b1);
+      blocked = 1'b1;
+    end else begin
+      lowest = request & (~request + 1'b1);
+      blocked = last[UR_SOURCE] && request != '0;
     end
-    return request & (~request + 1'b1);
+    return {blocked, lowest};
   endfunction
 
   // tile buffers, written straight from the tile ports
   for (genvar t = 0; t < TILES; t++) begin : g_tile
+    // the credit unit counts a tile's headers at its port, so these counts are not read
+    /* verilator lint_off UNUSEDSIGNAL */
     logic [BUFFER_COUNT_W-1:0] count_p;
     logic [BUFFER_COUNT_W-1:0] count_np;
-    logic                      np_clear;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic [ENTRY_W-1:0]        head_p;
     logic [ENTRY_W-1:0]        head_np;
 
@@ -100,21 +126,17 @@ module rtr_merge
       .pop_np(pop_np[t]),
       .count_p(count_p),
       .count_np(count_np),
-      .np_clear(np_clear),
+      .request_next({request_next_np[t], request_next_p[t]}),
       .head_p(head_p),
       .head_np(head_np)
     );
 
-    assign request_p[t] = count_p != '0;
-    assign request_np[t] = count_np != '0 && np_clear;
     assign candidate_p[t] = {FUNC_W'({TILE_W'(t), head_p[ENTRY_W-1 -: TILE_FUNC_W]}), 1'b0, head_p[HDR_W+SIDE_W-2:0]};
     assign candidate_np[t] = {FUNC_W'({TILE_W'(t), head_np[ENTRY_W-1 -: TILE_FUNC_W]}), 1'b0, head_np[HDR_W+SIDE_W-2:0]};
   end
 
-  assign request_p[UR_SOURCE] = ur_count[CLASS_P] != '0;
-  assign request_np[UR_SOURCE] = ur_count[CLASS_NP] != '0 && ur_np_clear;
-  assign candidate_p[UR_SOURCE] = ur_head_p;
-  assign candidate_np[UR_SOURCE] = ur_head_np;
+  assign ur_request_p = ur_count[CLASS_P] != '0;
+  assign ur_request_np = ur_count[CLASS_NP] != '0 && ur_np_clear;
 
   // ready registers
   always_ff @(posedge clk) begin
@@ -122,48 +144,65 @@ module rtr_merge
     ready_np <= hdr_out_ready_np;
   end
 
-  // class choice
+  // class choice, from flops only
   assign transfer = hdr_out_valid_p || hdr_out_valid_np;
   assign stalled = out_valid && !transfer;
 
-  assign go_p = ready_p && request_p != '0 && (!stalled || out_class == CLASS_NP);
-  assign go_np = ready_np && (hold_valid || request_np != '0) && !stalled;
+  assign go_p = ready_p && (tile_request_p || ur_request_p) && (!stalled || out_class == CLASS_NP);
+  assign go_np = ready_np && (hold_valid || tile_request_np || ur_request_np) && !stalled;
   assign pick_np = go_np && (!go_p || last_class == CLASS_P);
   assign pick_p = go_p && !pick_np;
 
   // a non-posted header that was not taken steps aside for a posted one
   assign swap = pick_p && stalled;
 
-  // source choice
-  assign winner_p = round_robin(request_p, last_p);
-  assign winner_np = round_robin(request_np, last_np);
+  // Tiles are chosen one cycle ahead, but a UR written in this cycle is seen only
+  // now, so the UR queue joins the registered tile choice here.
+  assign choose_ur_p = ur_request_p && !ur_blocked_p;
+  assign choose_ur_np = ur_request_np && !ur_blocked_np;
+  assign winner_p = choose_ur_p ? SOURCES'(1) << UR_SOURCE : SOURCES'(select_p);
+  assign winner_np = choose_ur_np ? SOURCES'(1) << UR_SOURCE : SOURCES'(select_np);
   assign pop_p = winner_p & {SOURCES{pick_p}};
   assign pop_np = winner_np & {SOURCES{pick_np && !hold_valid}};
 
+  // output data from the registered one-hot tile choice
   always_comb begin
-    winner_data_p = '0;
-    winner_data_np = '0;
-    for (int s = 0; s < SOURCES; s++) begin
-      winner_data_p |= candidate_p[s] & {OUT_W{winner_p[s]}};
-      winner_data_np |= candidate_np[s] & {OUT_W{winner_np[s]}};
+    tile_data_p = '0;
+    tile_data_np = '0;
+    for (int t = 0; t < TILES; t++) begin
+      tile_data_p |= candidate_p[t] & {OUT_W{select_p[t]}};
+      tile_data_np |= candidate_np[t] & {OUT_W{select_np[t]}};
     end
   end
 
+  assign winner_data_p = choose_ur_p ? ur_head_p : tile_data_p;
+  assign winner_data_np = choose_ur_np ? ur_head_np : tile_data_np;
+
+  // last winners, and the tile choice for the next cycle from the buffers after this edge
+  assign last_next_p = pick_p ? winner_p : last_p;
+  assign last_next_np = pick_np && !hold_valid ? winner_np : last_np;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      last_p <= '0;
-      last_np <= '0;
+      last_p <= SOURCES'(1) << UR_SOURCE;
+      last_np <= SOURCES'(1) << UR_SOURCE;
       last_class <= CLASS_NP;
+      select_p <= '0;
+      select_np <= '0;
+      tile_request_p <= 1'b0;
+      tile_request_np <= 1'b0;
+      ur_blocked_p <= 1'b0;
+      ur_blocked_np <= 1'b0;
     end else begin
-      if (pick_p) begin
-        last_p <= winner_p;
-      end
-      if (pick_np && !hold_valid) begin
-        last_np <= winner_np;
-      end
+      last_p <= last_next_p;
+      last_np <= last_next_np;
       if (pick_p || pick_np) begin
         last_class <= pick_np;
       end
+      {ur_blocked_p, select_p} <= tile_round_robin(request_next_p, last_next_p);
+      {ur_blocked_np, select_np} <= tile_round_robin(request_next_np, last_next_np);
+      tile_request_p <= request_next_p != '0;
+      tile_request_np <= request_next_np != '0;
     end
   end
 

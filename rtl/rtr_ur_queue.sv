@@ -19,8 +19,13 @@ module rtr_ur_queue
 
   localparam int ENTRY_W = SIDE_W - 1 + HDR_W;
 
-  logic [ENTRY_W-1:0] entry_p;
-  logic [ENTRY_W-1:0] entry_np;
+  logic [ENTRY_W-1:0]  entry_p;
+  logic [ENTRY_W-1:0]  entry_np;
+  // a posted head needs only its count
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic                request_next_p;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic                request_next_np;
 
   rtr_order_buffer #(
     .DEPTH(UR_DEPTH),
@@ -36,10 +41,20 @@ module rtr_ur_queue
     .pop_np(pop_np),
     .count_p(count_p),
     .count_np(count_np),
-    .np_clear(np_clear),
+    .request_next({request_next_np, request_next_p}),
     .head_p(entry_p),
     .head_np(entry_np)
   );
+
+  // The merge takes this queue into its choice late in the cycle, so the permission of
+  // the non-posted head comes from a flop.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      np_clear <= 1'b0;
+    end else begin
+      np_clear <= request_next_np;
+    end
+  end
 
   // an unsupported request leaves as function 0 with the sideband flag set
   assign head_p = {FUNC_W'(0), (SIDE_W'(1) << SIDE_UR_BIT) | SIDE_W'(entry_p[ENTRY_W-1:HDR_W]), entry_p[HDR_W-1:0]};
