@@ -59,13 +59,15 @@ for {set chain 0} {$chain < 36} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
-set_input_delay {*}$core -max 588 [get_ports scan_en]
+# The scan ports carry no functional data in this mode, and the tile's timing view keeps its
+# scan-input checks, so they get a budget of 200 ps that the wire to the farthest tile fits.
+set_input_delay {*}$core -max 200 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
-set_input_delay {*}$core -max 588 [get_ports $core_scan_in]
+set_input_delay {*}$core -max 200 [get_ports $core_scan_in]
 set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
-set_output_delay {*}$core -max 588 [get_ports $core_scan_out]
+set_output_delay {*}$core -max 200 [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
-set_input_delay {*}$ctl -max 1176 [get_ports {scan_in[36]}]
+set_input_delay {*}$ctl -max 200 [get_ports {scan_in[36]}]
 set_input_delay {*}$ctl -min 0 [get_ports {scan_in[36]}]
-set_output_delay {*}$ctl -max 1176 [get_ports {scan_out[36]}]
+set_output_delay {*}$ctl -max 200 [get_ports {scan_out[36]}]
 set_output_delay {*}$ctl -min 0 [get_ports {scan_out[36]}]

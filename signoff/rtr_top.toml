@@ -40,8 +40,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
 
-# budgets of the ports that the specification leaves to the block: the resets and, in the
-# functional mode, the scan ports, each half of its clock's period
+# budgets of the ports that the specification leaves to the block: the resets at half of their
+# clock's period, and in the functional mode the scan ports, which carry no data there
 [[timing.port]]
 name = "core_rst_n"
 modes = ["func"]
@@ -55,8 +55,8 @@ input_ns = [0.0, 1.176]
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.588]
-output_ns = [0.0, 0.588]
+input_ns = [0.0, 0.200]
+output_ns = [0.0, 0.200]
 
 # drivers and loads of the block's ports, chosen in the floorplan section; the clock ports have
 # a stronger driver than the data ports
