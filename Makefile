@@ -11,21 +11,24 @@ include model/model.mk
 include scripts/checks.mk
 
 # sign-off gates
-.PHONY: check-design check-early ci signoff-tile signoff-top
+.PHONY: check-design ci signoff signoff-tile signoff-top
 
 check-design:
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,mutants || exit 1; \
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/$$level.design || exit 1; \
 	done
 
-check-early: early-tile early-top
+# The top's early run reads the routed tile's timing views, so the tile is taken to its views first.
+ci: check-design place-tile equiv-tile check-floorplan early-tile views-tile early-top
 
-ci: check-design place-tile equiv-tile check-floorplan check-early
+# every level from its sources to GDS, the sign-off command on each, then the project's own checks
+signoff: signoff-top
+	$(MAKE) own-checks
 
-signoff-tile:
+signoff-tile: final-tile views-tile
 	signoff run signoff/rtr_tile.toml
 
-signoff-top: signoff-tile
+signoff-top: signoff-tile final-top
 	signoff run signoff/rtr_top.toml
 
 .PHONY: help
@@ -35,4 +38,4 @@ help:
 	@echo "make model           the Murphi models"
 	@echo "make place-tile      the tile through global placement"
 	@echo "make place-top       the top through global placement"
-	@echo "make signoff-top     sign-off of both levels"
+	@echo "make signoff         both levels to GDS, their sign-off and the own checks"
