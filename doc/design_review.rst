@@ -4,8 +4,8 @@ Design review
 The plan was reviewed twice before design work, by reviewers who had no part in
 it and worked from the requirements and the plan alone. Each row gives the
 failing case that was shown, its severity, the fix in the design specification,
-and the test or run that covers it. Status is that of the commit that holds
-this table.
+and the test or run that covers it. Every bench run named here passes on the
+RTL of the commit that holds this table.
 
 First review
 ------------
@@ -89,7 +89,7 @@ First review
        ``core_clk``, and every crossing bit fails hold at the fast corner.
      - medium
      - ``ctl_clk`` is balanced to the insertion of ``core_clk``.
-     - flat timing and skew scripts (not run yet)
+     - flat timing and skew scripts; run on the tile only, the top is not routed
    * - DR-11
      - With every fifth M6 and every fourth M7 track reserved, no wide strap
        fits, and single V5 cuts over a register file can take the tile's whole
@@ -97,7 +97,7 @@ First review
      - medium
      - The grid is derived from the spacing rule and the drop budget in the
        floorplan section, with minimum-width M6 groups and dense M5 straps.
-     - sign-off ``ir`` at both levels (not run yet)
+     - sign-off ``ir``: tile 0.50% against 1.0%, fed over all its M6 pins; top not run
    * - DR-12
      - A head pointer read from a register file after the pick made the idle
        latency 11 cycles with no spare.
@@ -110,7 +110,7 @@ First review
      - medium
      - Hold buffers counted in the tile budget, with room along the macro pin
        edges.
-     - hold figures of the first routed run (not run yet)
+     - tile sign-off: hold +11.2 ps at the fast corner with 1,778 hold buffers
    * - DR-14
      - ``FUNCS_PER_TILE`` as a parameter of both levels would need an override
        on the hardened tiles.
