@@ -123,6 +123,12 @@ must therefore send stop while it still has room for 8 headers of the class. A
 go event in cycle ``t`` lets the queue be picked from cycle ``t + 4``.
 Unsupported Requests carry function 0 and are never stopped by events.
 
+A function that stays stopped keeps its headers in its tile, so the tile's
+free cap of that class can fall to 0. The credit rule takes the smallest free
+cap over the tiles, so no credit of that class then returns for any function.
+The block relies on the event source to send go once the function can accept
+headers again.
+
 ``core_rst_n`` marks every function and class as stopped. Events that arrive
 while ``core_rst_n`` is asserted are ignored, and events are accepted from the
 first cycle after it ends. The event source must then send go for every

@@ -81,8 +81,8 @@ no loss or duplication      at each delivery the other headers of the
 credit bound                a charge beyond a tile's cap, a write into a full
                             UR queue or merge buffer, and a lane credit beyond
                             the merge depth are errors
-progress                    from every reachable state the checker must reach
-                            a goal: in the free mode every header delivered
+progress                    from every reachable state a goal state must be
+                            reachable: in the free mode every header delivered
                             with all credits back at the transaction layer,
                             with NP held every posted header delivered and all
                             posted credits back, with function 0 stopped every
@@ -184,6 +184,9 @@ share (one field a word, as with 128 functions), three or more consecutive
 picks of one queue (a queue holds at most two entries, and the third pick
 uses the same bypass as the second), the unused bits of the link and tail
 fields, and every timing figure. The requester hash is the requester ID.
+Reads of function 1 are left out to keep the run well inside five minutes. A
+run with plain reads of function 1 added reached 720,600 states in 190 s and
+found no error either.
 
 Decisions taken in the model:
 
@@ -204,8 +207,8 @@ Decisions taken in the model:
 Findings
 ~~~~~~~~
 
-Neither model finds a fault in the rules and the schedule as specified. Each
-check was seen to fail on a copy of its model with the guarding rule removed.
+Neither model finds a fault in the rules and the schedule as specified. On
+copies of the models with one rule removed each, the checks fail as follows.
 
 ==================================================  ======  ==================
 Rule removed                                        Model   Failing check
@@ -316,10 +319,10 @@ Both models were run with two threads on the project machine by
 =========  ===========  ============  ========  =======
 Model      States       Rules fired   Time      Result
 =========  ===========  ============  ========  =======
-rtr_msg    666,600      3,791,792     38 s      pass
-rtr_pipe   415,154      4,918,032     96 s      pass
+rtr_msg    666,600      3,791,792     35 s      pass
+rtr_pipe   415,154      4,918,032     106 s     pass
 =========  ===========  ============  ========  =======
 
-The states are explored in 16 s and 33 s. The rest of each run is the proof
-of the progress property. The machine was shared with other jobs, and times
-seen on it for the same models ranged over a factor of two.
+The states are explored in 14 s and 34 s. The rest of each run is the proof
+of the progress property. The machine was shared with other jobs, and
+repeated runs of the pipeline model took from 91 s to 106 s.

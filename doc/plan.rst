@@ -247,7 +247,11 @@ tile. The UR queues follow the same rule between UR P and UR NP.
 
 Both rules are conservative. A non-posted request also waits for posted
 requests of its function that arrived after it while an older one is still
-queued, and for picked posted requests of other functions of its tile.
+queued, and for picked posted requests of other functions of its tile. A
+function that receives a posted write in every cycle while its posted queue
+holds a backlog never empties that queue, so a read without its pass bit waits
+until the stream ends. The PCIe ordering rules allow the wait, but it is a
+known loss of fairness.
 
 Tile
 ----
