@@ -37,7 +37,13 @@ serves ``FUNCS = 8 * FUNCS_PER_TILE`` functions.
 and 28,137 at 128, against an estimate of 27,000. Most of the difference lies
 in the head and count flip-flops of 512 queues, the inverters that ASAP7's
 QN-only flip-flops need, and the head write multiplexers. The macros keep
-their sizes, so the banks hold 512 slots for 256 queues. Functions 0 to 3 are the physical
+their sizes, so the banks hold 512 slots for 256 queues.
+
+The top synthesizes to 49,329 cells against an estimate of 18,000. Its merge
+holds 8 tiles x 2 classes x 6 entries of 166 bits (15,936 flip-flops), which
+one tile needs to stream alone at one header a cycle through a credit loop of
+six cycles, and its two UR queues hold another 2,544 bits. The estimate of the
+plan came before that depth was set. Functions 0 to 3 are the physical
 functions (PFs) and every other function is a virtual function (VF). The tile
 of function ``f`` is ``f / FUNCS_PER_TILE`` and its index inside the tile is
 ``f % FUNCS_PER_TILE``.
@@ -105,20 +111,17 @@ Target ID     95:80        bus (95:88) and function (87:80) of
 A request is posted when it is a memory write (Type 00000 with Fmt[1] set) or
 a message (Type 10rrr). Every other request is non-posted.
 
-=====================  ===================  =====================================
-Type                   Request              Routing
-=====================  ===================  =====================================
-00000, 00001           memory read, write,  address, against the BARs
-                       read locked
-01100, 01101, 01110    AtomicOps            address, against the BARs
-00100                  configuration type 0 target ID
-10010                  message, by ID       target ID
-10001                  message, by address  address, against the BARs
-10011, 10100           broadcast and local  function 0
-                       messages
-any other              I/O, configuration   Unsupported Request
-                       type 1, others
-=====================  ===================  =====================================
+=====================  ==================================  ===========================
+Type                   Request                             Routing
+=====================  ==================================  ===========================
+00000, 00001           memory read, write, read locked     address, against the BARs
+01100, 01101, 01110    AtomicOps                           address, against the BARs
+00100                  configuration type 0                target ID
+10010                  message, by ID                      target ID
+10001                  message, by address                 address, against the BARs
+10011, 10100           broadcast and local messages        function 0
+any other              I/O, configuration type 1, others   Unsupported Request
+=====================  ==================================  ===========================
 
 Classification
 --------------
@@ -330,3 +333,11 @@ valid for each class. It keeps a credit counter for each class, set to
 gets one back with each ``tout_credit_*`` pulse. A class with no credit is not
 picked. The top adds the tile number to ``tout_func`` and counts each valid as
 a header that has left the tile, for the credit unit.
+
+.. include:: tile_schedule.rst
+
+.. include:: top_units.rst
+
+.. include:: model.rst
+
+.. include:: floorplan.rst
