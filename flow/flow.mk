@@ -22,6 +22,7 @@ TOP_RESULTS = $(TOP)/$(ORFS_RESULTS)/rtr_top/base
 .PHONY: synth-tile synth-top floorplan-tile place-tile abstract-tile floorplan-top place-top
 .PHONY: scan-tile cts-tile route-tile final-tile views-tile picture-tile
 .PHONY: equiv-tile early-tile early-top check-floorplan check-floorplan-tile check-floorplan-top
+.PHONY: scan-top cts-top route-top final-top picture-top
 
 # synthesis
 synth-tile: $(TILE)/synth/rtr_tile.v
@@ -117,15 +118,17 @@ $(TILE)/final.scan_chains.txt: $(TILE_RESULTS)/6_final.gds flow/common/scan_chai
 
 # the routed tile's views for the top: abstract, Liberty of each corner, pin order
 views-tile: $(TILE)/abstract/rtr_tile.lef $(TILE)/abstract/rtr_tile.slow.lib $(TILE)/abstract/rtr_tile.fast.lib \
-    $(TILE)/abstract/rtr_tile.pins
+    $(TILE)/abstract/rtr_tile.typical.lib $(TILE)/abstract/rtr_tile.pins
 
 abstract-tile: views-tile
 
-$(TILE)/abstract/rtr_tile.slow.lib $(TILE)/abstract/rtr_tile.fast.lib &: $(TILE)/final.slow.spef $(TILE)/final.fast.spef \
-    flow/common/timing_model.tcl constraints/rtr_tile.func.sdc
+# The typical view reads the slow corner's extraction, because the platform has one rule set.
+$(TILE)/abstract/rtr_tile.slow.lib $(TILE)/abstract/rtr_tile.fast.lib $(TILE)/abstract/rtr_tile.typical.lib &: \
+    $(TILE)/final.slow.spef $(TILE)/final.fast.spef flow/common/timing_model.tcl constraints/rtr_tile.func.sdc
 	mkdir -p $(TILE)/abstract
-	for corner in slow fast; do \
-	  VIEW_CORNER=$$corner STAGE=6_final SPEF=$(abspath $(TILE))/final.$$corner.spef VIEWS=$(abspath $(TILE))/abstract \
+	for corner in slow fast typical; do \
+	  spef=$$corner; [ $$corner = typical ] && spef=slow; \
+	  VIEW_CORNER=$$corner STAGE=6_final SPEF=$(abspath $(TILE))/final.$$spef.spef VIEWS=$(abspath $(TILE))/abstract \
 	    $(call orfs_script,rtr_tile,flow/common/timing_model.tcl,timing_model_$$corner) || exit 1; \
 	done
 
@@ -149,13 +152,13 @@ place-top: $(TOP)/placed.def $(TOP)/flow_checks.log
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP)/synth/rtr_top.v constraints/rtr_top.func.sdc flow/rtr_top/config.mk \
     flow/rtr_top/footprint.tcl flow/rtr_top/pdn.tcl flow/rtr_top/pdn_groups.tcl $(COMMON_SCRIPTS) \
-    $(TILE)/abstract/rtr_tile.lef
+    $(TILE)/abstract/rtr_tile.lef $(TILE)/abstract/rtr_tile.slow.lib $(TILE)/abstract/rtr_tile.fast.lib
 	$(call orfs,rtr_top,clean_floorplan floorplan)
 
 $(TOP)/floorplan.def: $(TOP_RESULTS)/2_floorplan.odb flow/common/export.tcl
 	STAGE=2_floorplan EXPORT=$(abspath $(TOP))/floorplan $(call orfs_script,rtr_top,flow/common/export.tcl,export_floorplan)
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb flow/common/padding.tcl
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb flow/common/padding.tcl flow/common/scan_stitch.tcl
 	$(call orfs,rtr_top,clean_place place)
 
 $(TOP)/placed.def: $(TOP_RESULTS)/3_place.odb flow/common/export.tcl
@@ -197,3 +200,71 @@ floorplan-rules:
 
 flow-rules:
 	$(call flow_checks,$(LEVEL),$(CHECK_DEF),$(CHECK_CONSTRAINTS),$(CHECK_DEF).flow_checks)
+
+# top scan chains, traced on the placed top and through the tiles' own chains
+scan-top: $(TOP)/scan_chains.txt
+
+$(TOP)/scan_chains.txt: $(TOP_RESULTS)/3_place.odb flow/common/scan_chains.tcl $(TILE)/final.scan_chains.txt
+	STAGE=3_place CHAINS=$(abspath $@).partial BLOCK_CHAINS=$(abspath $(TILE))/final.scan_chains.txt \
+	  $(call orfs_script,rtr_top,flow/common/scan_chains.tcl,scan_chains_place)
+	mv $@.partial $@
+
+# top clock tree, ctl_clk balanced to core_clk, and the repair after it
+cts-top: $(TOP)/cts.timing.rpt
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/rtr_top/cts_pre.tcl flow/rtr_top/cts_post.tcl \
+    flow/common/padding.tcl
+	$(call orfs,rtr_top,clean_cts cts)
+
+$(TOP)/cts.timing.rpt: $(TOP_RESULTS)/4_cts.odb flow/common/export.tcl
+	STAGE=4_cts REPORT_TIMING=1 EXPORT=$(abspath $(TOP))/cts $(call orfs_script,rtr_top,flow/common/export.tcl,export_cts)
+
+# top routing, held to the same floors as the tile's before detailed routing
+route-top: $(TOP_RESULTS)/5_route.odb
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/common/padding.tcl flow/rtr_top/fastroute.tcl
+	$(call orfs,rtr_top,clean_route grt)
+
+$(TOP)/grt.timing.rpt: $(TOP_RESULTS)/5_1_grt.odb flow/common/export.tcl
+	STAGE=5_1_grt REPORT_TIMING=1 PARASITICS=global_routing EXPORT=$(abspath $(TOP))/grt \
+	  SETUP_FLOOR=$(GLOBAL_ROUTE_SETUP_FLOOR) HOLD_FLOOR=$(GLOBAL_ROUTE_HOLD_FLOOR) \
+	  $(call orfs_script,rtr_top,flow/common/export.tcl,export_grt)
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP)/grt.timing.rpt
+	$(call orfs,rtr_top,route)
+
+# the routed top for sign-off, its GDS merged with the tile's
+final-top: $(TOP)/final.def $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.slow.spef $(TOP)/final.fast.spef \
+    $(TOP)/final.timing.rpt $(TOP)/final.rules $(TOP)/final.scan_chains.txt
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TILE)/final.gds flow/rtr_top/final_rc.tcl
+	$(call orfs,rtr_top,clean_finish finish)
+
+$(TOP)/final.def $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.slow.spef $(TOP)/final.fast.spef &: $(TOP_RESULTS)/6_final.gds
+	cp $(TOP_RESULTS)/6_final.def $(TOP)/final.def
+	cp $(TOP_RESULTS)/6_final.gds $(TOP)/final.gds
+	cp $(TOP_RESULTS)/6_final.v $(TOP)/final.v
+	cp $(TOP_RESULTS)/6_final.spef $(TOP)/final.slow.spef
+	cp $(TOP_RESULTS)/6_final.spef $(TOP)/final.fast.spef
+
+$(TOP)/final.timing.rpt: $(TOP)/final.slow.spef $(TOP)/final.fast.spef flow/common/export.tcl
+	STAGE=6_final WRITE_LAYOUT=0 REPORT_TIMING=1 PARASITICS=$(abspath $(TOP))/final EXPORT=$(abspath $(TOP))/final \
+	  $(call orfs_script,rtr_top,flow/common/export.tcl,export_final)
+
+$(TOP)/final.rules: $(TOP_RESULTS)/6_final.gds flow/common/route_rules.tcl
+	STAGE=6_final RULES=$(abspath $@).partial $(call orfs_script,rtr_top,flow/common/route_rules.tcl,route_rules)
+	mv $@.partial $@
+
+$(TOP)/final.scan_chains.txt: $(TOP_RESULTS)/6_final.gds flow/common/scan_chains.tcl $(TILE)/final.scan_chains.txt
+	STAGE=6_final CHAINS=$(abspath $@).partial BLOCK_CHAINS=$(abspath $(TILE))/final.scan_chains.txt \
+	  $(call orfs_script,rtr_top,flow/common/scan_chains.tcl,scan_chains_final)
+	mv $@.partial $@
+
+# a picture of the routed top, drawn by OpenROAD from the DEF
+picture-top: doc/top_layout.png
+
+doc/top_layout.png: $(TOP)/final.def flow/common/picture.tcl
+	DEF=$(abspath $<) PICTURE=$(abspath $@) PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
+	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/rtr_top/config.mk) \
+	  WORK_HOME=$(abspath $(TOP))/orfs OPENROAD_EXE=$(shell command -v $(OPENROAD)) NUM_CORES=$(NUM_CORES) \
+	  RUN_SCRIPT=$(abspath flow/common/picture.tcl) RUN_LOG_NAME_STEM=picture run

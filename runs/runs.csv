@@ -11,3 +11,11 @@ route-3-tile,2026-12-20,rtr_tile,GDS and views,0.076,0.000,0.012,0,0,9715,34553,
 signoff-1-tile,2026-12-20,rtr_tile,whole sign-off,0.102,0.000,0.011,0,0,9715,34553,route-3 layout; SIGNOFF FAIL on mutants (8 of 30 caught) and sdc (configuration) and record; drc and lvs clean; IR 0.50%
 place-2-top,2026-12-20,rtr_top,detailed placement,-0.233,-28.921,0.015,,,131129,72254,head registers in the merge buffers; worse than place-1 rerun (-0.210 / -11.376); head registers removed afterwards; area and cells include the eight tiles
 place-3-top,2026-12-20,rtr_top,detailed placement,-0.758,-25.291,0.040,,,132665,,merge held in a placement region at the east end of the spine; worse than place-1; region not kept
+place-4-top,2026-12-20,rtr_top,detailed placement,-0.197,-44.587,0.014,,,130791,67282,tile choice registered one cycle early in the merge; merge worst +0.001; worst is ctl_clk register-file write decode; core_clk worst -0.140 at tile scan inputs; area and cells include the eight tiles
+cts-1-top,2026-12-20,rtr_top,clock tree,-0.189,-47.153,-0.003,,,,,scan_en setup timed at 588 ps to 22600 scan enables (-1.887 before repair); ctl_clk 8 delay stages; 14705 hold buffers; global route stopped on 6 south pins over M7 supply tracks
+cts-2-top,2026-12-20,rtr_top,clock tree,0.005,0.000,-0.041,,,,,scan_en setup left to the shift mode; hold repair out of buffers at 14528; pin placer snapped 3 pins onto M7 supply tracks
+route-1-top,2026-12-20,rtr_top,global route,0.002,0.000,-0.011,9755,,,,figures after the tree; 1821 nets across x 145.9 um for 1758 tracks; worst gcells in the dead-end channel under the keep-out
+route-2-top,2026-12-20,rtr_top,global route,-0.218,-52.386,-0.018,0,,136171,,no overflow; stopped at the floor; flop insertion up to 867 ps and skew about 480 ps on global routes; 34424 hold buffers; area includes the eight tiles
+route-3-top,2026-12-20,rtr_top,detailed route,-0.199,-22.065,0.004,2,3,135696,,trial past the global-route floor; figures at global route; 3 M6 shorts between M7 port pins and tile supply wires stopped extraction; flop insertion 445 to 797 ps; area includes the eight tiles
+place-5-top,2026-12-20,rtr_top,detailed placement,-0.224,-35.169,0.012,,,132614,77314,head register in every merge buffer and UR queue; merge worst +0.069 (head load); core_clk worst -0.168 at hdr_out_data (output register placed in the west half); worst is ctl_clk register-file read data; area and cells include the eight tiles; reverted: 56,360 synthesized cells exceed the size bar
+route-4-top,2026-12-20,rtr_top,global route,-0.234,-64.106,-0.087,0,,,,25717 top registers; detailed routing stopped at 19166 violations in its fifth iteration; flop insertion 664 to 1101 ps on global routes; 38764 hold buffers

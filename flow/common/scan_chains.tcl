@@ -23,6 +23,8 @@ proc scan_loads {net} {
       set master [[$inst getMaster] getName]
       if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
         lappend found [list flop $iterm $inversions]
+      } elseif {[[$inst getMaster] isBlock] && [string match scan_in* [[$iterm getMTerm] getName]]} {
+        lappend found [list block $iterm $inversions]
       } elseif {[regexp {^(BUF|HB|INV)} $master -> kind]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -35,9 +37,23 @@ proc scan_loads {net} {
   return $found
 }
 
+# A hardened block's chains, from its own order file: the flops of each of its chains.
+set block_chains [dict create]
+if {[env_var_exists_and_non_empty BLOCK_CHAINS]} {
+  set input [open $::env(BLOCK_CHAINS)]
+  while {[gets $input line] >= 0} {
+    regexp {^(\d+) \d+ ([01]) (.*)$} $line -> chain parity name
+    dict lappend block_chains $chain [list $parity $name]
+  }
+  close $input
+}
+
 # Each chain is followed from its scan input, one flop at a time, to its scan output. The
 # order file gives each flop's position from the scan input and whether it holds the
-# complement of the bit that entered the chain.
+# complement of the bit that entered the chain. A chain that enters a hardened block takes
+# the block's chain of that scan input, whose flops are named INSTANCE/FLOP, and goes on from
+# the block's scan output of the same index. The block's own trace showed that chain to pass
+# its input unchanged.
 set faults {}
 set seen [dict create]
 set order [open $::env(CHAINS) w]
@@ -63,6 +79,27 @@ while {[set start [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
       break
     }
     set inst [$load getInst]
+    if {$kind eq "block"} {
+      if {![regexp {^scan_in\[(\d+)\]$} [[$load getMTerm] getName] -> inner]} {
+        lappend faults "chain $chain enters [$inst getName] on [[$load getMTerm] getName]"
+        break
+      }
+      if {![dict exists $block_chains $inner]} {
+        lappend faults "chain $chain enters [$inst getName], whose chain $inner is not known"
+        break
+      }
+      foreach flop [dict get $block_chains $inner] {
+        lassign $flop inner_parity name
+        incr position
+        puts $order "$chain $position [expr {($parity + $inner_parity) % 2}] [$inst getName]/$name"
+      }
+      set net [[$inst findITerm "scan_out\[$inner\]"] getNet]
+      if {$net eq "NULL"} {
+        lappend faults "chain $chain ends at [$inst getName], whose scan_out\[$inner\] is open"
+        break
+      }
+      continue
+    }
     incr position
     if {[dict exists $seen [$inst getName]]} {
       lappend faults "[$inst getName] is in chains [dict get $seen [$inst getName]] and $chain"

@@ -6,15 +6,17 @@ PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 export FLOW_SCRIPTS = $(PROJECT_DIR)/flow
 
 # netlist and constraints
-export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/flow/rtr_top/synth/rtr_top.v
+FLOW_BUILD ?= build/flow
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/$(FLOW_BUILD)/rtr_top/synth/rtr_top.v
 export CONSTRAINTS_DIR ?= $(PROJECT_DIR)/constraints
 export SDC_FILE = $(CONSTRAINTS_DIR)/rtr_top.func.sdc
+export FUNC_SDC_FILE = $(SDC_FILE)
 
 # libraries: every threshold, slow and fast corners, the tile by its abstract
 export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
-TILE_VIEWS = $(PROJECT_DIR)/build/flow/rtr_tile/abstract
+TILE_VIEWS = $(PROJECT_DIR)/$(FLOW_BUILD)/rtr_tile/abstract
 export ADDITIONAL_LEFS = $(TILE_VIEWS)/rtr_tile.lef
 export ADDITIONAL_LIBS = $(TILE_VIEWS)/rtr_tile.slow.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/rtr_tile.slow.lib
@@ -43,3 +45,30 @@ export PLACE_DENSITY = 0.40
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/common/padding.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/common/padding.tcl
 export SKIP_REPORT_METRICS = 1
+
+# The top's own flops form chains by clock domain, stitched by location once the cells are
+# spread. The tiles' chains pass straight from their ports.
+export SCAN_CHAIN_CLOCKS = core_clk {32 33 34 35} ctl_clk 36
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/common/scan_stitch.tcl
+
+# clock tree of RVT buffers reaching the tiles early by their own insertion, and timing repaired
+# against the constraints read again after it
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+export CTS_BUF_DISTANCE = 80
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/rtr_top/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/rtr_top/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
+
+# routing: clock trunks on M6 and M7, every fourth M7 track kept for the SoC, fill, and the
+# tile's GDS merged in with its register files as empty cells
+export MIN_CLK_ROUTING_LAYER = M6
+export RESERVED_TRACK_LAYER = M7
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/rtr_top/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/common/padding.tcl
+export ADDITIONAL_GDS = $(PROJECT_DIR)/$(FLOW_BUILD)/rtr_tile/final.gds
+export GDS_ALLOW_EMPTY = fake.*
+
+# report
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/rtr_top/final_rc.tcl

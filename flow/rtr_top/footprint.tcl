@@ -52,11 +52,15 @@ foreach layer {M1 M2 M3 M4 M5} {
   create_obstruction -region $keepout -layer $layer
 }
 
-# Rows through the keep-out are cut at its edges, so that no tap or rail lands inside it.
+# The channel under the keep-out can be left only on M6 and M7, so it takes no cells either.
+create_blockage -region [list [lindex $keepout 0] 0 [lindex $keepout 2] [lindex $keepout 1]]
+
+# Rows through the keep-out and under it are cut at its edges, so that no tap or rail lands
+# inside them.
 lassign [lmap value $keepout {expr {round($value * $units)}}] keepout_left keepout_bottom keepout_right keepout_top
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= $keepout_bottom || [$box yMin] >= $keepout_top} {
+  if {[$box yMin] >= $keepout_top} {
     continue
   }
   set site [$row getSite]
@@ -94,20 +98,58 @@ proc spread_pins {patterns edge layer_name low high} {
   set ports [lsort -dictionary -unique $ports]
 
   if {$edge in {west east}} {
-    set tracks [$grid getGridY]
+    set routing Y
   } else {
-    set tracks [$grid getGridX]
+    set routing X
+  }
+  set tracks [lsort -integer -unique [$grid getGridX]]
+  if {$routing eq "Y"} {
+    set tracks [lsort -integer -unique [$grid getGridY]]
+  }
+
+  # A port takes two tracks, so that every pin has a free track beside it. On a layer with
+  # reserved tracks the pin placer snaps pins to the first track of each period, which has a
+  # free track on either side, and the power grid's M7 groups fill every sixteenth period.
+  set tracks_per_port 2
+  if {[$grid getNumGridPatterns$routing] > 1} {
+    lassign [$grid getGridPattern$routing 0] origin count step
+    set tracks {}
+    for {set period 0} {$period < $count} {incr period} {
+      if {$layer_name ne "M7" || $period % 16} {
+        lappend tracks [expr {$origin + $period * $step}]
+      }
+    }
+    set tracks_per_port 1
+  }
+  # A north or south pin within 2 um of a tile's side drops to M6 over the tile to reach the
+  # channel, where the tile's own M6 supply wires leave it no room, so pins keep clear of them.
+  set sides {}
+  if {$routing eq "X"} {
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        lappend sides [expr {[[$inst getBBox] xMin] / $units}] [expr {[[$inst getBBox] xMax] / $units}]
+      }
+    }
   }
   set free {}
-  foreach track [lsort -integer -unique $tracks] {
+  foreach track $tracks {
     set position [expr {$track / $units}]
-    if {$position >= $low && $position <= $high} {
+    if {$position < $low || $position > $high} {
+      continue
+    }
+    set clear 1
+    foreach side $sides {
+      if {abs($position - $side) < 2.0} {
+        set clear 0
+      }
+    }
+    if {$clear} {
       lappend free $position
     }
   }
   set count [llength $ports]
-  if {$count * 2 > [llength $free]} {
-    error "$count ports need [expr {2 * $count}] $layer_name tracks on the $edge edge, [llength $free] are free"
+  if {$count * $tracks_per_port > [llength $free]} {
+    error "$count ports need [expr {$tracks_per_port * $count}] $layer_name tracks on the $edge edge, [llength $free] are free"
   }
 
   set index 0
