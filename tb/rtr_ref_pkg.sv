@@ -974,6 +974,9 @@ package rtr_ref_pkg;
     logic [127:0] out_data;
     logic [31:0] out_side;
 
+    // the output register holds its header until the next D2, and is unknown after a reset until then
+    bit out_loaded;
+
     bit reset_copy;
     tile_header_t input_header;
     tile_event_t input_event;
@@ -1019,6 +1022,7 @@ package rtr_ref_pkg;
       out_func = 0;
       out_data = '0;
       out_side = '0;
+      out_loaded = 1'b0;
       input_header.valid = 1'b0;
       input_event.valid = 1'b0;
       input_credit[0] = 1'b0;
@@ -1169,6 +1173,7 @@ package rtr_ref_pkg;
         out_func = d2.queue / 2;
         out_data = entry.data;
         out_side = entry.side;
+        out_loaded = 1'b1;
         free[entry.slot / BANK_DEPTH][entry.slot % BANK_DEPTH] = 1'b1;
         in_use--;
         if (!d2.last && !(d1.valid && d1.queue == d2.queue) && d2.queue % 2 == 1) begin

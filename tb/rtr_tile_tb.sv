@@ -77,6 +77,7 @@ module rtr_tile_tb;
   // expected outputs of the cycle before the one being driven
   bit expect_valid_p;
   bit expect_valid_np;
+  bit expect_loaded;
   int expect_func;
   logic [127:0] expect_data;
   logic [31:0] expect_side;
@@ -109,6 +110,9 @@ module rtr_tile_tb;
   // merge buffer entries of each class, and the chance that one is freed in a cycle
   int merge_held [2];
   int release_percent;
+
+  // entries freed one a cycle on demand, whatever release_percent says
+  int credit_pulses [2];
 
   logic seen_valid_p;
   logic seen_valid_np;
@@ -172,6 +176,7 @@ module rtr_tile_tb;
     check_outputs();
     expect_valid_p = model.out_valid_p;
     expect_valid_np = model.out_valid_np;
+    expect_loaded = model.out_loaded;
     expect_func = model.out_func;
     expect_data = model.out_data;
     expect_side = model.out_side;
@@ -212,9 +217,11 @@ module rtr_tile_tb;
     tfc_stop = flow.stop;
 
     for (int c = 0; c < 2; c++) begin
-      credit[c] = merge_held[c] > 0 && random.chance(release_percent);
+      credit[c] = merge_held[c] > 0 && (credit_pulses[c] > 0 || random.chance(release_percent));
       if (credit[c])
         merge_held[c]--;
+      if (credit[c] && credit_pulses[c] > 0)
+        credit_pulses[c]--;
     end
     tout_credit_p = credit[0];
     tout_credit_np = credit[1];
@@ -242,12 +249,18 @@ module rtr_tile_tb;
                      seen_func, expect_valid_p, expect_valid_np, expect_func));
       return;
     end
-    if (!seen_valid_p && !seen_valid_np)
-      return;
-
     // a header that left during a reset is not held by the merge, whose credits the reset restores
     if (reset_history[1:0] != 2'b00)
       return;
+
+    // the output register keeps the last header between loads
+    if (!seen_valid_p && !seen_valid_np) begin
+      if (expect_loaded && (seen_func !== TILE_FUNC_W'(expect_func) || seen_data !== expect_data ||
+                            seen_side !== expect_side))
+        fail($sformatf("idle tout function %0d side %h data %h, expected function %0d side %h data %h held",
+                       seen_func, seen_side, seen_data, expect_func, expect_side, expect_data));
+      return;
+    end
     if (seen_func !== TILE_FUNC_W'(expect_func) || seen_data !== expect_data || seen_side !== expect_side)
       fail($sformatf("tout function %0d side %h data %h, expected function %0d side %h data %h", seen_func, seen_side,
                      seen_data, expect_func, expect_side, expect_data));
@@ -299,13 +312,13 @@ module rtr_tile_tb;
     return flow;
   endfunction
 
-  task automatic go(int func, bit np);
+  function automatic void go(int func, bit np);
     event_queue.push_back(flow_event(func, np, 1'b0));
-  endtask
+  endfunction
 
-  task automatic stop(int func, bit np);
+  function automatic void stop(int func, bit np);
     event_queue.push_back(flow_event(func, np, 1'b1));
-  endtask
+  endfunction
 
   task automatic go_all(int funcs [$]);
     foreach (funcs[i]) begin
@@ -332,6 +345,64 @@ module rtr_tile_tb;
       tick();
   endtask
 
+  task automatic wait_events();
+    while (event_queue.size() != 0)
+      tick();
+  endtask
+
+  typedef int func_list_t [$];
+
+  function automatic func_list_t every_func();
+    func_list_t funcs;
+    for (int f = 0; f < FUNCS_PER_TILE; f++)
+      funcs.push_back(f);
+    return funcs;
+  endfunction
+
+  // count functions from first on, stride apart, so that a set covers every group of the picker
+  function automatic func_list_t spread(int first, int stride, int count);
+    func_list_t funcs;
+    for (int k = 0; k < count; k++)
+      funcs.push_back((first + k * stride) % FUNCS_PER_TILE);
+    return funcs;
+  endfunction
+
+  function automatic void shuffle(ref int items [$]);
+    for (int i = items.size() - 1; i > 0; i--) begin
+      int j;
+      int held;
+      j = random.below(i + 1);
+      held = items[i];
+      items[i] = items[j];
+      items[j] = held;
+    end
+  endfunction
+
+  function automatic logic [15:0] any_rid(logic [15:0] rids [$]);
+    return rids[random.below(rids.size())];
+  endfunction
+
+  // a go for every stopped queue that holds headers
+  function automatic void release_stopped();
+    for (int q = 0; q < 2 * FUNCS_PER_TILE; q++) begin
+      if (model.blocked[q] && model.queue[q].size() != 0)
+        go(q / 2, q % 2);
+    end
+  endfunction
+
+  task automatic wait_empty(int limit = 5000);
+    int waited;
+    waited = 0;
+    while (in_tile != 0 || inject.size() != 0) begin
+      tick();
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%0d headers still in the tile, %0d not sent", in_tile, inject.size()));
+        return;
+      end
+    end
+  endtask
+
   function automatic int queued(int func, bit np);
     return model.queue[2 * func + int'(np)].size();
   endfunction
@@ -345,17 +416,14 @@ module rtr_tile_tb;
     int waited;
     gen_on = 1'b0;
     release_percent = 100;
-    for (int q = 0; q < 2 * FUNCS_PER_TILE; q++) begin
-      if (model.blocked[q] && model.queue[q].size() != 0)
-        go(q / 2, q % 2);
-    end
-    wait_sent();
     waited = 0;
-    while (in_tile != 0) begin
+    while (in_tile != 0 || inject.size() != 0) begin
+      if (event_queue.size() == 0)
+        release_stopped();
       tick();
       waited++;
       if (waited > 5000) begin
-        fail($sformatf("%0d headers still in the tile", in_tile));
+        fail($sformatf("%0d headers still in the tile, %0d not sent", in_tile, inject.size()));
         return;
       end
     end
@@ -424,28 +492,42 @@ module rtr_tile_tb;
     gen_on = 1'b1;
     tick(400);
     drain();
+
+    // every queue: three headers in consecutive cycles into the idle queue, each meeting the pick of the one before
+    go_all(every_func());
+    for (int q = 0; q < 2 * FUNCS_PER_TILE; q++) begin
+      for (int k = 0; k < 3; k++)
+        send(q / 2, q % 2);
+      wait_sent();
+      tick(q % 4);
+    end
+    drain();
   endtask
 
-  // random traffic over many functions with merge back-pressure and flow-control events
+  // random traffic over changing sets of functions with merge back-pressure and flow-control events
   task automatic test_stream();
-    int funcs [$];
     start();
-    for (int f = 0; f < 24; f++)
-      funcs.push_back((f * 37 + 5) % FUNCS_PER_TILE);
-    go_all(funcs);
-    gen_funcs = funcs;
-    gen_rate = 100;
-    gen_p_percent = 60;
+    go_all(every_func());
     gen_rids = '{16'h0100, 16'h0101, 16'h2000, 16'h0001, 16'h0310};
     gen_ido_percent = 40;
-    gen_on = 1'b1;
-    for (int phase = 0; phase < 16; phase++) begin
-      release_percent = phase % 2 == 0 ? 100 : 20 + 5 * phase;
-      for (int i = 0; i < 40; i++) begin
+    for (int phase = 0; phase < 48; phase++) begin
+      gen_funcs.delete();
+      repeat (1 + random.below(phase % 4 == 0 ? 64 : 8))
+        gen_funcs.push_back(random.below(FUNCS_PER_TILE));
+      gen_p_percent = random.below(101);
+      gen_rate = 40 + random.below(61);
+      release_percent = phase % 3 == 0 ? 100 : 10 + random.below(90);
+      gen_on = 1'b1;
+      for (int i = 0; i < 24; i++) begin
         tick(1 + random.below(8));
         if (random.chance(60))
-          event_queue.push_back(flow_event(funcs[random.below(funcs.size())], random.chance(50), random.chance(50)));
+          event_queue.push_back(flow_event(gen_funcs[random.below(gen_funcs.size())], random.chance(50),
+                                           random.chance(50)));
       end
+
+      // the queues stopped in this phase restart together
+      if (phase % 2 == 1)
+        release_stopped();
     end
     drain();
   endtask
@@ -467,6 +549,49 @@ module rtr_tile_tb;
     go(41, 1'b0);
     tick(300);
     drain();
+
+    // every queue with a backlog that fills bank 0, released in random order. Each set of eight functions is
+    // one group of sixteen pick numbers, so that the picks inside a group see every pattern as it drains.
+    for (int group = 0; group < FUNCS_PER_TILE / 8; group++) begin
+      int order [$];
+      int depth;
+      func_list_t funcs;
+      funcs = spread(8 * group, 1, 8);
+      depth = (TILE_SLOT_CAP - 16) / (2 * funcs.size());
+      foreach (funcs[i]) begin
+        stop(funcs[i], 1'b0);
+        stop(funcs[i], 1'b1);
+      end
+      wait_events();
+      tick(2);
+      for (int k = 0; k < depth; k++) begin
+        foreach (funcs[i]) begin
+          order.push_back(2 * funcs[i]);
+          order.push_back(2 * funcs[i] + 1);
+        end
+      end
+      shuffle(order);
+      foreach (order[i])
+        send(order[i] / 2, order[i] % 2, 16'h0100 + 16'(random.below(3)), random.chance(50));
+      wait_sent();
+      order.delete();
+      foreach (funcs[i]) begin
+        order.push_back(2 * funcs[i]);
+        order.push_back(2 * funcs[i] + 1);
+      end
+      shuffle(order);
+      foreach (order[i]) begin
+        go(order[i] / 2, order[i] % 2);
+        tick(random.below(4));
+      end
+
+      // a few queues stopped again while they drain
+      tick(20);
+      for (int k = 0; k < 4; k++)
+        stop(order[k] / 2, order[k] % 2);
+      tick(10);
+      drain();
+    end
   endtask
 
   // every slot that the caps let the tile reach is written at least twice. The last slots of bank 1 would
@@ -510,6 +635,37 @@ module rtr_tile_tb;
       if (once != 0 || written < 2 * BANK_DEPTH - 8)
         fail($sformatf("%0d slots written, %0d of them only once", written, once));
     end
+
+    // function 0 takes each slot of bank 0 in turn while stopped queues hold the slots below it. Once it has
+    // left, two headers arrive at the idle tile: the first reuses its slot and the second must take the next.
+    for (int parity = 0; parity < 2; parity++) begin
+      int held;
+      start();
+      go(0, 1'b0);
+      wait_events();
+      held = 0;
+      if (parity == 1) begin
+        send(1 + random.below(FUNCS_PER_TILE - 1), random.chance(50));
+        held++;
+      end
+      wait_sent();
+      while (held + 2 <= TILE_SLOT_CAP) begin
+        int waited;
+        send(0, 1'b0);
+        wait_sent();
+        waited = 0;
+        while (in_tile > held && waited < 20) begin
+          tick();
+          waited++;
+        end
+        tick(2);
+        for (int k = 0; k < 2; k++)
+          send(1 + random.below(FUNCS_PER_TILE - 1), random.chance(50));
+        held += 2;
+        wait_sent();
+      end
+      drain();
+    end
   endtask
 
   // stop and go events in storms under traffic
@@ -527,6 +683,20 @@ module rtr_tile_tb;
         event_queue.push_back(flow_event(4, 1'b0, 1'b1));
         event_queue.push_back(flow_event(4, 1'b0, 1'b0));
       end
+    end
+    drain();
+
+    // a stop and a go for every queue while it takes headers, under traffic for every function
+    go_all(every_func());
+    gen_funcs = every_func();
+    gen_rate = 50;
+    gen_on = 1'b1;
+    for (int q = 0; q < 2 * FUNCS_PER_TILE; q++) begin
+      stop(q / 2, q % 2);
+      for (int k = 0; k < 3; k++)
+        send(q / 2, q % 2);
+      tick(4 + random.below(4));
+      go(q / 2, q % 2);
     end
     drain();
   endtask
@@ -561,14 +731,54 @@ module rtr_tile_tb;
     gen_on = 1'b1;
     tick(600);
     drain();
+
+    // every function alone, then eight neighbours at a time
+    for (int func = 0; func < FUNCS_PER_TILE; func++)
+      pass_cases('{func}, rids);
+    for (int group = 0; group < FUNCS_PER_TILE / 8; group++)
+      pass_cases(spread(8 * group, 1, 8), rids);
+  endtask
+
+  // Non-posted headers queued behind an empty posted queue, then a younger posted header that stays stopped,
+  // then non-posted headers that may pass it only with IDO and another requester. The non-posted queue is
+  // released first, so its picks follow the pass bits one at a time.
+  task automatic pass_cases(func_list_t funcs, logic [15:0] rids [$]);
+    logic [15:0] p_rid [$];
+    foreach (funcs[i]) begin
+      stop(funcs[i], 1'b0);
+      stop(funcs[i], 1'b1);
+    end
+    wait_events();
+    tick(2);
+    for (int k = 0; k < 2; k++) begin
+      foreach (funcs[i])
+        send(funcs[i], 1'b1, any_rid(rids), random.chance(50));
+    end
+    foreach (funcs[i]) begin
+      p_rid.push_back(any_rid(rids));
+      send(funcs[i], 1'b0, p_rid[i]);
+      if (random.chance(40))
+        send(funcs[i], 1'b0, random.chance(70) ? p_rid[i] : any_rid(rids));
+    end
+    for (int k = 0; k < 3; k++) begin
+      foreach (funcs[i])
+        send(funcs[i], 1'b1, random.chance(50) ? p_rid[i] : any_rid(rids), random.chance(70));
+    end
+    wait_sent();
+    foreach (funcs[i])
+      go(funcs[i], 1'b1);
+    tick(30);
+    foreach (funcs[i])
+      go(funcs[i], 1'b0);
+    wait_empty();
   endtask
 
   // merge credits withheld, trickled and returned one a cycle
   task automatic test_credits();
     int funcs [$];
     start();
+    go_all(every_func());
     funcs = '{1, 2, 70, 127 % FUNCS_PER_TILE};
-    go_all(funcs);
     gen_funcs = funcs;
     gen_rate = 100;
     gen_p_percent = 50;
@@ -586,6 +796,113 @@ module rtr_tile_tb;
       tick(random.below(20));
     end
     drain();
+
+    // every queue waiting for a credit, so that each returned credit is one round-robin step over all of them
+    release_percent = 0;
+    for (int c = 0; c < 2; c++) begin
+      for (int k = 0; k < MERGE_DEPTH; k++)
+        send(0, c);
+    end
+    for (int c = 1; c >= 0; c--) begin
+      for (int f = 0; f < FUNCS_PER_TILE; f++)
+        send(f, 1'(c));
+    end
+    while (inject.size() != 0 && in_tile < TILE_SLOT_CAP)
+      tick();
+    tick(10);
+    release_percent = 30;
+    tick(200);
+    drain();
+
+    // small random sets of queues, each filled while credits are withheld and then served in turn
+    for (int round = 0; round < 64; round++) begin
+      int order [$];
+      release_percent = 0;
+      repeat (2 + random.below(round % 2 == 0 ? 4 : 12)) begin
+        int q;
+        if (round % 4 == 1)
+          q = 16 * (round / 4) + random.below(16);
+        else
+          q = random.below(2 * FUNCS_PER_TILE);
+        order.push_back(q);
+        order.push_back(q);
+      end
+      shuffle(order);
+      foreach (order[i])
+        send(order[i] / 2, 1'(order[i] % 2), 16'h0100 + 16'(random.below(2)), 1'b1);
+      wait_sent();
+      tick(2);
+      release_percent = 30 + random.below(71);
+      wait_empty();
+    end
+    drain();
+
+    // With every merge entry held, each pick needs a credit that the bench frees on purpose. Every pair of pick
+    // numbers inside each block of sixteen, and pairs across blocks, is offered once with the round-robin
+    // pointer above both and once with it just below the lower one.
+    release_percent = 0;
+    for (int c = 0; c < 2; c++) begin
+      for (int k = 0; k < MERGE_DEPTH; k++)
+        send(FUNCS_PER_TILE - 1, 1'(c));
+    end
+    wait_empty();
+    for (int block = 2 * FUNCS_PER_TILE / 16 - 1; block >= 0; block--) begin
+      for (int high = 15; high > 0; high--) begin
+        for (int low = 0; low < high; low++)
+          pick_pair(16 * block + low, 16 * block + high);
+      end
+    end
+    for (int block = 0; block < 2 * FUNCS_PER_TILE / 16; block++) begin
+      for (int low = 0; low < 15; low++) begin
+        for (int high = low + 1; high < 16; high++) begin
+          if (block != 0 || low != 0) begin
+            pick_one(16 * block + low - 1);
+            pick_pair(16 * block + low, 16 * block + high);
+          end
+        end
+      end
+    end
+    for (int low_block = 0; low_block < 2 * FUNCS_PER_TILE / 16; low_block++) begin
+      for (int high_block = low_block + 1; high_block < 2 * FUNCS_PER_TILE / 16; high_block++) begin
+        int low;
+        low = 16 * low_block + random.below(16);
+        pick_one(2 * FUNCS_PER_TILE - 1);
+        pick_pair(low, 16 * high_block + random.below(16));
+        if (low != 0)
+          pick_one(low - 1);
+        pick_pair(low, 16 * high_block + random.below(16));
+      end
+    end
+    drain();
+  endtask
+
+  // one header in each queue, sent higher first, and one credit for each, freed once both are queued
+  task automatic pick_pair(int low, int high);
+    int waited;
+    send(high / 2, 1'(high % 2));
+    send(low / 2, 1'(low % 2));
+    wait_sent();
+    credit_pulses[low % 2]++;
+    credit_pulses[high % 2]++;
+    tick(2);
+    waited = 0;
+    while (queued(low / 2, 1'(low % 2)) + queued(high / 2, 1'(high % 2)) != 0 && waited < 40) begin
+      tick();
+      waited++;
+    end
+  endtask
+
+  task automatic pick_one(int queue_number);
+    int waited;
+    send(queue_number / 2, 1'(queue_number % 2));
+    wait_sent();
+    credit_pulses[queue_number % 2]++;
+    tick(2);
+    waited = 0;
+    while (queued(queue_number / 2, 1'(queue_number % 2)) != 0 && waited < 40) begin
+      tick();
+      waited++;
+    end
   endtask
 
   // reset under traffic, with a header and an event in each of the first cycles after it
@@ -614,7 +931,48 @@ module rtr_tile_tb;
       gen_on = 1'b1;
     end
     drain();
+
+    // a reset while bank 0 is full and every queue that holds headers is stopped, so that nothing is picked
+    // during it, after picks of a function in the middle of the picker
+    go_all('{FUNCS_PER_TILE / 2});
+    for (int k = 0; k < 3; k++)
+      send(FUNCS_PER_TILE / 2, 1'b0);
+    wait_empty();
+    for (int k = 0; k < TILE_SLOT_CAP; k++)
+      send(stopped_func(), random.chance(50));
+    wait_sent();
+    tick(4);
+    reset_tile(3);
+    tick(4);
+
+    // two queues eligible in the same cycle, one above and one below the picks before the reset: the first pick
+    // after it takes the lower
+    go(1, 1'b0);
+    send(FUNCS_PER_TILE - 3, 1'b0);
+    wait_sent();
+    wait_events();
+    tick(4);
+    go(FUNCS_PER_TILE - 3, 1'b0);
+    send(1, 1'b0);
+    wait_sent();
+    tick(10);
+
+    // bank 0 filled again after the reset
+    for (int k = 0; k < TILE_SLOT_CAP; k++)
+      send(stopped_func(), random.chance(50));
+    wait_sent();
+    tick(4);
+    drain();
   endtask
+
+  // a function above 15 that the reset test never starts before the last reset
+  function automatic int stopped_func();
+    int func;
+    func = 16 + random.below(FUNCS_PER_TILE - 16);
+    if (func == FUNCS_PER_TILE / 2 || func == FUNCS_PER_TILE - 3)
+      func = 17;
+    return func;
+  endfunction
 
   initial begin
     cycle = 0;
@@ -652,6 +1010,8 @@ module rtr_tile_tb;
     delivered_count = 0;
     merge_held[0] = 0;
     merge_held[1] = 0;
+    credit_pulses[0] = 0;
+    credit_pulses[1] = 0;
     expect_valid_p = 1'b0;
     expect_valid_np = 1'b0;
     gen_on = 1'b0;

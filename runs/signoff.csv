@@ -1,0 +1,13 @@
+name,figure,value
+rtr_tile,cell_area_um2,4870.36
+rtr_tile,core_area_um2,14254.3
+rtr_tile,die_area_um2,14784.1
+rtr_tile,excepted_endpoints,0
+rtr_tile,exceptions,2
+rtr_tile,hold_slack_ns,0.011247
+rtr_tile,period_ns,1.176
+rtr_tile,power_mw,49.3493
+rtr_tile,setup_slack_ns,0.101584
+rtr_tile,synth_cells,28132
+rtr_tile,timed_endpoints,28318
+rtr_tile,wire_length_um,231217
