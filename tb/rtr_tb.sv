@@ -1061,6 +1061,75 @@ module rtr_tb;
     latency = int'(deliveries[0].cycle - sent);
   endtask
 
+  // Every queue of one tile, 64 functions at a time. Two non-posted headers and then two posted ones
+  // go to each stopped function, which fills bank 0 of the tile and takes both classes to their caps. After the
+  // non-posted queues restart, three more non-posted headers follow, and only the last may not pass the
+  // stopped posted ones.
+  task automatic sweep_tile(int tile);
+    logic [15:0] requester_a;
+    logic [15:0] requester_b;
+    logic [15:0] requester_c;
+    requester_a = 16'h0208;
+    requester_b = 16'h0310;
+    requester_c = 16'h0420;
+    for (int part = 0; part < FUNCS_PER_TILE / 64; part++) begin
+      int funcs [$];
+      int wrong;
+      for (int k = 0; k < 64; k++)
+        funcs.push_back(func_of(tile, 64 * part + k));
+
+      // each stop acts before the first header of its queue can be picked
+      foreach (funcs[i]) begin
+        stop(funcs[i], 1'b0);
+        stop(funcs[i], 1'b1);
+        send(funcs[i], 1'b1, requester_b, chance(50), chance(50));
+        send(funcs[i], 1'b1, requester_c);
+        send(funcs[i], 1'b0, requester_a, chance(50), chance(50));
+        send(funcs[i], 1'b0, requester_a);
+      end
+      wait_sent();
+      tick(30);
+      wrong = 0;
+      foreach (funcs[i]) begin
+        if (model.pending_of(funcs[i], 0) != 2 || model.pending_of(funcs[i], 1) != 2)
+          wrong++;
+      end
+      if (wrong != 0)
+        fail($sformatf("tile %0d: %0d stopped functions do not hold their two posted and two non-posted headers",
+                       tile, wrong));
+      for (int c = 0; c < 2; c++) begin
+        if (model.held[c] + model.in_tile[tile][c] != model.cap[tile][c])
+          fail($sformatf("tile %0d class %0d: %0d headers inside and %0d credits held, cap %0d", tile, c,
+                         model.in_tile[tile][c], model.held[c], model.cap[tile][c]));
+      end
+
+      foreach (funcs[i]) begin
+        go(funcs[i], 1'b1);
+        send(funcs[i], 1'b1, requester_b, 1'b1);
+        send(funcs[i], 1'b1, requester_c, 1'b1, chance(50));
+        if (chance(50))
+          send(funcs[i], 1'b1, requester_a, 1'b1);
+        else
+          send(funcs[i], 1'b1, requester_b, 1'b0, chance(50));
+      end
+      wait_sent();
+      for (int waited = 0; model.in_tile[tile][1] > funcs.size() && waited < 400; waited++)
+        tick();
+      tick(40);
+      wrong = 0;
+      foreach (funcs[i]) begin
+        if (model.pending_of(funcs[i], 0) != 2 || model.pending_of(funcs[i], 1) != 1)
+          wrong++;
+      end
+      if (wrong != 0)
+        fail($sformatf("tile %0d: %0d functions do not hold exactly the one non-posted header that may not pass",
+                       tile, wrong));
+      foreach (funcs[i])
+        go(funcs[i], 1'b0);
+      drain();
+    end
+  endtask
+
   // runs
 
   task automatic test_workload();
@@ -1689,7 +1758,52 @@ module rtr_tb;
     end
     go_all(gen_funcs);
     drain();
+
+    // every queue of the first four tiles
+    for (int t = 0; t < TILES / 2; t++)
+      sweep_tile(t);
     check_counters();
+  endtask
+
+  // Each BAR alone, with headers at both ends of its window and just outside it. A VF BAR covers three VFs.
+  task automatic bar_edges();
+    int funcs [$];
+    for (int p = 0; p < PFS; p++) begin
+      for (int b = 0; b < BARS_PER_PF; b++)
+        axi_write(bar_addr(p, b, 2), 32'd0);
+      axi_write(vf_count_addr(p), 32'd3);
+      axi_write(vf_offset_addr(p), 32'(PFS + 3 * p));
+    end
+    axi_sync();
+    for (int f = 0; f < PFS * 4; f++)
+      funcs.push_back(f);
+    go_all(funcs);
+    for (int p = 0; p < PFS; p++) begin
+      for (int b = 0; b < BARS_PER_PF; b++) begin
+        int size;
+        logic [63:0] base;
+        logic [63:0] window;
+        logic [63:0] addresses [$];
+        size = b < PF_BARS ? 12 + random_below(29) : 12 + random_below(19);
+        base = chance(30) ? 64'(random32()) : random64() >> 1;
+        base = base >> size << size;
+        window = (b < PF_BARS ? 64'd1 : 64'd3) << size;
+        axi_write(bar_addr(p, b, 0), base[31:0]);
+        axi_write(bar_addr(p, b, 1), base[63:32]);
+        axi_write(bar_addr(p, b, 2), 32'(size));
+        axi_sync();
+        addresses = '{base, base + (window >> 1), base + window - 64'd4, base + window};
+        if (base >= 64'd4)
+          addresses.push_back(base - 64'd4);
+        foreach (addresses[i])
+          send_raw(make_header(chance(50) ? KIND_MWR : KIND_MRD, addresses[i], '0, 16'h0100, 1'b0, 1'b0));
+        wait_sent();
+        tick(6);
+        axi_write(bar_addr(p, b, 2), 32'd0);
+        axi_sync();
+      end
+    end
+    drain();
   endtask
 
   task automatic test_ur_axi();
@@ -1854,6 +1968,7 @@ module rtr_tb;
     end
     gen_off();
     drain();
+    bar_edges();
     check_counters();
   endtask
 
@@ -1957,6 +2072,10 @@ module rtr_tb;
     expect_held(funcs[0], 1'b0, 1, "after core reset");
     go_all(funcs);
     drain();
+
+    // every queue of the last four tiles
+    for (int t = TILES / 2; t < TILES; t++)
+      sweep_tile(t);
     check_counters();
   endtask
 
