@@ -15,8 +15,9 @@ standard cells between them.
 
 ## Status
 
-Not signed off, and the RTL is not frozen. The tile is routed and passes every
-layout, timing, drc and lvs check of the sign-off command (run signoff-1-tile).
+Not signed off as a block, and the RTL is not frozen. The tile is signed off:
+the sign-off command gives SIGNOFF PASS on the routed tile (run
+signoff-2-tile).
 The top is placed, and its placed setup slack at the slow corner misses the
 placement target by 138 ps. A trial route of the top reached detailed routing
 with a clock tree that misses its insertion and skew targets. Figures below are
@@ -27,17 +28,18 @@ recorded in runs/.
 | --- | --- | --- | --- |
 | Throughput | 850 M/s | 850 M/s | bench `workload` |
 | Idle latency | 11 cycles | 10 cycles | bench `latency` |
-| Tile setup, slow corner | 0 ps | +101.6 ps | signoff-1-tile |
-| Tile hold, fast corner | 0 ps | +11.2 ps | signoff-1-tile |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS | signoff-2-tile |
+| Tile setup, slow corner | 0 ps | +101.6 ps | signoff-2-tile |
+| Tile hold, fast corner | 0 ps | +11.2 ps | signoff-2-tile |
 | Tile clock skew | 80 ps | 12.5 ps at flops, 46.9 ps with the memories | signoff-1-tile, own check |
 | Tile insertion delay | 350 ps | 230 ps mean, 271.7 ps latest | signoff-1-tile, own check |
 | Tile static IR drop | 1.0% | 0.50%, fed over all M6 pins | signoff-1-tile |
 | Tile rule counts: clock layers, padding, M6 tracks | 0 | 0, 0, 0 | route-3-tile |
 | Tile SLVT share | 35% | 0.5% | route-3-tile |
 | Tile utilization at RTL freeze | 52% | 52.1% (open) | own check on route-3-tile |
-| Tile mutants caught | 85% / 70% | 90% / 100% | mut_tile_2 |
+| Tile mutants caught | 85% / 70% | 90% / 100% | signoff-2-tile |
 | Top placed setup, slow corner | -59 ps | -197.1 ps (open) | place-4-top |
-| Top mutants caught | 85% / 70% | 53% / 30% (open) | mut_top_0 |
+| Top mutants caught | 85% / 70% | 90% / 85% | mut_top_1 |
 | Top insertion and skew | 600 ps / 100 ps | 797 ps / 353 ps (open) | route-3-top, trial |
 | M7 reservation at the top | 0 | not measured | |
 | Block outline | about 2:1 | 569.952 x 285.536 um | place-1-top |
