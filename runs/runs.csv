@@ -20,3 +20,4 @@ route-3-top,2026-12-20,rtr_top,detailed route,-0.199,-22.065,0.004,2,3,135696,,t
 place-5-top,2026-12-20,rtr_top,detailed placement,-0.224,-35.169,0.012,,,132614,77314,head register in every merge buffer and UR queue; merge worst +0.069 (head load); core_clk worst -0.168 at hdr_out_data (output register placed in the west half); worst is ctl_clk register-file read data; area and cells include the eight tiles; reverted: 56,360 synthesized cells exceed the size bar
 route-4-top,2026-12-20,rtr_top,global route,-0.234,-64.106,-0.087,0,,,,25717 top registers; detailed routing stopped at 19166 violations in its fifth iteration; flop insertion 664 to 1101 ps on global routes; 38764 hold buffers
 signoff-2-tile,2026-12-20,rtr_tile,whole sign-off,0.102,0.000,0.011,0,0,14784,28132,route-3 layout; SIGNOFF PASS on the second run after the record; mutants 27 of 30 and 20 of 20
+mutants-1,2026-12-20,both,mutants,,,,,,,,tile 27 of 30 and 20 of 20; top 27 of 30 and 17 of 20; from 12/5 and 16/6 with the benches as first written

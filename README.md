@@ -39,7 +39,7 @@ recorded in runs/.
 | Tile utilization at RTL freeze | 52% | 52.1% (open) | own check on route-3-tile |
 | Tile mutants caught | 85% / 70% | 90% / 100% | signoff-2-tile |
 | Top placed setup, slow corner | -59 ps | -197.1 ps (open) | place-4-top |
-| Top mutants caught | 85% / 70% | 90% / 85% | mut_top_1 |
+| Top mutants caught | 85% / 70% | 90% / 85% | mutants-1 |
 | Top insertion and skew | 600 ps / 100 ps | 797 ps / 353 ps (open) | route-3-top, trial |
 | M7 reservation at the top | 0 | not measured | |
 | Block outline | about 2:1 | 569.952 x 285.536 um | place-1-top |
