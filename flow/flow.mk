@@ -108,7 +108,7 @@ $(TILE)/final.timing.rpt: $(TILE)/final.slow.spef $(TILE)/final.fast.spef flow/c
 	STAGE=6_final WRITE_LAYOUT=0 REPORT_TIMING=1 PARASITICS=$(abspath $(TILE))/final EXPORT=$(abspath $(TILE))/final \
 	  $(call orfs_script,rtr_tile,flow/common/export.tcl,export_final)
 
-$(TILE)/final.rules: $(TILE_RESULTS)/6_final.gds flow/common/route_rules.tcl
+$(TILE)/final.rules: $(TILE_RESULTS)/6_final.gds flow/common/route_rules.tcl flow/common/padding_rule.tcl
 	STAGE=6_final RULES=$(abspath $@).partial $(call orfs_script,rtr_tile,flow/common/route_rules.tcl,route_rules)
 	mv $@.partial $@
 
@@ -185,10 +185,10 @@ early-top: $(TOP)/synth/rtr_top.v
 check-floorplan: check-floorplan-tile
 	for fault in tests/faults/*.sh; do $$fault || exit 1; done
 
-check-floorplan-tile: $(TILE)/placed.def scripts/check_floorplan.tcl
+check-floorplan-tile: $(TILE)/placed.def scripts/check_floorplan.tcl flow/common/padding_rule.tcl
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) floorplan-rules LEVEL=rtr_tile CHECK_DEF=$(TILE)/placed.def
 
-check-floorplan-top: $(TOP)/placed.def scripts/check_floorplan.tcl
+check-floorplan-top: $(TOP)/placed.def scripts/check_floorplan.tcl flow/common/padding_rule.tcl
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) floorplan-rules LEVEL=rtr_top CHECK_DEF=$(TOP)/placed.def
 
 # either check on other inputs, as the fault cases give them
@@ -251,7 +251,7 @@ $(TOP)/final.timing.rpt: $(TOP)/final.slow.spef $(TOP)/final.fast.spef flow/comm
 	STAGE=6_final WRITE_LAYOUT=0 REPORT_TIMING=1 PARASITICS=$(abspath $(TOP))/final EXPORT=$(abspath $(TOP))/final \
 	  $(call orfs_script,rtr_top,flow/common/export.tcl,export_final)
 
-$(TOP)/final.rules: $(TOP_RESULTS)/6_final.gds flow/common/route_rules.tcl
+$(TOP)/final.rules: $(TOP_RESULTS)/6_final.gds flow/common/route_rules.tcl flow/common/padding_rule.tcl
 	STAGE=6_final RULES=$(abspath $@).partial $(call orfs_script,rtr_top,flow/common/route_rules.tcl,route_rules)
 	mv $@.partial $@
 

@@ -95,35 +95,8 @@ rule scan_flops [expr {$plain == 0 && $scan > 0}] "$scan scan flops, $plain plai
 rule scan_enable [expr {$enabled == $scan}] "$enabled of $scan scan enables follow scan_en through buffers"
 
 # one site of padding beside scan flops and cells with five or more signal pins
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set by_row [dict create]
-foreach inst $cells {
-  lassign [$inst getLocation] x y
-  dict lappend by_row $y [list $x [expr {$x + [[$inst getMaster] getWidth]}] $inst]
-}
-set padded 0
-set crowded {}
-dict for {y row} $by_row {
-  set row [lsort -integer -index 0 $row]
-  for {set index 0} {$index < [llength $row]} {incr index} {
-    lassign [lindex $row $index] left right inst
-    set signals 0
-    foreach mterm [[$inst getMaster] getMTerms] {
-      if {[$mterm getSigType] ni {POWER GROUND}} {
-        incr signals
-      }
-    }
-    if {$signals < 5} {
-      continue
-    }
-    incr padded
-    if {$index > 0 && $left - [lindex $row [expr {$index - 1}] 1] < $site_width} {
-      lappend crowded [$inst getName]
-    } elseif {$index < [llength $row] - 1 && [lindex $row [expr {$index + 1}] 0] - $right < $site_width} {
-      lappend crowded [$inst getName]
-    }
-  }
-}
+source $::env(FLOW_SCRIPTS)/common/padding_rule.tcl
+lassign [padding_crowding $cells] padded crowded
 rule padding [expr {[llength $crowded] == 0}] \
   "[llength $crowded] of $padded padded cells lack a free site beside them [lrange $crowded 0 2]"
 

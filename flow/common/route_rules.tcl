@@ -244,38 +244,15 @@ rule clock_layers [dict size $low_trunks] \
     [expr {$access_length / $units}]]
 
 # one free site beside scan flops and cells of five or more signal pins, fill aside
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set by_row [dict create]
+source $::env(FLOW_SCRIPTS)/common/padding_rule.tcl
+set cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isCore] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  dict lappend by_row $y [list $x [expr {$x + [$master getWidth]}] $inst]
-}
-set padded 0
-set crowded {}
-dict for {y row} $by_row {
-  set row [lsort -integer -index 0 $row]
-  for {set index 0} {$index < [llength $row]} {incr index} {
-    lassign [lindex $row $index] left right inst
-    set signals 0
-    foreach mterm [[$inst getMaster] getMTerms] {
-      if {[$mterm getSigType] ni {POWER GROUND}} {
-        incr signals
-      }
-    }
-    if {$signals < 5} {
-      continue
-    }
-    incr padded
-    if {($index > 0 && $left - [lindex $row [expr {$index - 1}] 1] < $site_width) ||
-        ($index < [llength $row] - 1 && [lindex $row [expr {$index + 1}] 0] - $right < $site_width)} {
-      lappend crowded [$inst getName]
-    }
+  if {[$master isCore] && ![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+    lappend cells $inst
   }
 }
+lassign [padding_crowding $cells] padded crowded
 rule padding [llength $crowded] "of $padded padded cells lack a free site beside them [lrange $crowded 0 2]"
 
 set rules [open $::env(RULES) w]
