@@ -1,6 +1,20 @@
 FLOW_BUILD = build/flow
 ORFS_RESULTS = orfs/results/asap7
 
+# A stage is redone when the content of an input changes, not its date. Each rule reads its
+# inputs through stamps, files that hold an input's checksum and are rewritten only when it
+# changes; a new stamp takes the date of its input.
+STAMPS = $(FLOW_BUILD)/stamps
+stamp = $(patsubst %,$(STAMPS)/%.md5,$(1))
+
+$(STAMPS)/%.md5: % FORCE
+	@mkdir -p $(@D); md5sum < $< > $@.new; \
+	if [ ! -f $@ ]; then mv $@.new $@; touch -r $< $@; elif cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+.PRECIOUS: $(STAMPS)/%.md5
+
 RTL_PACKAGE = rtl/rtr_pkg.sv
 RTL_SOURCES = $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv)))
 TILE_RTL_SOURCES = $(shell python3 -c 'import json; print(*json.load(open("designs/rtr_tile.json"))["files"])')
@@ -28,91 +42,99 @@ TOP_RESULTS = $(TOP)/$(ORFS_RESULTS)/rtr_top/base
 synth-tile: $(TILE)/synth/rtr_tile.v
 synth-top: $(TOP)/synth/rtr_top.v
 
-$(TILE)/synth/rtr_tile.v: $(TILE_RTL_SOURCES) constraints/rtr_tile.func.sdc tools/synth.tcl
+$(TILE)/synth/rtr_tile.v : $(call stamp,$(TILE_RTL_SOURCES) constraints/rtr_tile.func.sdc tools/synth.tcl)
 	$(call synthesize,rtr_tile,$(TILE)/synth,constraints/rtr_tile.func.sdc,,$(RTL_SOURCES))
 
-$(TOP)/synth/rtr_top.v: $(RTL_SOURCES) constraints/rtr_top.func.sdc tools/synth.tcl
+$(TOP)/synth/rtr_top.v : $(call stamp,$(RTL_SOURCES) constraints/rtr_top.func.sdc tools/synth.tcl)
 	$(call synthesize,rtr_top,$(TOP)/synth,constraints/rtr_top.func.sdc,rtr_tile,$(RTL_SOURCES))
 
 # tile floorplan and placement
 floorplan-tile: $(TILE)/floorplan.def
 place-tile: $(TILE)/placed.def $(TILE)/flow_checks.log
 
-$(TILE_RESULTS)/2_floorplan.odb: $(TILE)/synth/rtr_tile.v constraints/rtr_tile.func.sdc flow/rtr_tile/config.mk \
-    flow/rtr_tile/footprint.tcl flow/rtr_tile/pdn.tcl flow/rtr_tile/pdn_groups.tcl flow/rtr_tile/fastroute.tcl $(COMMON_SCRIPTS)
+$(TILE_RESULTS)/2_floorplan.odb : $(call stamp,$(TILE)/synth/rtr_tile.v constraints/rtr_tile.func.sdc \
+    flow/rtr_tile/config.mk flow/rtr_tile/footprint.tcl flow/rtr_tile/pdn.tcl flow/rtr_tile/pdn_groups.tcl \
+    flow/rtr_tile/fastroute.tcl $(COMMON_SCRIPTS))
 	$(call orfs,rtr_tile,clean_floorplan floorplan)
 
-$(TILE)/floorplan.def: $(TILE_RESULTS)/2_floorplan.odb flow/common/export.tcl
+$(TILE)/floorplan.def : $(call stamp,$(TILE_RESULTS)/2_floorplan.odb flow/common/export.tcl)
 	STAGE=2_floorplan EXPORT=$(abspath $(TILE))/floorplan $(call orfs_script,rtr_tile,flow/common/export.tcl,export_floorplan)
 
-$(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/2_floorplan.odb flow/common/padding.tcl flow/common/scan_stitch.tcl
+$(TILE_RESULTS)/3_place.odb : $(call stamp,$(TILE_RESULTS)/2_floorplan.odb flow/common/padding.tcl \
+    flow/common/scan_stitch.tcl flow/rtr_tile/config.mk)
 	$(call orfs,rtr_tile,clean_place place)
 
-$(TILE)/placed.def: $(TILE_RESULTS)/3_place.odb flow/common/export.tcl
+$(TILE)/placed.def : $(call stamp,$(TILE_RESULTS)/3_place.odb flow/common/export.tcl)
 	STAGE=3_place REPORT_TIMING=1 EXPORT=$(abspath $(TILE))/placed $(call orfs_script,rtr_tile,flow/common/export.tcl,export_place)
 
-$(TILE)/flow_checks.log: $(TILE)/placed.def flow/common/flow_checks.tcl constraints/rtr_tile.func.sdc constraints/rtr_tile.shift.sdc
+$(TILE)/flow_checks.log : $(call stamp,$(TILE)/placed.def flow/common/flow_checks.tcl \
+    constraints/rtr_tile.func.sdc constraints/rtr_tile.shift.sdc)
 	$(call flow_checks,rtr_tile,$(TILE)/placed.def,$(abspath constraints),$@)
 
 # tile scan chains, traced on the placed tile
 scan-tile: $(TILE)/scan_chains.txt
 
-$(TILE)/scan_chains.txt: $(TILE_RESULTS)/3_place.odb flow/common/scan_chains.tcl
+$(TILE)/scan_chains.txt : $(call stamp,$(TILE_RESULTS)/3_place.odb flow/common/scan_chains.tcl)
 	STAGE=3_place CHAINS=$(abspath $@).partial $(call orfs_script,rtr_tile,flow/common/scan_chains.tcl,scan_chains_place)
 	mv $@.partial $@
 
 # tile clock tree and the repair after it
 cts-tile: $(TILE)/cts.timing.rpt
 
-$(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb flow/common/cts_pre.tcl flow/common/cts_post.tcl \
-    flow/common/padding.tcl
+$(TILE_RESULTS)/4_cts.odb : $(call stamp,$(TILE_RESULTS)/3_place.odb flow/common/cts_pre.tcl \
+    flow/common/cts_post.tcl flow/common/padding.tcl flow/rtr_tile/config.mk)
 	$(call orfs,rtr_tile,clean_cts cts)
 
-$(TILE)/cts.timing.rpt: $(TILE_RESULTS)/4_cts.odb flow/common/export.tcl
+$(TILE)/cts.timing.rpt : $(call stamp,$(TILE_RESULTS)/4_cts.odb flow/common/export.tcl)
 	STAGE=4_cts REPORT_TIMING=1 EXPORT=$(abspath $(TILE))/cts $(call orfs_script,rtr_tile,flow/common/export.tcl,export_cts)
 
 # Tile routing. Detailed routing starts only from a global route without overflow, which the
 # router refuses to end with, and with setup and hold within these slacks (ps) on its wires.
-GLOBAL_ROUTE_SETUP_FLOOR = -20
-GLOBAL_ROUTE_HOLD_FLOOR = 0
+TILE_GLOBAL_ROUTE_SETUP_FLOOR = -20
+TILE_GLOBAL_ROUTE_HOLD_FLOOR = 0
 
 route-tile: $(TILE_RESULTS)/5_route.odb
 
-$(TILE_RESULTS)/5_1_grt.odb: $(TILE_RESULTS)/4_cts.odb flow/common/padding.tcl
+$(TILE_RESULTS)/5_1_grt.odb : $(call stamp,$(TILE_RESULTS)/4_cts.odb flow/common/padding.tcl \
+    flow/rtr_tile/config.mk)
 	$(call orfs,rtr_tile,clean_route grt)
 
-$(TILE)/grt.timing.rpt: $(TILE_RESULTS)/5_1_grt.odb flow/common/export.tcl
+$(TILE)/grt.timing.rpt : $(call stamp,$(TILE_RESULTS)/5_1_grt.odb flow/common/export.tcl)
 	STAGE=5_1_grt REPORT_TIMING=1 PARASITICS=global_routing EXPORT=$(abspath $(TILE))/grt \
-	  SETUP_FLOOR=$(GLOBAL_ROUTE_SETUP_FLOOR) HOLD_FLOOR=$(GLOBAL_ROUTE_HOLD_FLOOR) \
+	  SETUP_FLOOR=$(TILE_GLOBAL_ROUTE_SETUP_FLOOR) HOLD_FLOOR=$(TILE_GLOBAL_ROUTE_HOLD_FLOOR) \
 	  $(call orfs_script,rtr_tile,flow/common/export.tcl,export_grt)
 
-$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_1_grt.odb $(TILE)/grt.timing.rpt
+$(TILE_RESULTS)/5_route.odb : $(call stamp,$(TILE_RESULTS)/5_1_grt.odb $(TILE)/grt.timing.rpt \
+    flow/rtr_tile/config.mk)
 	$(call orfs,rtr_tile,route)
 
 # the routed tile for sign-off: DEF, GDS, netlist, SPEF of each corner, its report and rules
 final-tile: $(TILE)/final.def $(TILE)/final.gds $(TILE)/final.v $(TILE)/final.slow.spef $(TILE)/final.fast.spef \
     $(TILE)/final.timing.rpt $(TILE)/final.rules $(TILE)/final.scan_chains.txt
 
-$(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/5_route.odb
+$(TILE_RESULTS)/6_final.gds : $(call stamp,$(TILE_RESULTS)/5_route.odb flow/rtr_tile/config.mk)
 	$(call orfs,rtr_tile,clean_finish finish)
 
 # The platform has one set of extraction rules, so both corners take the same extraction.
-$(TILE)/final.def $(TILE)/final.gds $(TILE)/final.v $(TILE)/final.slow.spef $(TILE)/final.fast.spef &: $(TILE_RESULTS)/6_final.gds
+$(TILE)/final.def $(TILE)/final.gds $(TILE)/final.v $(TILE)/final.slow.spef $(TILE)/final.fast.spef &: \
+    $(call stamp,$(TILE_RESULTS)/6_final.gds)
 	cp $(TILE_RESULTS)/6_final.def $(TILE)/final.def
 	cp $(TILE_RESULTS)/6_final.gds $(TILE)/final.gds
 	cp $(TILE_RESULTS)/6_final.v $(TILE)/final.v
 	cp $(TILE_RESULTS)/6_final.spef $(TILE)/final.slow.spef
 	cp $(TILE_RESULTS)/6_final.spef $(TILE)/final.fast.spef
 
-$(TILE)/final.timing.rpt: $(TILE)/final.slow.spef $(TILE)/final.fast.spef flow/common/export.tcl
+$(TILE)/final.timing.rpt : $(call stamp,$(TILE)/final.slow.spef $(TILE)/final.fast.spef \
+    flow/common/export.tcl)
 	STAGE=6_final WRITE_LAYOUT=0 REPORT_TIMING=1 PARASITICS=$(abspath $(TILE))/final EXPORT=$(abspath $(TILE))/final \
 	  $(call orfs_script,rtr_tile,flow/common/export.tcl,export_final)
 
-$(TILE)/final.rules: $(TILE_RESULTS)/6_final.gds flow/common/route_rules.tcl flow/common/padding_rule.tcl
+$(TILE)/final.rules : $(call stamp,$(TILE_RESULTS)/6_final.gds flow/common/route_rules.tcl \
+    flow/common/padding_rule.tcl)
 	STAGE=6_final RULES=$(abspath $@).partial $(call orfs_script,rtr_tile,flow/common/route_rules.tcl,route_rules)
 	mv $@.partial $@
 
-$(TILE)/final.scan_chains.txt: $(TILE_RESULTS)/6_final.gds flow/common/scan_chains.tcl
+$(TILE)/final.scan_chains.txt : $(call stamp,$(TILE_RESULTS)/6_final.gds flow/common/scan_chains.tcl)
 	STAGE=6_final CHAINS=$(abspath $@).partial $(call orfs_script,rtr_tile,flow/common/scan_chains.tcl,scan_chains_final)
 	mv $@.partial $@
 
@@ -123,8 +145,9 @@ views-tile: $(TILE)/abstract/rtr_tile.lef $(TILE)/abstract/rtr_tile.slow.lib $(T
 abstract-tile: views-tile
 
 # The typical view reads the slow corner's extraction, because the platform has one rule set.
-$(TILE)/abstract/rtr_tile.slow.lib $(TILE)/abstract/rtr_tile.fast.lib $(TILE)/abstract/rtr_tile.typical.lib &: \
-    $(TILE)/final.slow.spef $(TILE)/final.fast.spef flow/common/timing_model.tcl constraints/rtr_tile.func.sdc
+$(TILE)/abstract/rtr_tile.slow.lib $(TILE)/abstract/rtr_tile.fast.lib $(TILE)/abstract/rtr_tile.typical.lib \
+    &: $(call stamp,$(TILE)/final.slow.spef $(TILE)/final.fast.spef flow/common/timing_model.tcl \
+    constraints/rtr_tile.func.sdc)
 	mkdir -p $(TILE)/abstract
 	for corner in slow fast typical; do \
 	  spef=$$corner; [ $$corner = typical ] && spef=slow; \
@@ -132,7 +155,8 @@ $(TILE)/abstract/rtr_tile.slow.lib $(TILE)/abstract/rtr_tile.fast.lib $(TILE)/ab
 	    $(call orfs_script,rtr_tile,flow/common/timing_model.tcl,timing_model_$$corner) || exit 1; \
 	done
 
-$(TILE)/abstract/rtr_tile.lef $(TILE)/abstract/rtr_tile.pins &: $(TILE)/final.def flow/common/abstract.tcl
+$(TILE)/abstract/rtr_tile.lef $(TILE)/abstract/rtr_tile.pins &: $(call stamp,$(TILE)/final.def \
+    flow/common/abstract.tcl)
 	mkdir -p $(TILE)/abstract
 	STAGE=6_final VIEWS=$(abspath $(TILE))/abstract $(call orfs_script,rtr_tile,flow/common/abstract.tcl,abstract)
 
@@ -140,8 +164,8 @@ $(TILE)/abstract/rtr_tile.lef $(TILE)/abstract/rtr_tile.pins &: $(TILE)/final.de
 OPENROAD ?= openroad
 picture-tile: doc/tile_layout.png
 
-doc/tile_layout.png: $(TILE)/final.def flow/common/picture.tcl
-	DEF=$(abspath $<) PICTURE=$(abspath $@) PICTURE_WIDTH=480 QT_QPA_PLATFORM=offscreen \
+doc/tile_layout.png : $(call stamp,$(TILE)/final.def flow/common/picture.tcl)
+	DEF=$(abspath $(TILE)/final.def) PICTURE=$(abspath $@) PICTURE_WIDTH=480 QT_QPA_PLATFORM=offscreen \
 	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/rtr_tile/config.mk) \
 	  WORK_HOME=$(abspath $(TILE))/orfs OPENROAD_EXE=$(shell command -v $(OPENROAD)) NUM_CORES=$(NUM_CORES) \
 	  RUN_SCRIPT=$(abspath flow/common/picture.tcl) RUN_LOG_NAME_STEM=picture run
@@ -150,27 +174,30 @@ doc/tile_layout.png: $(TILE)/final.def flow/common/picture.tcl
 floorplan-top: $(TOP)/floorplan.def
 place-top: $(TOP)/placed.def $(TOP)/flow_checks.log
 
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP)/synth/rtr_top.v constraints/rtr_top.func.sdc flow/rtr_top/config.mk \
-    flow/rtr_top/footprint.tcl flow/rtr_top/pdn.tcl flow/rtr_top/pdn_groups.tcl $(COMMON_SCRIPTS) \
-    $(TILE)/abstract/rtr_tile.lef $(TILE)/abstract/rtr_tile.slow.lib $(TILE)/abstract/rtr_tile.fast.lib
+$(TOP_RESULTS)/2_floorplan.odb : $(call stamp,$(TOP)/synth/rtr_top.v constraints/rtr_top.func.sdc \
+    flow/rtr_top/config.mk flow/rtr_top/footprint.tcl flow/rtr_top/pdn.tcl flow/rtr_top/pdn_groups.tcl \
+    $(COMMON_SCRIPTS) $(TILE)/abstract/rtr_tile.lef $(TILE)/abstract/rtr_tile.slow.lib \
+    $(TILE)/abstract/rtr_tile.fast.lib)
 	$(call orfs,rtr_top,clean_floorplan floorplan)
 
-$(TOP)/floorplan.def: $(TOP_RESULTS)/2_floorplan.odb flow/common/export.tcl
+$(TOP)/floorplan.def : $(call stamp,$(TOP_RESULTS)/2_floorplan.odb flow/common/export.tcl)
 	STAGE=2_floorplan EXPORT=$(abspath $(TOP))/floorplan $(call orfs_script,rtr_top,flow/common/export.tcl,export_floorplan)
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb flow/common/padding.tcl flow/common/scan_stitch.tcl
+$(TOP_RESULTS)/3_place.odb : $(call stamp,$(TOP_RESULTS)/2_floorplan.odb flow/common/padding.tcl \
+    flow/common/scan_stitch.tcl flow/rtr_top/config.mk)
 	$(call orfs,rtr_top,clean_place place)
 
-$(TOP)/placed.def: $(TOP_RESULTS)/3_place.odb flow/common/export.tcl
+$(TOP)/placed.def : $(call stamp,$(TOP_RESULTS)/3_place.odb flow/common/export.tcl)
 	STAGE=3_place REPORT_TIMING=1 EXPORT=$(abspath $(TOP))/placed $(call orfs_script,rtr_top,flow/common/export.tcl,export_place)
 
-$(TOP)/flow_checks.log: $(TOP)/placed.def flow/common/flow_checks.tcl constraints/rtr_top.func.sdc constraints/rtr_top.shift.sdc
+$(TOP)/flow_checks.log : $(call stamp,$(TOP)/placed.def flow/common/flow_checks.tcl \
+    constraints/rtr_top.func.sdc constraints/rtr_top.shift.sdc)
 	$(call flow_checks,rtr_top,$(TOP)/placed.def,$(abspath constraints),$@)
 
 # the placed tile against its RTL
 equiv-tile: $(TILE)/equivalence/passed
 
-$(TILE)/equivalence/passed: $(TILE)/placed.def $(TILE_RTL_SOURCES)
+$(TILE)/equivalence/passed : $(call stamp,$(TILE)/placed.def $(TILE_RTL_SOURCES))
 	$(call equivalence,rtr_tile,$(TILE)/equivalence,$(TILE)/placed.equivalence.v,core_clk,$(RTL_SOURCES),$(TILE)/synth/stages)
 	touch $@
 
@@ -204,7 +231,8 @@ flow-rules:
 # top scan chains, traced on the placed top and through the tiles' own chains
 scan-top: $(TOP)/scan_chains.txt
 
-$(TOP)/scan_chains.txt: $(TOP_RESULTS)/3_place.odb flow/common/scan_chains.tcl $(TILE)/final.scan_chains.txt
+$(TOP)/scan_chains.txt : $(call stamp,$(TOP_RESULTS)/3_place.odb flow/common/scan_chains.tcl \
+    $(TILE)/final.scan_chains.txt)
 	STAGE=3_place CHAINS=$(abspath $@).partial BLOCK_CHAINS=$(abspath $(TILE))/final.scan_chains.txt \
 	  $(call orfs_script,rtr_top,flow/common/scan_chains.tcl,scan_chains_place)
 	mv $@.partial $@
@@ -212,50 +240,59 @@ $(TOP)/scan_chains.txt: $(TOP_RESULTS)/3_place.odb flow/common/scan_chains.tcl $
 # top clock tree, ctl_clk balanced to core_clk, and the repair after it
 cts-top: $(TOP)/cts.timing.rpt
 
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/rtr_top/cts_pre.tcl flow/rtr_top/cts_post.tcl \
-    flow/common/padding.tcl
+$(TOP_RESULTS)/4_cts.odb : $(call stamp,$(TOP_RESULTS)/3_place.odb flow/rtr_top/cts_pre.tcl \
+    flow/rtr_top/cts_post.tcl flow/common/padding.tcl flow/rtr_top/config.mk)
 	$(call orfs,rtr_top,clean_cts cts)
 
-$(TOP)/cts.timing.rpt: $(TOP_RESULTS)/4_cts.odb flow/common/export.tcl
+$(TOP)/cts.timing.rpt : $(call stamp,$(TOP_RESULTS)/4_cts.odb flow/common/export.tcl)
 	STAGE=4_cts REPORT_TIMING=1 EXPORT=$(abspath $(TOP))/cts $(call orfs_script,rtr_top,flow/common/export.tcl,export_cts)
 
-# top routing, held to the same floors as the tile's before detailed routing
+# top routing, held to floors of its own before detailed routing
+TOP_GLOBAL_ROUTE_SETUP_FLOOR = -20
+TOP_GLOBAL_ROUTE_HOLD_FLOOR = 0
+
 route-top: $(TOP_RESULTS)/5_route.odb
 
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/common/padding.tcl flow/rtr_top/fastroute.tcl
+$(TOP_RESULTS)/5_1_grt.odb : $(call stamp,$(TOP_RESULTS)/4_cts.odb flow/common/padding.tcl \
+    flow/rtr_top/fastroute.tcl flow/rtr_top/config.mk)
 	$(call orfs,rtr_top,clean_route grt)
 
-$(TOP)/grt.timing.rpt: $(TOP_RESULTS)/5_1_grt.odb flow/common/export.tcl
+$(TOP)/grt.timing.rpt : $(call stamp,$(TOP_RESULTS)/5_1_grt.odb flow/common/export.tcl)
 	STAGE=5_1_grt REPORT_TIMING=1 PARASITICS=global_routing EXPORT=$(abspath $(TOP))/grt \
-	  SETUP_FLOOR=$(GLOBAL_ROUTE_SETUP_FLOOR) HOLD_FLOOR=$(GLOBAL_ROUTE_HOLD_FLOOR) \
+	  SETUP_FLOOR=$(TOP_GLOBAL_ROUTE_SETUP_FLOOR) HOLD_FLOOR=$(TOP_GLOBAL_ROUTE_HOLD_FLOOR) \
 	  $(call orfs_script,rtr_top,flow/common/export.tcl,export_grt)
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP)/grt.timing.rpt
+$(TOP_RESULTS)/5_route.odb : $(call stamp,$(TOP_RESULTS)/5_1_grt.odb $(TOP)/grt.timing.rpt \
+    flow/rtr_top/config.mk)
 	$(call orfs,rtr_top,route)
 
 # the routed top for sign-off, its GDS merged with the tile's
 final-top: $(TOP)/final.def $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.slow.spef $(TOP)/final.fast.spef \
     $(TOP)/final.timing.rpt $(TOP)/final.rules $(TOP)/final.scan_chains.txt
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TILE)/final.gds flow/rtr_top/final_rc.tcl
+$(TOP_RESULTS)/6_final.gds : $(call stamp,$(TOP_RESULTS)/5_route.odb $(TILE)/final.gds \
+    flow/rtr_top/final_rc.tcl flow/rtr_top/config.mk)
 	$(call orfs,rtr_top,clean_finish finish)
 
-$(TOP)/final.def $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.slow.spef $(TOP)/final.fast.spef &: $(TOP_RESULTS)/6_final.gds
+$(TOP)/final.def $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.slow.spef $(TOP)/final.fast.spef &: \
+    $(call stamp,$(TOP_RESULTS)/6_final.gds)
 	cp $(TOP_RESULTS)/6_final.def $(TOP)/final.def
 	cp $(TOP_RESULTS)/6_final.gds $(TOP)/final.gds
 	cp $(TOP_RESULTS)/6_final.v $(TOP)/final.v
 	cp $(TOP_RESULTS)/6_final.spef $(TOP)/final.slow.spef
 	cp $(TOP_RESULTS)/6_final.spef $(TOP)/final.fast.spef
 
-$(TOP)/final.timing.rpt: $(TOP)/final.slow.spef $(TOP)/final.fast.spef flow/common/export.tcl
+$(TOP)/final.timing.rpt : $(call stamp,$(TOP)/final.slow.spef $(TOP)/final.fast.spef flow/common/export.tcl)
 	STAGE=6_final WRITE_LAYOUT=0 REPORT_TIMING=1 PARASITICS=$(abspath $(TOP))/final EXPORT=$(abspath $(TOP))/final \
 	  $(call orfs_script,rtr_top,flow/common/export.tcl,export_final)
 
-$(TOP)/final.rules: $(TOP_RESULTS)/6_final.gds flow/common/route_rules.tcl flow/common/padding_rule.tcl
+$(TOP)/final.rules : $(call stamp,$(TOP_RESULTS)/6_final.gds flow/common/route_rules.tcl \
+    flow/common/padding_rule.tcl)
 	STAGE=6_final RULES=$(abspath $@).partial $(call orfs_script,rtr_top,flow/common/route_rules.tcl,route_rules)
 	mv $@.partial $@
 
-$(TOP)/final.scan_chains.txt: $(TOP_RESULTS)/6_final.gds flow/common/scan_chains.tcl $(TILE)/final.scan_chains.txt
+$(TOP)/final.scan_chains.txt : $(call stamp,$(TOP_RESULTS)/6_final.gds flow/common/scan_chains.tcl \
+    $(TILE)/final.scan_chains.txt)
 	STAGE=6_final CHAINS=$(abspath $@).partial BLOCK_CHAINS=$(abspath $(TILE))/final.scan_chains.txt \
 	  $(call orfs_script,rtr_top,flow/common/scan_chains.tcl,scan_chains_final)
 	mv $@.partial $@
@@ -263,8 +300,8 @@ $(TOP)/final.scan_chains.txt: $(TOP_RESULTS)/6_final.gds flow/common/scan_chains
 # a picture of the routed top, drawn by OpenROAD from the DEF
 picture-top: doc/top_layout.png
 
-doc/top_layout.png: $(TOP)/final.def flow/common/picture.tcl
-	DEF=$(abspath $<) PICTURE=$(abspath $@) PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
+doc/top_layout.png : $(call stamp,$(TOP)/final.def flow/common/picture.tcl)
+	DEF=$(abspath $(TOP)/final.def) PICTURE=$(abspath $@) PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
 	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/rtr_top/config.mk) \
 	  WORK_HOME=$(abspath $(TOP))/orfs OPENROAD_EXE=$(shell command -v $(OPENROAD)) NUM_CORES=$(NUM_CORES) \
 	  RUN_SCRIPT=$(abspath flow/common/picture.tcl) RUN_LOG_NAME_STEM=picture run

@@ -11,9 +11,9 @@ model: $(MODEL_NAMES:%=$(MODEL_BUILD)/%.log)
 
 # The surroundings may hold traffic back for good, so a state without a
 # successor is no fault. The liveness property of each model checks progress.
-$(MODEL_BUILD)/%.c: model/%.m
+$(MODEL_BUILD)/%.c: $(call stamp,model/%.m)
 	mkdir -p $(@D)
-	$(RUMUR) --threads $(MODEL_THREADS) --deadlock-detection off --pack-state off --output $@ $<
+	$(RUMUR) --threads $(MODEL_THREADS) --deadlock-detection off --pack-state off --output $@ model/$*.m
 
 $(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c
 	$(MODEL_CC) -std=c11 -O2 -mcx16 -o $@ $< -lpthread

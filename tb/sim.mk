@@ -19,7 +19,7 @@ sim: $(foreach bench,rtr_tb rtr_tile_tb,$($(bench)_RUNS:%=$(BENCH_BUILD)/sim/$(b
 sim-verilator: $(foreach bench,rtr_tb rtr_tile_tb,$($(bench)_RUNS:%=$(BENCH_BUILD)/verilator/$(bench)/%.log))
 
 define bench_rules
-$(BENCH_BUILD)/sim/$(1)/%.f: $$($(1)_SOURCES)
+$(BENCH_BUILD)/sim/$(1)/%.f: $$(call stamp,$$($(1)_SOURCES))
 	mkdir -p $$(@D)
 	printf '%s\n' $$(abspath $$($(1)_SOURCES)) +test=$$* +period_ns=$(BENCH_PERIOD_NS) > $$@
 
@@ -29,7 +29,7 @@ $(BENCH_BUILD)/sim/$(1)/%.log: $(BENCH_BUILD)/sim/$(1)/%.f
 	@$$(call bench_verdict,$$@.out)
 	mv $$@.out $$@
 
-$(BENCH_BUILD)/verilator/$(1)/$(1): $$($(1)_SOURCES)
+$(BENCH_BUILD)/verilator/$(1)/$(1): $$(call stamp,$$($(1)_SOURCES))
 	rm -rf $$(@D)
 	mkdir -p $$(@D)
 	verilator --binary --timing -Wno-fatal -j $(NUM_CORES) --top-module $(1) --Mdir $$(@D) -o $(1) \
