@@ -20,6 +20,7 @@ grep -E 'FLOW-040|PROOF-001' $(2)/synth.log
 endef
 
 # one stage of the ORFS flow, placed and routed by the router: $(call orfs,level,targets)
+# A level's stages take $(level_CORES) threads where that is set, else NUM_CORES.
 # The synthesized netlist and constraints are copied in and named with -o, so that make runs
 # no synthesis of its own. -o also hides their changes, so a changed input drops the flow's
 # first database by hand.
@@ -31,7 +32,7 @@ cd $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base && \
   if [ 1_2_yosys.v -nt 1_synth.odb ] || [ 1_2_yosys.sdc -nt 1_synth.odb ]; then rm -f 1_synth.odb 1_synth.sdc; fi
 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(abspath $(FLOW_BUILD)/$(1)/orfs) \
-  OPENROAD_EXE=$(shell command -v $(PNR)) NUM_CORES=$(NUM_CORES) \
+  OPENROAD_EXE=$(shell command -v $(PNR)) NUM_CORES=$(or $($(1)_CORES),$(NUM_CORES)) \
   -o $(abspath $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v) \
   -o $(abspath $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.sdc) \
   $(2)
