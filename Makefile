@@ -15,7 +15,7 @@ include scripts/checks.mk
 
 check-design:
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/$$level.design || exit 1; \
+	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$$level.design || exit 1; \
 	done
 
 # The top's early run reads the routed tile's timing views, so the tile is taken to its views first.

@@ -60,7 +60,7 @@ which of them runs each step, are listed in [tools/README.rst](tools/README.rst)
 | Command | What it does |
 | --- | --- |
 | `bash .ci/run` | the landing checks (runs `make ci`) |
-| `make ci` | design, bench and mutants at both levels, the tile through global placement, equivalence of its netlist, the floorplan rules and early sign-off at both levels |
+| `make ci` | design, bench, coverage and mutants at both levels, the tile through global placement, equivalence of its netlist, the floorplan rules and early sign-off at both levels |
 | `make sim` | every bench run in the simulator |
 | `make model` | the Murphi models of the protocol and of the tile pipeline |
 | `make final-tile views-tile` | the tile to GDS and its views for the top |
