@@ -52,6 +52,17 @@ proc clock_flops {port} {
   return $found
 }
 
+# the clock gate that drives a flop's clock pin, or the clock net's driver for an ungated flop
+proc clock_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return [$net getName]
+}
+
 # Chains by clock domain, as pairs of a clock port and its scan chains. Without a list, every
 # scan flop goes into one chain for each scan input port.
 set groups {}
@@ -144,6 +155,27 @@ foreach {chains flops} $groups {
         lappend path {*}$row
         set position [lindex $row end 0]
       }
+    }
+
+    # Where flops behind different clock gates follow each other, their clock paths part above
+    # the gates, and the derated clock paths make the link a hold miss. With SCAN_GROUP_BY_GATE
+    # set, each gate's flops follow each other in the order of the path, and the gates take the
+    # places of their flops' median along it.
+    if {[env_var_exists_and_non_empty SCAN_GROUP_BY_GATE] && $::env(SCAN_GROUP_BY_GATE)} {
+      set members [dict create]
+      set index 0
+      foreach flop $path {
+        dict lappend members [clock_gate [lindex $flop 2]] [list $index $flop]
+        incr index
+      }
+      set keyed {}
+      dict for {gate entries} $members {
+        set median [lindex $entries [expr {[llength $entries] / 2}] 0]
+        foreach entry $entries {
+          lappend keyed [list $median {*}$entry]
+        }
+      }
+      set path [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
     }
 
     # scan_in buffer, links from QN to SI, and the output driver on the port

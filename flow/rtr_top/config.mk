@@ -47,8 +47,10 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/common/padding.tcl
 export SKIP_REPORT_METRICS = 1
 
 # The top's own flops form chains by clock domain, stitched by location once the cells are
-# spread. The tiles' chains pass straight from their ports.
+# spread, each clock gate's flops one after the other. The tiles' chains pass straight from
+# their ports.
 export SCAN_CHAIN_CLOCKS = core_clk {32 33 34 35} ctl_clk 36
+export SCAN_GROUP_BY_GATE = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/common/scan_stitch.tcl
 
 # clock tree of RVT buffers reaching the tiles early by their own insertion, and timing repaired

@@ -22,6 +22,40 @@ proc mean_arrival {clock_name step} {
   expr {$total / $count}
 }
 
+# The tree builder roots each tree at the middle of its sinks, so that the port's own driver
+# carries the trunk from the north edge to the spine: on global routes that gave a 430 ps edge and
+# 280 ps at the root. Each clock now enters through a strong buffer beside its port, which the
+# repairs keep as it is.
+set entry_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
+set core_box [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach port {core_clk ctl_clk} {
+  set port_net [[$block findBTerm $port] getNet]
+  set box [lindex [[lindex [[$block findBTerm $port] getBPins] 0] getBoxes] 0]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core_box yMin] + $row_height), [$core_box yMax] - 2 * $row_height)}]
+  set buffer [odb::dbInst_create $block $entry_master ${port}_entry]
+  set net [odb::dbNet_create $block ${port}_entry]
+  $net setSigType CLOCK
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+global_connect
+source $::env(FLOW_SCRIPTS)/common/padding.tcl
+detailed_placement
+foreach port {core_clk ctl_clk} {
+  set buffer [$block findInst ${port}_entry]
+  lassign [$buffer getLocation] x y
+  puts [format "%s enters at (%.2f, %.2f) um" $port [expr {double($x) / [$block getDbUnitsPerMicron]}] \
+    [expr {double($y) / [$block getDbUnitsPerMicron]}]]
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set core_mean [mean_arrival core_clk 16]
@@ -33,8 +67,7 @@ puts [format "Mean flop clock arrival before balancing: core_clk %.1f ps, ctl_cl
 # port, and the chain grows until ctl_clk comes within half a stage of core_clk.
 set port_net [[$block findBTerm ctl_clk] getNet]
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
-set root [lindex [$port_net getITerms] 0]
-lassign [[$root getInst] getLocation] root_x root_y
+lassign [[$block findInst ctl_clk_entry] getLocation] root_x root_y
 set stage 0
 set stage_delay 0.0
 while {$ctl_mean + $stage_delay / 2 < $core_mean} {
@@ -60,6 +93,9 @@ while {$ctl_mean + $stage_delay / 2 < $core_mean} {
   set stage_delay [expr {$ctl_mean - $previous}]
 }
 global_connect
+foreach name [concat core_clk_entry ctl_clk_entry [lmap index [lsearch -all [lrepeat $stage x] x] {string cat ctl_clock_delay_ $index}]] {
+  [$block findInst $name] setDoNotTouch 1
+}
 puts [format "ctl_clk delayed by %d stages: mean flop clock arrival core_clk %.1f ps, ctl_clk %.1f ps" \
   $stage $core_mean $ctl_mean]
 

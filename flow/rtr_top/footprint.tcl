@@ -80,7 +80,7 @@ foreach row [$block getRows] {
 }
 
 # Ports of one interface spread evenly over a stretch of one edge, on free tracks of a layer.
-proc spread_pins {patterns edge layer_name low high} {
+proc spread_pins {patterns edge layer_name low high {keep_out {}}} {
   set block [ord::get_db_block]
   set units [expr {double([$block getDbUnitsPerMicron])}]
   set die [$block getDieArea]
@@ -143,6 +143,11 @@ proc spread_pins {patterns edge layer_name low high} {
         set clear 0
       }
     }
+    foreach {keep_low keep_high} $keep_out {
+      if {$position >= $keep_low && $position <= $keep_high} {
+        set clear 0
+      }
+    }
     if {$clear} {
       lappend free $position
     }
@@ -168,11 +173,15 @@ proc spread_pins {patterns edge layer_name low high} {
 
 # Header in and credits on the west edge and header out and flow-control events on the east
 # edge, both within the spine. AXI4-Lite, clocks and resets take the middle of the north edge
-# and scan the middle of the south edge, on M7 over the tiles, which route up to M6 only.
+# and scan the middle of the south edge, on M7 over the tiles, which route up to M6 only. The
+# clocks stand over the middle channel, so that each enters through a buffer right below its
+# pin: from a pin over a tile the clock wire had to run down to the spine and back up.
 set spine_low [expr {$tile_height + 2.0}]
 set spine_high [expr {$tile_height + $spine - 2.0}]
 spread_pins {hdr_in_* crd_*} west M4 $spine_low $spine_high
 spread_pins {hdr_out_* fc_*} east M4 $spine_low $spine_high
 set middle [expr {$die_width / 2}]
-spread_pins {axil_* core_clk ctl_clk core_rst_n ctl_rst_n} north M7 [expr {$middle - 20}] [expr {$middle + 20}]
+spread_pins {core_clk ctl_clk} north M7 [expr {$middle - 2}] [expr {$middle + 2}]
+spread_pins {axil_* core_rst_n ctl_rst_n} north M7 [expr {$middle - 25}] [expr {$middle + 25}] \
+  [list [expr {$middle - 3}] [expr {$middle + 3}]]
 spread_pins {scan_*} south M7 [expr {$middle - 15}] [expr {$middle + 15}]
