@@ -36,14 +36,15 @@ foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       if {[[$box getTechLayer] getName] eq "M6"} {
-        lappend supply_pins [list [$box yMin] [$box yMax]]
+        lappend supply_pins [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
       }
     }
   }
 }
 
 # M6 is blocked between reserved tracks, a wire and its spacing clear of each, except where the
-# free tracks carry the supply pins. The top may then route on every reserved track.
+# free tracks carry the supply pins, which are blocked only beyond the pins' ends, up to the
+# tile's sides. The top may then route on every reserved track and nowhere else over the tile.
 set clearance [expr {[$layer getWidth] / 2 + [$layer getSpacing]}]
 set edges [concat [expr {[$die yMin] - $clearance}] $reserved [expr {[$die yMax] + $clearance}]]
 set blocked {}
@@ -54,14 +55,25 @@ for {set index 1} {$index < [llength $edges]} {incr index} {
     continue
   }
   set supply 0
+  set pin_low [$die xMax]
+  set pin_high [$die xMin]
   foreach pin $supply_pins {
     if {[lindex $pin 0] < $high && [lindex $pin 1] > $low} {
       set supply 1
+      set pin_low [expr {min($pin_low, [lindex $pin 2])}]
+      set pin_high [expr {max($pin_high, [lindex $pin 3])}]
     }
   }
   if {!$supply} {
-    lappend blocked [format "     RECT  %.3f %.3f %.3f %.3f ;" [expr {double([$die xMin]) / $units}] \
-      [expr {double($low) / $units}] [expr {double([$die xMax]) / $units}] [expr {double($high) / $units}]]
+    set spans [list [$die xMin] [$die xMax]]
+  } else {
+    set spans [list [$die xMin] $pin_low $pin_high [$die xMax]]
+  }
+  foreach {span_low span_high} $spans {
+    if {$span_high > $span_low} {
+      lappend blocked [format "     RECT  %.3f %.3f %.3f %.3f ;" [expr {double($span_low) / $units}] \
+        [expr {double($low) / $units}] [expr {double($span_high) / $units}] [expr {double($high) / $units}]]
+    }
   }
 }
 
