@@ -30,9 +30,12 @@ Core area                                                 14,249 um2
 
 The top is ``4W + 3c`` wide and ``2H + S`` high for a tile of ``W`` by ``H``, channels ``c``
 of 12 um and a spine ``S`` of at least 64 um. For a 2:1 outline with the smallest spine,
-``4W + 36 = 2(2H + 64)``, so the tile is 23 um wider than high. With 1.08 um margins this gives
+``4W + 36 = 2(2H + 64)``, so the tile is 23 um wider than high. With 1.08 um margins this gave
 a core of 2,432 sites by 402 rows (131.328 x 108.54 um) and a die of 133.488 x 110.752 um. The
-header banks need 90 um of height, which the tile exceeds.
+cells to place then took 52.1% of the free core (4,473.7 of 8,581.1 um2 after the floorplan,
+measured by the utilization check), so the core has one row more: 403 rows (108.81 um) and a
+die of 133.488 x 111.008 um, 0.118 um above the last row, give 51.9%. The header banks need
+90 um of height, which the tile exceeds.
 
 The die height is 0.032 um more than a multiple of the M6 pitch (0.064 um), so that a tile
 mirrored about its x axis keeps its M6 tracks on the top's M6 grid. The die width is a multiple
@@ -149,10 +152,10 @@ Outline
 ========  =========================================================
 Item      Value
 ========  =========================================================
-Tile      133.488 x 110.752 um
+Tile      133.488 x 111.008 um
 Channels  12 um, three between the four tiles of a row
 Spine     64.032 um (the smallest at or above 64 um on the M6 grid)
-Die       569.952 x 285.536 um (1.996 : 1)
+Die       569.952 x 286.048 um (1.993 : 1)
 ========  =========================================================
 
 The lower row (``u_tile0`` to ``u_tile3``, west to east) stands in R0 on the south edge and the
@@ -164,8 +167,8 @@ Keep-out
 ~~~~~~~~
 
 The 30 x 30 um process-monitor keep-out stands in the lower half of the spine, centred on the
-channel between ``u_tile0`` and ``u_tile1``, at x 124.488 to 154.488 um and y 111.76 to
-141.76 um. Its top is 1 um below the block's middle. It is a placement blockage and an
+channel between ``u_tile0`` and ``u_tile1``, at x 124.488 to 154.488 um and y 112.016 to
+142.016 um. Its top is 1 um below the block's middle. It is a placement blockage and an
 obstruction on M1 to M5, and the rows through it are cut at its edges. The banks at the tile
 edges keep the nearest tile pin 9.9 um away. The dispatch bus passes it on M6 and M7.
 
@@ -177,12 +180,20 @@ Ports                          Edge   Layer  Stretch
 =============================  =====  =====  =================================
 ``hdr_in_*``, ``crd_*``        west   M4     the spine, 2 um in from the tiles
 ``hdr_out_*``, ``fc_*``        east   M4     the spine, 2 um in from the tiles
-``axil_*``, clocks and resets  north  M7     40 um about the middle
+``core_clk``, ``ctl_clk``       north  M7     4 um about the middle, over the
+                                             middle channel
+``axil_*`` and resets          north  M7     50 um about the middle, 3 um
+                                             clear of the clocks
 ``scan_*``                     south  M7     30 um about the middle
 =============================  =====  =====  =================================
 
 The north and south pins stand over the tiles on M7, which the tiles leave free, and reach the
-spine on M7.
+spine on M7, 2 um or more from a tile's side. The two clocks stand over the channel between
+``u_tile5`` and ``u_tile6``, and each enters through a BUFx16f at the channel's top, which
+drives the wire of about 110 um down the channel to the spine; from a pin over a tile the wire
+to that buffer ran down to the spine and back. The top's bumps on the M9 straps, 50 um apart
+along each, and the top's via stacks on a tile's M6 pins are the sign-off drop check's feed
+points (``scripts/power_sources.py``).
 
 Layers and power grid
 ~~~~~~~~~~~~~~~~~~~~~

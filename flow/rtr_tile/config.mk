@@ -28,8 +28,8 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFASRHQN* DF
   DFFHQN*_ASAP7_75t_L DFFHQN*_ASAP7_75t_SL SDFH*_ASAP7_75t_L SDFH*_ASAP7_75t_SL
 
 # floorplan
-export DIE_AREA = 0 0 133.488 110.752
-export CORE_AREA = 1.08 1.08 132.408 109.62
+export DIE_AREA = 0 0 133.488 111.008
+export CORE_AREA = 1.08 1.08 132.408 109.89
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/rtr_tile/footprint.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/common/scan_swap.tcl
 export MACRO_ROWS_HALO_X = 1.08

@@ -27,8 +27,8 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFASRHQN* DF
   DFFHQN*_ASAP7_75t_L DFFHQN*_ASAP7_75t_SL SDFH*_ASAP7_75t_L SDFH*_ASAP7_75t_SL
 
 # floorplan
-export DIE_AREA = 0 0 569.952 285.536
-export CORE_AREA = 1.08 0 568.836 285.39
+export DIE_AREA = 0 0 569.952 286.048
+export CORE_AREA = 1.08 0 568.836 285.93
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/rtr_top/footprint.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/common/scan_swap.tcl
 export MACRO_ROWS_HALO_X = 1.08
