@@ -167,8 +167,10 @@ Keep-out
 ~~~~~~~~
 
 The 30 x 30 um process-monitor keep-out stands in the lower half of the spine, centred on the
-channel between ``u_tile0`` and ``u_tile1``, at x 124.488 to 154.488 um and y 112.016 to
-142.016 um. Its top is 1 um below the block's middle. It is a placement blockage and an
+channel between ``u_tile0`` and ``u_tile1``, at x 124.488 to 154.488 um and y 111.78 to
+141.78 um. Its lower edge stands on a row boundary, so that its upper edge falls inside a row
+that it cuts: an upper edge 4 nm under a row boundary left two taps of the row above without
+their rail. Its top is 1.2 um below the block's middle. It is a placement blockage and an
 obstruction on M1 to M5, and the rows through it are cut at its edges. The banks at the tile
 edges keep the nearest tile pin 9.9 um away. The dispatch bus passes it on M6 and M7.
 

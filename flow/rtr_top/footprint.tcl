@@ -45,8 +45,13 @@ foreach tile $tiles {
 set keepout_size 30.0
 set keepout_left [expr {$tile_width + $channel / 2 - $keepout_size / 2}]
 set keepout_bottom [expr {$tile_height + ($spine / 2 - $keepout_size) / 2}]
-set keepout [list $keepout_left $keepout_bottom \
-  [expr {$keepout_left + $keepout_size}] [expr {$keepout_bottom + $keepout_size}]]
+# Its lower edge moves down to a row boundary, so that its upper edge falls inside a row that it
+# cuts: an edge within nanometres under a boundary leaves the row above with taps whose rail the
+# keep-out's metal removes.
+set row_pitch [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / $units}]
+set keepout_bottom [expr {floor($keepout_bottom / $row_pitch + 1e-6) * $row_pitch}]
+set keepout [list $keepout_left $keepout_bottom [expr {$keepout_left + $keepout_size}] \
+  [expr {$keepout_bottom + $keepout_size}]]
 create_blockage -region $keepout
 foreach layer {M1 M2 M3 M4 M5} {
   create_obstruction -region $keepout -layer $layer
