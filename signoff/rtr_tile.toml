@@ -1,4 +1,4 @@
-include = "signoff/rtr_tile.limits.toml"
+include = ["signoff/rtr_tile.limits.toml", "signoff/rtr_tile.power.toml"]
 design = "designs/rtr_tile.json"
 
 [files]

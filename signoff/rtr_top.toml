@@ -1,4 +1,4 @@
-include = "signoff/rtr_top.limits.toml"
+include = ["signoff/rtr_top.limits.toml", "signoff/rtr_top.power.toml"]
 design = "designs/rtr_top.json"
 patience = 3
 
