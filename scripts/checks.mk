@@ -10,10 +10,10 @@ CHECK_RTL = $(RTL_SOURCES)
 
 .PHONY: own-checks own-faults check-reset check-scan-tile check-scan-top check-clocks-tile check-clocks-top
 .PHONY: check-vt check-vt-tile check-vt-top check-utilization check-utilization-tile check-utilization-top
-.PHONY: check-flat check-flat-func check-flat-shift
+.PHONY: check-flat check-flat-func check-flat-shift check-rules check-rules-tile check-rules-top
 
 own-checks: check-reset check-scan-tile check-scan-top check-clocks-tile check-clocks-top check-vt \
-  check-utilization check-flat own-faults
+  check-utilization check-flat check-rules own-faults
 
 own-faults:
 	failed=0; for fault in tests/faults/checks/*.sh; do $$fault || failed=1; done; exit $$failed
@@ -104,3 +104,13 @@ check-utilization-tile:
 
 check-utilization-top:
 	$(call check_script,rtr_top,scripts/utilization.tcl,utilization_rtr_top,DEF=$(abspath $(CHECK_TOP_FLOORPLAN)))
+
+# the four manufacturability rules on each level's routed database: clock layers, padding, the
+# tile's M6 reservation and the top's M7 reservation, each with its count
+check-rules: check-rules-tile check-rules-top
+
+check-rules-tile: $(FLOW_BUILD)/rtr_tile/final.rules
+	cat $<
+
+check-rules-top: $(FLOW_BUILD)/rtr_top/final.rules
+	cat $<

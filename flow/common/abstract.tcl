@@ -1,15 +1,30 @@
 read_db $::env(RESULTS_DIR)/$::env(STAGE).odb
 
-# reserved M6 tracks: the places at the layer's pitch that the track grid skips
+# The abstract of a level keeps open, on the layer named by ABSTRACT_OPEN_LAYER, only the tracks
+# that the level reserves for routes over it: M6 over the tile, M7 over the block.
+set design $::env(DESIGN_NAME)
+set layer_name $::env(ABSTRACT_OPEN_LAYER)
+
+# reserved tracks: the places at the layer's pitch that the track grid skips. Along a horizontal
+# layer positions are y, along a vertical one x.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-set layer [[ord::get_db_tech] findLayer M6]
+set layer [[ord::get_db_tech] findLayer $layer_name]
 set grid [$block findTrackGrid $layer]
+set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+set axis [expr {$horizontal ? "Y" : "X"}]
+if {$horizontal} {
+  set die_low [$die yMin]
+  set die_high [$die yMax]
+} else {
+  set die_low [$die xMin]
+  set die_high [$die xMax]
+}
 set kept {}
 set origins {}
-for {set index 0} {$index < [$grid getNumGridPatternsY]} {incr index} {
-  lassign [$grid getGridPatternY $index] origin count step
+for {set index 0} {$index < [$grid getNumGridPatterns$axis]} {incr index} {
+  lassign [$grid getGridPattern$axis $index] origin count step
   lappend origins $origin
   for {set track 0} {$track < $count} {incr track} {
     dict set kept [expr {$origin + $track * $step}] 1
@@ -18,16 +33,16 @@ for {set index 0} {$index < [$grid getNumGridPatternsY]} {incr index} {
 set origins [lsort -integer $origins]
 set pitch [expr {[lindex $origins 1] - [lindex $origins 0]}]
 set reserved {}
-for {set position [lindex $origins 0]} {$position < [$die yMax]} {incr position $pitch} {
+for {set position [lindex $origins 0]} {$position < $die_high} {incr position $pitch} {
   if {![dict exists $kept $position]} {
     lappend reserved $position
   }
 }
-if {[llength $reserved] == 0 || [$layer getDirection] ne "HORIZONTAL"} {
-  error "no reserved tracks in the M6 grid"
+if {[llength $reserved] == 0} {
+  error "no reserved tracks in the $layer_name grid"
 }
 
-# supply pins on M6
+# supply pins on the layer, as their spans across and along it
 set supply_pins {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND}} {
@@ -35,18 +50,22 @@ foreach bterm [$block getBTerms] {
   }
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
-      if {[[$box getTechLayer] getName] eq "M6"} {
-        lappend supply_pins [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
+      if {[[$box getTechLayer] getName] eq $layer_name} {
+        if {$horizontal} {
+          lappend supply_pins [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
+        } else {
+          lappend supply_pins [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+        }
       }
     }
   }
 }
 
-# M6 is blocked between reserved tracks, a wire and its spacing clear of each, except where the
-# free tracks carry the supply pins, which are blocked only beyond the pins' ends, up to the
-# tile's sides. The top may then route on every reserved track and nowhere else over the tile.
+# The layer is blocked between reserved tracks, a wire and its spacing clear of each, except
+# where the free tracks carry the supply pins, which are blocked only beyond the pins' ends, up
+# to the die's sides. The parent may then route on every reserved track and nowhere else.
 set clearance [expr {[$layer getWidth] / 2 + [$layer getSpacing]}]
-set edges [concat [expr {[$die yMin] - $clearance}] $reserved [expr {[$die yMax] + $clearance}]]
+set edges [concat [expr {$die_low - $clearance}] $reserved [expr {$die_high + $clearance}]]
 set blocked {}
 for {set index 1} {$index < [llength $edges]} {incr index} {
   set low [expr {[lindex $edges [expr {$index - 1}]] + $clearance}]
@@ -54,9 +73,16 @@ for {set index 1} {$index < [llength $edges]} {incr index} {
   if {$high <= $low} {
     continue
   }
+  if {$horizontal} {
+    set along_low [$die xMin]
+    set along_high [$die xMax]
+  } else {
+    set along_low [$die yMin]
+    set along_high [$die yMax]
+  }
   set supply 0
-  set pin_low [$die xMax]
-  set pin_high [$die xMin]
+  set pin_low $along_high
+  set pin_high $along_low
   foreach pin $supply_pins {
     if {[lindex $pin 0] < $high && [lindex $pin 1] > $low} {
       set supply 1
@@ -65,29 +91,34 @@ for {set index 1} {$index < [llength $edges]} {incr index} {
     }
   }
   if {!$supply} {
-    set spans [list [$die xMin] [$die xMax]]
+    set spans [list $along_low $along_high]
   } else {
-    set spans [list [$die xMin] $pin_low $pin_high [$die xMax]]
+    set spans [list $along_low $pin_low $pin_high $along_high]
   }
   foreach {span_low span_high} $spans {
     if {$span_high > $span_low} {
-      lappend blocked [format "     RECT  %.3f %.3f %.3f %.3f ;" [expr {double($span_low) / $units}] \
-        [expr {double($low) / $units}] [expr {double($span_high) / $units}] [expr {double($high) / $units}]]
+      if {$horizontal} {
+        set rect [list $span_low $low $span_high $high]
+      } else {
+        set rect [list $low $span_low $high $span_high]
+      }
+      lappend blocked [format "     RECT  %.3f %.3f %.3f %.3f ;" {*}[lmap value $rect {expr {double($value) / $units}}]]
     }
   }
 }
 
-# The abstract blocks every layer that the tile uses, and its M6 blockage is then replaced.
+# The abstract blocks every layer that the level uses, and the open layer's blockage is then
+# replaced.
 foreach obstruction [$block getObstructions] {
-  if {[[[$obstruction getBBox] getTechLayer] getName] eq "M6"} {
+  if {[[[$obstruction getBBox] getTechLayer] getName] eq $layer_name} {
     odb::dbObstruction_destroy $obstruction
   }
 }
-write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/rtr_tile.full.lef
-set full [open $::env(VIEWS)/rtr_tile.full.lef]
+write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/$design.full.lef
+set full [open $::env(VIEWS)/$design.full.lef]
 set lines [split [read $full] "\n"]
 close $full
-set abstract [open $::env(VIEWS)/rtr_tile.lef w]
+set abstract [open $::env(VIEWS)/$design.lef w]
 set section ""
 set current ""
 set written 0
@@ -95,7 +126,7 @@ foreach line $lines {
   if {[regexp {^\s*OBS\s*$} $line]} {
     set section obs
   } elseif {$section eq "obs" && [regexp {^\s*LAYER\s+(\S+)} $line -> current]} {
-    if {$current eq "M6"} {
+    if {$current eq $layer_name} {
       puts $abstract $line
       puts $abstract [join $blocked "\n"]
       set written 1
@@ -103,20 +134,20 @@ foreach line $lines {
     }
   } elseif {$section eq "obs" && [regexp {^\s*END\s*$} $line]} {
     if {!$written} {
-      puts $abstract "    LAYER M6 ;"
+      puts $abstract "    LAYER $layer_name ;"
       puts $abstract [join $blocked "\n"]
       set written 1
     }
     set section ""
   }
-  if {$section eq "obs" && $current eq "M6" && [regexp {^\s*RECT} $line]} {
+  if {$section eq "obs" && $current eq $layer_name && [regexp {^\s*RECT} $line]} {
     continue
   }
   puts $abstract $line
 }
 close $abstract
-file delete $::env(VIEWS)/rtr_tile.full.lef
-puts "Abstract: M6 blocked in [llength $blocked] stretches, [llength $reserved] reserved tracks open."
+file delete $::env(VIEWS)/$design.full.lef
+puts "Abstract: $layer_name blocked in [llength $blocked] stretches, [llength $reserved] reserved tracks open."
 
 # pin order: each signal pin's name, direction, layer and center in um, west to east
 set pins {}
@@ -130,7 +161,7 @@ foreach bterm [$block getBTerms] {
       [$bterm getName] [string tolower [$bterm getIoType]] [[$box getTechLayer] getName]]
   }
 }
-set order [open $::env(VIEWS)/rtr_tile.pins w]
+set order [open $::env(VIEWS)/$design.pins w]
 foreach pin [lsort -integer -index 0 $pins] {
   lassign $pin x y name direction layer_name
   puts $order [format "%s %s %s %.3f %.3f" $name $direction $layer_name [expr {double($x) / $units}] [expr {double($y) / $units}]]

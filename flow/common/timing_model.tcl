@@ -22,4 +22,4 @@ source $::env(VIEWS)/model.$corner.sdc
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 read_spef $::env(SPEF)
-write_timing_model -library_name rtr_tile_$corner $::env(VIEWS)/rtr_tile.$corner.lib
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(VIEWS)/$::env(DESIGN_NAME).$corner.lib

@@ -69,6 +69,11 @@ export MIN_CLK_ROUTING_LAYER = M6
 export RESERVED_TRACK_LAYER = M7
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/rtr_top/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/common/padding.tcl
+
+# After detailed routing, the ends that still miss are repaired on extracted wires and their
+# nets routed again, in at most two rounds.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/common/eco.tcl
+export ECO_ROUNDS = 2
 export ADDITIONAL_GDS = $(PROJECT_DIR)/$(FLOW_BUILD)/rtr_tile/final.gds
 export GDS_ALLOW_EMPTY = fake.*
 
