@@ -59,13 +59,15 @@ check-scan-top: $(SCAN_CELLS)
 	$(call scan_shift,rtr_top,$(CHECK_TOP_FINAL).scan_chains.txt,$(CHECK_TILE_FINAL).v $(CHECK_TOP_FINAL).v)
 
 # A script of OpenROAD commands in a level's flow setting, with the flow's own files kept under
-# the checks' folder. It writes its report and fails on a miss:
+# the checks' folder. It writes its report and fails on a miss; where it stopped before writing
+# one, the report holds its verdict lines from the log:
 #   $(call check_script,level,script,report name,settings)
 define check_script
 mkdir -p $(CHECKS)
 rm -f $(CHECKS)/$(3).rpt
 $(4) REPORT=$(abspath $(CHECKS))/$(3).rpt $(call orfs_script,$(1),$(2),$(3),$(CHECKS)/flow/$(1)) \
-  > $(CHECKS)/$(3).log 2>&1 || { grep -E '^(PASS|FAIL|Error)' $(CHECKS)/$(3).log | tee $(CHECKS)/$(3).rpt; exit 1; }
+  > $(CHECKS)/$(3).log 2>&1 || { [ -s $(CHECKS)/$(3).rpt ] || grep -E '^(PASS|FAIL|Error)' $(CHECKS)/$(3).log \
+  > $(CHECKS)/$(3).rpt; grep -E '^(PASS|FAIL|Error)' $(CHECKS)/$(3).log; exit 1; }
 cat $(CHECKS)/$(3).rpt
 endef
 

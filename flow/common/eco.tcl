@@ -1,8 +1,8 @@
-# ECO on the routed design, after detailed routing and before the fill cells: setup and hold
-# are repaired on extracted wires at both corners, the changed and moved cells are legalized,
-# the nets they touch are routed again, and the result is extracted and reported once more.
-# A round runs only while an end misses; ECO_ROUNDS bounds them. The routed design before the
-# ECO is kept beside the stage's own database.
+# ECO on the routed design, after detailed routing and before the fill cells: setup and hold are
+# repaired on extracted wires at both corners, the changed and moved cells are legalized, the
+# nets they touch are routed again, and the result is extracted and reported once more. A round
+# runs only while an end misses; ECO_ROUNDS bounds them. The routed design before the ECO is
+# kept beside the stage's own database.
 
 proc eco_slacks {} {
   set line ""
@@ -10,7 +10,9 @@ proc eco_slacks {} {
     append line [format " %s setup %+.1f ps, hold %+.1f ps;" $corner \
       [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
   }
-  string trimright $line ";"
+  append line [format " %d slew and %d capacitance limits broken" [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count]]
+  return $line
 }
 
 # Extraction, with the parasitics read back for both corners, as the final report reads them.
@@ -38,8 +40,14 @@ orfs_write_db $::env(RESULTS_DIR)/5_2_route_before_eco.odb
 eco_extract 5_2_route_before_eco
 puts "ECO: before, extracted:[eco_slacks]"
 report_checks -path_delay min -corner slow -group_path_count 1 -digits 1
-for {set round 1} {$round <= $::env(ECO_ROUNDS) && [eco_misses]} {incr round} {
+# ECO_EDITS names a script of the level's own edits, made in the first round whether or not an
+# end misses.
+set edits [expr {[env_var_exists_and_non_empty ECO_EDITS] ? $::env(ECO_EDITS) : ""}]
+for {set round 1} {$round <= $::env(ECO_ROUNDS) && ([eco_misses] || ($round == 1 && $edits ne ""))} {incr round} {
   global_route -start_incremental
+  if {$round == 1 && $edits ne ""} {
+    source $edits
+  }
   repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)
   source $::env(FLOW_SCRIPTS)/common/padding.tcl
   detailed_placement

@@ -35,7 +35,7 @@ foreach port {core_clk ctl_clk} {
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core_box yMin] + $row_height), [$core_box yMax] - 2 * $row_height)}]
   set buffer [odb::dbInst_create $block $entry_master ${port}_entry]
-  set net [odb::dbNet_create $block ${port}_entry]
+  set net [odb::dbNet_create $block ${port}_entry_out]
   $net setSigType CLOCK
   foreach iterm [$port_net getITerms] {
     $iterm disconnect
@@ -75,7 +75,7 @@ while {$ctl_mean + $stage_delay / 2 < $core_mean} {
     error [format "ctl_clk is %.1f ps early after %d delay stages" [expr {$core_mean - $ctl_mean}] $stage]
   }
   set buffer [odb::dbInst_create $block $delay_master ctl_clock_delay_$stage]
-  set net [odb::dbNet_create $block ctl_clock_delay_$stage]
+  set net [odb::dbNet_create $block ctl_clock_delay_${stage}_out]
   $net setSigType CLOCK
   foreach iterm [$port_net getITerms] {
     $iterm disconnect
