@@ -2,6 +2,9 @@ include = ["signoff/rtr_top.limits.toml", "signoff/rtr_top.power.toml"]
 design = "designs/rtr_top.json"
 patience = 3
 
+# ctl_clk is core_clk divided by two outside the block, edge-aligned with it
+related_clocks = [["core_clk", "ctl_clk"]]
+
 [files]
 synth = "build/flow/rtr_top/synth/rtr_top.v"
 def = "build/flow/rtr_top/final.def"
@@ -42,6 +45,21 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 
 # budgets of the ports that the specification leaves to the block: the resets at half of their
 # clock's period, and in the functional mode the scan ports, which carry no data there
+[[allow]]
+what = "unread_input"
+names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
+reason = "address bits 1:0 are ignored, every register being a 32-bit word"
+
+[[allow]]
+what = "unread_input"
+names = ["hdr_in_side[31]"]
+reason = "sideband bit 31 is ignored on input; on output it flags an Unsupported Request"
+
+[[allow]]
+what = "unread_input"
+names = ["fc_event[13]", "fc_event[14]", "fc_event[15]"]
+reason = "flow-control event bits 15:13 are zero"
+
 [[timing.port]]
 name = "core_rst_n"
 modes = ["func"]
