@@ -37,6 +37,10 @@ check-utilization           scripts/utilization.tcl    tile utilization at the  
 check-flat                  scripts/flat_timing.tcl    setup and hold of the top      no negative slack
                                                        with its tiles, both modes,
                                                        slow and fast corners
+check-rules-tile,           flow/common/route_rules    clock layers above the leaf    0 of each
+check-rules-top             .tcl                       buffers, padding, the tiles'
+                                                       M6 tracks, the top's M7
+                                                       tracks, on the routed levels
 ==========================  =========================  =============================  ===================
 
 Scan shift
@@ -158,41 +162,51 @@ flat_slow_tile             check-flat           ten times the resistance of ever
                                                 the slow corner
 =========================  ===================  ================================================
 
-Results on the tile
-~~~~~~~~~~~~~~~~~~~
+Results
+~~~~~~~
 
-The checks ran on the routed tile of run route-3-tile (``build/flow/rtr_tile/final.*``), and
-the channel check on the top's floorplan of run place-1-top, which comes before the top's
-present rework. The memories' timing views are typical only, and the clock figures that include
-them are estimates.
+The checks ran on the routed tile of run route-4-tile and the routed top of run route-6-top
+(``build/flow/*/final.*``), the channel check on the top's floorplan of the same run. The
+memories' timing views are typical only, and the clock figures that include them are
+estimates.
 
 =================  ============================================================  =======
 Check              Figure                                                        Result
 =================  ============================================================  =======
-scan shift         4 chains of 1,616, 1,616, 1,618 and 1,618 flops, 6,468 flops  pass
-                   in all, no mismatch in 1,682 shift cycles
-reset              tile outputs known from cycle 8 of reset on, top outputs      fail
-                   ``axil_bresp`` and ``axil_rresp`` X in every checked cycle,
-                   during and after reset
-clocks, slow       insertion 271.7 ps, skew 46.9 ps over 6,476 sinks (flops      pass
-                   224.9 to 238.3 ps, memories 240.5 to 271.7 ps)
-clocks, fast       insertion 143.3 ps, skew 24.7 ps (flops 118.6 to 128.9 ps,    pass
-                   memories 127.0 to 143.3 ps)
-SLVT share         0.5% of 32,171 cells (RVT 30,964, LVT 1,060, SLVT 147)        pass
-utilization        52.1% of the free core at the floorplan (4,473.7 of 8,581.1   fail
-                   um2, 28,339 cells)
+scan shift, tile   4 chains of 1,616 to 1,618 flops, no mismatch in 1,682 shift  pass
+                   cycles
+scan shift, top    37 chains: the tiles' 32 and the top's 5 (5,178 to 5,180      pass
+                   flops on core_clk, 2,028 on ctl_clk), 22,743 top flops
+reset              every control output of both levels known from cycle 8 of     pass
+                   reset on
+clocks, tile, SS   insertion 285.2 ps, skew 57.4 ps over 6,476 sinks (flops      pass
+                   227.8 to 245.2 ps, memories 239.3 to 285.2 ps)
+clocks, tile, FF   insertion 149.9 ps, skew 30.6 ps                              pass
+clocks, top, SS    core_clk over the tiles and the top: insertion 621.7 ps,      fail
+                   skew 108.2 ps (flops 513.6 to 621.7 ps); ctl_clk 574.5 to
+                   603.7 ps
+clocks, top, FF    insertion 358.0 ps, skew 76.0 ps                              pass
+SLVT share         tile 0.3% of 32,311 cells, top 14.7% of 87,241 cells          pass
+utilization        51.9% of the tile's free core at the floorplan (4,475.4 of    pass
+                   8,616.5 um2)
 channels           12.000 um for each of the six channels                        pass
+flat, func         setup -38.6 ps at SS on ``hdr_out_data``, +243.5 ps at FF;    fail
+                   hold -2.0 ps at SS, +4.3 ps at FF
+flat, shift        setup +3,835.0 ps at SS; hold -2.0 ps at SS, +4.3 ps at FF    fail
+rules, tile        clock layers 0 of 27 trunk nets, padding 0, M6 tracks 0       pass
+rules, top         clock layers 650 of 1,168 trunk nets (7,361 um on M1 to M5),  fail
+                   padding 0, M6 over the tiles 0, M7 tracks 0
 =================  ============================================================  =======
 
-The reset check fails on two registers of the AXI4-Lite slave. ``axil_bresp`` and
-``axil_rresp`` in ``rtr_regs`` have no reset and stay X until the first write and read
-response. The utilization at the freeze is 0.1 points over its limit. The floorplan holds
-4,473.7 um2 of cells against the 4,459.6 um2 from which the core was sized, and the free core
-would need about 22 um2 more.
+The flat timing and the block's clock check fail for one cause. The tree reaches each tile's
+clock pin early by the insertion that the tile's timing view gives on placement estimates, and
+on extracted wires the top's own flops come later than that: the tiles' flops arrive from
+513.6 ps, the top's up to 621.7 ps. Port delays count from the mean arrival of all registers,
+so the header-out registers, which launch late, miss their output budget by 38.6 ps. A
+balancing of each tile's clock pin after routing, with one delay buffer each, was tried and not
+kept (route-6-top): the ECO that followed had not closed its detailed routing after 25 minutes.
 
-Each fault case was seen to fail its check for its own reason, except ``flat_slow_tile``. The
-top is not routed, so ``check-scan-top``, ``check-clocks-top``, ``check-vt-top`` and
-``check-flat`` fail for want of their inputs, and ``flat_slow_tile`` fails with them. The
-flat linking and the ``read_spef -path`` reading of the eight tiles were tried on the top's
-placed netlist of run place-1-top without parasitics of its own. Both scripts linked and read
-all eight tiles there, but that netlist has no clock tree and gave no figure to judge.
+Each fault case was seen to fail its check for its own reason (``make own-faults``). The rules
+report has no fault case of its own. It was seen to fail on route-5-top's routed top, with 408
+M6 shapes over the tiles off their reserved tracks, and to pass on that rule once the tile's
+abstract blocked the rows of its supply pins.

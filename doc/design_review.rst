@@ -110,7 +110,8 @@ First review
      - medium
      - Hold buffers counted in the tile budget, with room along the macro pin
        edges.
-     - tile sign-off: hold +11.2 ps at the fast corner with 1,778 hold buffers
+     - tile sign-off: hold +12.8 ps at the fast corner with 1,849 hold buffers
+       (signoff-3-tile)
    * - DR-14
      - ``FUNCS_PER_TILE`` as a parameter of both levels would need an override
        on the hardened tiles.

@@ -182,7 +182,7 @@ Ports                          Edge   Layer  Stretch
 =============================  =====  =====  =================================
 ``hdr_in_*``, ``crd_*``        west   M4     the spine, 2 um in from the tiles
 ``hdr_out_*``, ``fc_*``        east   M4     the spine, 2 um in from the tiles
-``core_clk``, ``ctl_clk``       north  M7     4 um about the middle, over the
+``core_clk``, ``ctl_clk``      north  M7     4 um about the middle, over the
                                              middle channel
 ``axil_*`` and resets          north  M7     50 um about the middle, 3 um
                                              clear of the clocks

@@ -21,3 +21,7 @@ place-5-top,2026-12-20,rtr_top,detailed placement,-0.224,-35.169,0.012,,,132614,
 route-4-top,2026-12-20,rtr_top,global route,-0.234,-64.106,-0.087,0,,,,25717 top registers; detailed routing stopped at 19166 violations in its fifth iteration; flop insertion 664 to 1101 ps on global routes; 38764 hold buffers
 signoff-2-tile,2026-12-20,rtr_tile,whole sign-off,0.102,0.000,0.011,0,0,14784,28132,route-3 layout; SIGNOFF PASS on the second run after the record; mutants 27 of 30 and 20 of 20
 mutants-1,2026-12-20,both,mutants,,,,,,,,tile 27 of 30 and 20 of 20; top 27 of 30 and 17 of 20; from 12/5 and 16/6 with the benches as first written
+route-5-top,2026-12-21,rtr_top,GDS and views,-0.031,-0.324,0.014,0,0,,,first routed top; entry buffers under the clock pins and scan chains grouped by clock gate; rules block_tracks 408 and clock_layers 694; area includes the eight tiles
+route-4-tile,2026-12-21,rtr_tile,GDS and views,0.067,0.000,0.013,0,0,9726,32311,one row taller (133.488 x 111.008 um) for 51.9% of the free core; rules clean
+signoff-3-tile,2026-12-21,rtr_tile,whole sign-off,0.082,0.000,0.013,0,0,14818,28127,route-4-tile layout; SIGNOFF PASS; drop 0.44% fed at the top's via stacks
+route-6-top,2026-12-21,rtr_top,GDS and views,0.005,0.000,0.018,0,0,133920,,ECO after detailed routing (-65.1 to +5.4 ps setup; 709 hold buffers); rules clock_layers 650 the only miss; area includes the eight tiles
