@@ -83,13 +83,17 @@ First review
      - medium
      - The project's own macro models with the Liberty pin names and a plain
        overwrite.
-     - bench run ``slot_reuse``, gate-level simulation
+     - bench run ``slot_reuse``, sign-off ``gatesim`` on both routed levels
+       (signoff-3-tile, signoff-4-top)
    * - DR-10
      - ``ctl_clk`` registers land near 250 ps of insertion against 600 ps on
        ``core_clk``, and every crossing bit fails hold at the fast corner.
      - medium
      - ``ctl_clk`` is balanced to the insertion of ``core_clk``.
-     - flat timing and skew scripts; run on the tile only, the top is not routed
+     - own clock check on the routed block (route-6-top): ``ctl_clk`` flops
+       574.5 to 603.7 ps against ``core_clk`` flops 513.6 to 621.7 ps at the
+       slow corner; sign-off ``crossings`` and ``slack`` at the top
+       (signoff-4-top)
    * - DR-11
      - With every fifth M6 and every fourth M7 track reserved, no wide strap
        fits, and single V5 cuts over a register file can take the tile's whole
@@ -97,7 +101,8 @@ First review
      - medium
      - The grid is derived from the spacing rule and the drop budget in the
        floorplan section, with minimum-width M6 groups and dense M5 straps.
-     - sign-off ``ir``: tile 0.50% against 1.0%, fed over all its M6 pins; top not run
+     - sign-off ``ir``: tile 0.44% against 1.0%, fed at the top's via stacks
+       (signoff-3-tile); top 10.0% against 1.5%, open (signoff-4-top)
    * - DR-12
      - A head pointer read from a register file after the pick made the idle
        latency 11 cycles with no spare.

@@ -25,3 +25,4 @@ route-5-top,2026-12-21,rtr_top,GDS and views,-0.031,-0.324,0.014,0,0,,,first rou
 route-4-tile,2026-12-21,rtr_tile,GDS and views,0.067,0.000,0.013,0,0,9726,32311,one row taller (133.488 x 111.008 um) for 51.9% of the free core; rules clean
 signoff-3-tile,2026-12-21,rtr_tile,whole sign-off,0.082,0.000,0.013,0,0,14818,28127,route-4-tile layout; SIGNOFF PASS; drop 0.44% fed at the top's via stacks
 route-6-top,2026-12-21,rtr_top,GDS and views,0.005,0.000,0.018,0,0,133920,,ECO after detailed routing (-65.1 to +5.4 ps setup; 709 hold buffers); rules clock_layers 650 the only miss; area includes the eight tiles
+signoff-4-top,2026-12-21,rtr_top,whole sign-off,0.001,0.000,0.018,0,0,163034,87241,route-6-top layout; SIGNOFF FAIL on ir (10.0% VDD); electrical open (115 slew pins); 27 checks pass; drc and lvs clean

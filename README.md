@@ -7,50 +7,82 @@ delivers it with its function number, one header a cycle at 850 MHz on ASAP7.
 The block serves 1,024 functions (`FUNCS_PER_TILE` = 128) with 48 SRAM macros,
 six in each tile.
 
+![routed block](doc/top_layout.png)
+
+The routed block (569.952 x 286.048 um): two rows of four tiles facing the
+spine that holds the top's own logic, the process-monitor keep-out in the lower
+half of the spine, M8 and M9 power straps over all.
+
 ![routed tile](doc/tile_layout.png)
 
-The routed tile (133.5 x 110.8 um): header banks at the east and west edges,
+The routed tile (133.488 x 111.008 um): header banks at the east and west edges,
 attribute banks over the link and tail register files in the inner columns,
 standard cells between them.
 
 ## Status
 
-Not signed off as a block, and the RTL is not frozen. The tile is signed off:
-the sign-off command gives SIGNOFF PASS on the routed tile (run
-signoff-2-tile).
-The top is placed, and its placed setup slack at the slow corner misses the
-placement target by 138 ps. A trial route of the top reached detailed routing
-with a clock tree that misses its insertion and skew targets. Figures below are
-from the commit that holds this file unless a run is named; each run is
-recorded in runs/.
+The figures come from the runs named in the table, each recorded in runs/. The
+routed layouts were built by `make` from the flow as of commit f615167; later
+commits changed only records, documents and the sign-off configuration. The
+tool versions are in [tools/README.rst](tools/README.rst).
+
+The tile is signed off: the sign-off command gives SIGNOFF PASS on the routed
+tile (run signoff-3-tile), its drop fed at the top's via stacks. The top is
+routed, closed on its extracted wires by the ECO after detailed routing
+(route-6-top), merged with the tiles into one GDS, and its whole sign-off gives
+SIGNOFF FAIL on the static drop, with the slew at the north and south ports open
+and 27 checks passed, DRC and LVS among them (run signoff-4-top). The block is
+not signed off.
+
+**RTL freeze.** The RTL is frozen at the commit that holds this section, with
+the RTL of commit c4054cf, its last change. The frozen outlines are the tile's
+133.488 x 111.008 um die, whose cells take 51.9% of its free core, and the
+block's 569.952 x 286.048 um die (1.993:1) with channels of 12 um and a spine of
+64.032 um. Later RTL changes need a reason from a report, a review or a failing
+test.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Throughput | 850 M/s | 850 M/s | bench `workload` |
 | Idle latency | 11 cycles | 10 cycles | bench `latency` |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS | signoff-2-tile |
-| Tile setup, slow corner | 0 ps | +101.6 ps | signoff-2-tile |
-| Tile hold, fast corner | 0 ps | +11.2 ps | signoff-2-tile |
-| Tile clock skew | 80 ps | 12.5 ps at flops, 46.9 ps with the memories | signoff-1-tile, own check |
-| Tile insertion delay | 350 ps | 230 ps mean, 271.7 ps latest | signoff-1-tile, own check |
-| Tile static IR drop | 1.0% | 0.50%, fed over all M6 pins | signoff-1-tile |
-| Tile rule counts: clock layers, padding, M6 tracks | 0 | 0, 0, 0 | route-3-tile |
-| Tile SLVT share | 35% | 0.5% | route-3-tile |
-| Tile utilization at RTL freeze | 52% | 52.1% (open) | own check on route-3-tile |
-| Tile mutants caught | 85% / 70% | 90% / 100% | signoff-2-tile |
-| Top placed setup, slow corner | -59 ps | -197.1 ps (open) | place-4-top |
-| Top mutants caught | 85% / 70% | 90% / 85% | mutants-1 |
-| Top insertion and skew | 600 ps / 100 ps | 797 ps / 353 ps (open) | route-3-top, trial |
-| M7 reservation at the top | 0 | not measured | |
-| Block outline | about 2:1 | 569.952 x 285.536 um | place-1-top |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS | signoff-3-tile |
+| Tile setup, func, SS | 0 ps | +82.0 ps | signoff-3-tile |
+| Tile hold, func, FF | 0 ps | +12.8 ps | signoff-3-tile |
+| Tile clock skew / insertion, SS | 80 ps / 350 ps | 57.4 ps / 285.2 ps with the memories | own check, route-4-tile |
+| Tile static IR drop | 1.0% | 0.44% at the top's via stacks | signoff-3-tile |
+| Tile utilization at RTL freeze | 52% | 51.9% | own check, route-4-tile |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL | signoff-4-top |
+| Top setup, func, SS | 0 ps | +0.6 ps | signoff-4-top |
+| Top hold, func, FF | 0 ps | +17.7 ps | signoff-4-top |
+| Top static IR drop | 1.5% | 10.0% (open) | signoff-4-top |
+| Top slew at 320 ps | 0 pins over | 115 pins (open) | signoff-4-top |
+| Flat setup / hold, func, SS | 0 ps | -38.6 ps / -2.0 ps (open) | own check, route-6-top |
+| Block clock insertion / skew, SS | 600 ps / 100 ps | 621.7 ps / 108.2 ps (open) | own check, route-6-top |
+| Rules: clock layers, padding, M6 over tiles, M7 | 0 each | 650 (open), 0, 0, 0 | own check, route-6-top |
+| Tile rules: clock layers, padding, M6 | 0 each | 0, 0, 0 | own check, route-4-tile |
+| SLVT share, tile / top | 35% | 0.3% / 14.7% | own check |
+| Scan shift, both levels | every chain | 4 tile chains, 37 top chains pass | own check |
+| Mutants caught, tile / top | 85% / 70% | 90% / 100%, 90% / 85% | signoff-3-tile, signoff-4-top |
 | Channels between tiles | 12 um | 12.000 um | own check |
-| Cells, tile | about 27,000 | 28,138 synthesized | synth-2-tile |
-| Cells, top | about 18,000 | 49,329 synthesized | place-4-top |
+| Cells, tile | about 27,000 | 28,127 logic, 32,311 placed | signoff-3-tile |
+| Cells, top | about 18,000 | 49,853 logic, 87,241 placed | signoff-4-top |
 
-The top holds 2.7 times its estimate, most of it the 96 merge buffer entries
-of 166 bits that let one tile stream alone at one header a cycle. Open items
-stand in `signoff/pending` with their figures. The top's whole sign-off has not
-been run.
+Open items stand in `signoff/pending` with their figures:
+
+- The static drop at the top is 10.0% against 1.5%. It is worst at the tiles,
+  which the check holds as one node each drawing the tile's whole current; the
+  top's own cells see up to 4.1%.
+- The AXI4-Lite, reset and scan pins stand over the tiles on M7, and each net
+  runs to the spine and back along the middle channel to its first buffer, so
+  the slew at 115 pins is over the cells' 320 ps limit.
+- Across the block the tiles' flops arrive up to 108 ps before the top's
+  latest, which the flat timing check sees at the header-out ports (-38.6 ps)
+  and the block's clock check as skew and insertion.
+- Clock nets between the clock gates and their own trees run partly on M1 to
+  M5 (7.4 mm in all).
+- The top holds 2.8 times its cell estimate, most of it the merge buffers that
+  let one tile stream alone at one header a cycle, and 24,000 buffers that the
+  repair after global routing puts on the nets into and over the tiles.
 
 ## Using it
 
@@ -64,10 +96,14 @@ which of them runs each step, are listed in [tools/README.rst](tools/README.rst)
 | `make sim` | every bench run in the simulator |
 | `make model` | the Murphi models of the protocol and of the tile pipeline |
 | `make final-tile views-tile` | the tile to GDS and its views for the top |
-| `make own-checks` | scan shift, reset, clocks, Vt share, utilization and flat timing |
-| `make signoff-top` | the sign-off command at both levels |
+| `make final-top views-top` | the top to GDS, closed by the ECO after detailed routing, and its views |
+| `make signoff` | both levels from their sources to GDS, the sign-off command on each, then the own checks |
+| `make own-checks` | scan shift, reset, clocks, Vt share, utilization, flat timing and the routing rules |
+| `make handoff` | GDS, abstract, Liberty, netlist, SPEF, constraints and pin order of each level in `build/handoff/` |
+| `make power-sources` | the drop check's feed points of both levels, from the top's floorplan |
 
-The specification is in doc/: plan.rst (design), interface.rst (ports and
-registers), tile_schedule.rst, top_units.rst, floorplan.rst, model.rst,
-checks.rst and design_review.rst. runs/ holds the table of runs and a record of
-each run that decided something.
+Build results go to `build/`; a stage is redone when the content of one of its
+inputs changes. The specification is in doc/: plan.rst (design), interface.rst
+(ports and registers), tile_schedule.rst, top_units.rst, floorplan.rst,
+model.rst, checks.rst and design_review.rst. runs/ holds the table of runs and a
+record of each run that decided something.
