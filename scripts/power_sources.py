@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Supply feed points of both levels for the sign-off IR check, from the routed top's DEF.
+"""Supply feed points of both levels for the sign-off IR check, from the top's DEF.
 
     power_sources.py TOP.def TILE.lef TILE_INSTANCE TOP_OUT.toml TILE_OUT.toml
 
