@@ -23,7 +23,7 @@ standard cells between them.
 
 The figures come from the runs named in the table, each recorded in runs/. The
 routed layouts were built by `make` from the flow as of commit f615167; later
-commits changed only records, documents and the sign-off configuration. The
+commits changed only records, documents, the sign-off configuration and a comment. The
 tool versions are in [tools/README.rst](tools/README.rst).
 
 The tile is signed off: the sign-off command gives SIGNOFF PASS on the routed
