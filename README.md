@@ -23,8 +23,8 @@ standard cells between them.
 
 The figures come from the runs named in the table, each recorded in runs/. The
 routed layouts were built by `make` from the flow as of commit f615167; later
-commits changed only records, documents, the sign-off configuration and a comment. The
-tool versions are in [tools/README.rst](tools/README.rst).
+commits changed only records, documents, the sign-off configuration and a
+comment. The tool versions are in [tools/README.rst](tools/README.rst).
 
 The tile is signed off: the sign-off command gives SIGNOFF PASS on the routed
 tile (run signoff-3-tile), its drop fed at the top's via stacks. The top is
