@@ -42,6 +42,21 @@ tiles' own chains::
 
   Scan chains hold all 22743 scan flops in 37 chains, each passing its input unchanged.
 
+Two further tries on this layout were not kept:
+
+- A delay buffer on each tile's clock pin in the ECO's first round, sized from the middle of
+  the tile timing view's early and late clock tree paths at a 40 ps edge, to bring the tiles'
+  flops (549 to 560 ps on that estimate) up to the top's mean of 573.9 ps, with slew repair
+  beside the timing repair. After the round the setup slack was -49.4 ps, 118 slew limits were
+  still broken, and the second round's detailed routing swung between 1 and 25 violations (a
+  same-net spacing on ``axil_wdata[2]`` over ``u_tile6``) for 25 minutes; the run was stopped.
+- A slew margin of 30% for the repairs, started and stopped at once: the slew misses lie on
+  port nets whose wire from the pin to the first buffer no repair can shorten.
+
+The first whole sign-off run on this layout (signoff-3-top) could not read the routed netlist,
+whose clock entry buffers shared their names with their output nets; the nets were renamed and
+the layout built again unchanged otherwise (signoff-4-top).
+
 Stage times on eight threads: placement 42 s, tree 72 s, global routing with its repair 82 s,
 detailed routing with the ECO 9 min 2 s (while the tile's sign-off ran beside it), GDS merge
 35 s, final report 14 s.

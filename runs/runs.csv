@@ -17,7 +17,7 @@ cts-2-top,2026-12-20,rtr_top,clock tree,0.005,0.000,-0.041,,,,,scan_en setup lef
 route-1-top,2026-12-20,rtr_top,global route,0.002,0.000,-0.011,9755,,,,figures after the tree; 1821 nets across x 145.9 um for 1758 tracks; worst gcells in the dead-end channel under the keep-out
 route-2-top,2026-12-20,rtr_top,global route,-0.218,-52.386,-0.018,0,,136171,,no overflow; stopped at the floor; flop insertion up to 867 ps and skew about 480 ps on global routes; 34424 hold buffers; area includes the eight tiles
 route-3-top,2026-12-20,rtr_top,detailed route,-0.199,-22.065,0.004,2,3,135696,,trial past the global-route floor; figures at global route; 3 M6 shorts between M7 port pins and tile supply wires stopped extraction; flop insertion 445 to 797 ps; area includes the eight tiles
-place-5-top,2026-12-20,rtr_top,detailed placement,-0.224,-35.169,0.012,,,132614,77314,head register in every merge buffer and UR queue; merge worst +0.069 (head load); core_clk worst -0.168 at hdr_out_data (output register placed in the west half); worst is ctl_clk register-file read data; area and cells include the eight tiles; reverted: 56,360 synthesized cells exceed the size bar
+place-5-top,2026-12-20,rtr_top,detailed placement,-0.224,-35.169,0.012,,,132614,77314,head register in every merge buffer and UR queue; merge worst +0.069 (head load); core_clk worst -0.168 at hdr_out_data (output register placed in the west half); worst is ctl_clk register-file read data; area and cells include the eight tiles; reverted: 56360 synthesized cells exceed the size bar
 route-4-top,2026-12-20,rtr_top,global route,-0.234,-64.106,-0.087,0,,,,25717 top registers; detailed routing stopped at 19166 violations in its fifth iteration; flop insertion 664 to 1101 ps on global routes; 38764 hold buffers
 signoff-2-tile,2026-12-20,rtr_tile,whole sign-off,0.102,0.000,0.011,0,0,14784,28132,route-3 layout; SIGNOFF PASS on the second run after the record; mutants 27 of 30 and 20 of 20
 mutants-1,2026-12-20,both,mutants,,,,,,,,tile 27 of 30 and 20 of 20; top 27 of 30 and 17 of 20; from 12/5 and 16/6 with the benches as first written
@@ -26,3 +26,8 @@ route-4-tile,2026-12-21,rtr_tile,GDS and views,0.067,0.000,0.013,0,0,9726,32311,
 signoff-3-tile,2026-12-21,rtr_tile,whole sign-off,0.082,0.000,0.013,0,0,14818,28127,route-4-tile layout; SIGNOFF PASS; drop 0.44% fed at the top's via stacks
 route-6-top,2026-12-21,rtr_top,GDS and views,0.005,0.000,0.018,0,0,133920,,ECO after detailed routing (-65.1 to +5.4 ps setup; 709 hold buffers); rules clock_layers 650 the only miss; area includes the eight tiles
 signoff-4-top,2026-12-21,rtr_top,whole sign-off,0.001,0.000,0.018,0,0,163034,87241,route-6-top layout; SIGNOFF FAIL on ir (10.0% VDD); electrical open (115 slew pins); 27 checks pass; drc and lvs clean
+cts-3-top,2026-12-21,rtr_top,global route,-0.282,-61.850,0.015,,,,,trial: copies of the 116 clock gates with more than 16 flops (1728 copies); insertion 314-627 ps; ctl_clk enables 150 ps worse; not kept (route-5-top)
+route-7-top,2026-12-21,rtr_top,detailed route,,,,,4865,,,trial: clock trunks held to M6 and M7; detailed routing stopped after 12 minutes; not kept (route-5-top)
+route-8-top,2026-12-21,rtr_top,detailed route,-0.049,,0.018,,1,,,trial: a delay buffer on each tile clock pin in the ECO; second round's routing did not close in 25 minutes; stopped and not kept (route-6-top)
+signoff-3-top,2026-12-21,rtr_top,whole sign-off,,,,,,,,FAIL: routed netlist unreadable (clock entry nets named as their buffers); gatesim equiv rtl structure crossings power ir in error; drc and lvs clean (signoff-4-top)
+ci-1,2026-12-21,both,CI,,,,,,,,.ci/run from a clean clone of 629f135 with an empty HOME; passed in 74 minutes beside the top's sign-off

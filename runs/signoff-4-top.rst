@@ -37,8 +37,8 @@ DRC and router violations          0 / 0
 Signal wire                        1,330.7 mm
 =================================  ======================================
 
-Two earlier starts were stopped or superseded. The first whole run, on route-6-top's first
-layout, could not read the routed netlist: the clock entry buffers and their output nets had the
+Earlier starts were stopped or superseded. The first whole run (signoff-3-top), on
+route-6-top's first layout, could not read the routed netlist: the clock entry buffers and their output nets had the
 same names, which failed the gate-level simulation, equivalence, RTL, structure, crossings,
 power and drop checks and left eight nets without parasitics. The nets were renamed. The
 second start was stopped after the structure check listed the eight inputs that the interface

@@ -43,8 +43,8 @@ test.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput | 850 M/s | 850 M/s | bench `workload` |
-| Idle latency | 11 cycles | 10 cycles | bench `latency` |
+| Throughput | 850 M/s | 850 M/s | bench `workload`, signoff-4-top |
+| Idle latency | 11 cycles | 10 cycles | bench `latency`, signoff-4-top |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS | signoff-3-tile |
 | Tile setup, func, SS | 0 ps | +82.0 ps | signoff-3-tile |
 | Tile hold, func, FF | 0 ps | +12.8 ps | signoff-3-tile |
@@ -60,10 +60,10 @@ test.
 | Block clock insertion / skew, SS | 600 ps / 100 ps | 621.7 ps / 108.2 ps (open) | own check, route-6-top |
 | Rules: clock layers, padding, M6 over tiles, M7 | 0 each | 650 (open), 0, 0, 0 | own check, route-6-top |
 | Tile rules: clock layers, padding, M6 | 0 each | 0, 0, 0 | own check, route-4-tile |
-| SLVT share, tile / top | 35% | 0.3% / 14.7% | own check |
-| Scan shift, both levels | every chain | 4 tile chains, 37 top chains pass | own check |
+| SLVT share, tile / top | 35% | 0.3% / 14.7% | own check, route-4-tile, route-6-top |
+| Scan shift, both levels | every chain | 4 tile chains, 37 top chains pass | own check, route-4-tile, route-6-top |
 | Mutants caught, tile / top | 85% / 70% | 90% / 100%, 90% / 85% | signoff-3-tile, signoff-4-top |
-| Channels between tiles | 12 um | 12.000 um | own check |
+| Channels between tiles | 12 um | 12.000 um | own check, route-6-top |
 | Cells, tile | about 27,000 | 28,127 logic, 32,311 placed | signoff-3-tile |
 | Cells, top | about 18,000 | 49,853 logic, 87,241 placed | signoff-4-top |
 
