@@ -40,14 +40,8 @@ orfs_write_db $::env(RESULTS_DIR)/5_2_route_before_eco.odb
 eco_extract 5_2_route_before_eco
 puts "ECO: before, extracted:[eco_slacks]"
 report_checks -path_delay min -corner slow -group_path_count 1 -digits 1
-# ECO_EDITS names a script of the level's own edits, made in the first round whether or not an
-# end misses.
-set edits [expr {[env_var_exists_and_non_empty ECO_EDITS] ? $::env(ECO_EDITS) : ""}]
-for {set round 1} {$round <= $::env(ECO_ROUNDS) && ([eco_misses] || ($round == 1 && $edits ne ""))} {incr round} {
+for {set round 1} {$round <= $::env(ECO_ROUNDS) && [eco_misses]} {incr round} {
   global_route -start_incremental
-  if {$round == 1 && $edits ne ""} {
-    source $edits
-  }
   repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)
   source $::env(FLOW_SCRIPTS)/common/padding.tcl
   detailed_placement

@@ -26,16 +26,12 @@ proc mean_arrival {clock_name step} {
 # carries the trunk from the north edge to the spine: on global routes that gave a 430 ps edge and
 # 280 ps at the root. Each clock now enters through a strong buffer beside its port, which the
 # repairs keep as it is.
-set entry_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
-set core_box [$block getCoreArea]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-foreach port {core_clk ctl_clk} {
+# a buffer between a port and every load that the port drove, placed at x y
+proc buffer_port {port master name x y} {
+  set block [ord::get_db_block]
   set port_net [[$block findBTerm $port] getNet]
-  set box [lindex [[lindex [[$block findBTerm $port] getBPins] 0] getBoxes] 0]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core_box yMin] + $row_height), [$core_box yMax] - 2 * $row_height)}]
-  set buffer [odb::dbInst_create $block $entry_master ${port}_entry]
-  set net [odb::dbNet_create $block ${port}_entry_out]
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   foreach iterm [$port_net getITerms] {
     $iterm disconnect
@@ -45,6 +41,18 @@ foreach port {core_clk ctl_clk} {
   [$buffer findITerm Y] connect $net
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+set entry_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
+set core_box [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set held {}
+foreach port {core_clk ctl_clk} {
+  set box [lindex [[lindex [[$block findBTerm $port] getBPins] 0] getBoxes] 0]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core_box yMin] + $row_height), [$core_box yMax] - 2 * $row_height)}]
+  lappend held [buffer_port $port $entry_master ${port}_entry $x $y]
 }
 global_connect
 source $::env(FLOW_SCRIPTS)/common/padding.tcl
@@ -65,7 +73,6 @@ puts [format "Mean flop clock arrival before balancing: core_clk %.1f ps, ctl_cl
 # Every path between the two clocks is a single-cycle path, so ctl_clk is delayed to the
 # insertion of core_clk by buffers between its port and its tree. Each stage goes in at the
 # port, and the chain grows until ctl_clk comes within half a stage of core_clk.
-set port_net [[$block findBTerm ctl_clk] getNet]
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 lassign [[$block findInst ctl_clk_entry] getLocation] root_x root_y
 set stage 0
@@ -74,17 +81,7 @@ while {$ctl_mean + $stage_delay / 2 < $core_mean} {
   if {$stage == 40} {
     error [format "ctl_clk is %.1f ps early after %d delay stages" [expr {$core_mean - $ctl_mean}] $stage]
   }
-  set buffer [odb::dbInst_create $block $delay_master ctl_clock_delay_$stage]
-  set net [odb::dbNet_create $block ctl_clock_delay_${stage}_out]
-  $net setSigType CLOCK
-  foreach iterm [$port_net getITerms] {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  [$buffer findITerm A] connect $port_net
-  [$buffer findITerm Y] connect $net
-  $buffer setLocation $root_x $root_y
-  $buffer setPlacementStatus PLACED
+  lappend held [buffer_port ctl_clk $delay_master ctl_clock_delay_$stage $root_x $root_y]
   incr stage
 
   estimate_parasitics -placement
@@ -93,8 +90,8 @@ while {$ctl_mean + $stage_delay / 2 < $core_mean} {
   set stage_delay [expr {$ctl_mean - $previous}]
 }
 global_connect
-foreach name [concat core_clk_entry ctl_clk_entry [lmap index [lsearch -all [lrepeat $stage x] x] {string cat ctl_clock_delay_ $index}]] {
-  [$block findInst $name] setDoNotTouch 1
+foreach buffer $held {
+  $buffer setDoNotTouch 1
 }
 puts [format "ctl_clk delayed by %d stages: mean flop clock arrival core_clk %.1f ps, ctl_clk %.1f ps" \
   $stage $core_mean $ctl_mean]
