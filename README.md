@@ -22,9 +22,9 @@ standard cells between them.
 ## Status
 
 The figures come from the runs named in the table, each recorded in runs/. The
-routed layouts were built by `make` from the flow as of commit f615167; later
-commits changed only records, documents, the sign-off configuration and a
-comment. The tool versions are in [tools/README.rst](tools/README.rst).
+routed layouts were built by `make` from the flow as of commit f615167; the
+scripts that changed after it rebuild the top's clock tree and routed databases
+byte for byte. The tool versions are in [tools/README.rst](tools/README.rst).
 
 The tile is signed off: the sign-off command gives SIGNOFF PASS on the routed
 tile (run signoff-3-tile), its drop fed at the top's via stacks. The top is
