@@ -193,22 +193,49 @@ The north and south pins stand over the tiles on M7, which the tiles leave free,
 spine on M7, 2 um or more from a tile's side. The two clocks stand over the channel between
 ``u_tile5`` and ``u_tile6``, and each enters through a BUFx16f at the channel's top, which
 drives the wire of about 110 um down the channel to the spine; from a pin over a tile the wire
-to that buffer ran down to the spine and back. The top's bumps on the M9 straps, 50 um apart
-along each, and the top's via stacks on a tile's M6 pins are the sign-off drop check's feed
-points (``scripts/power_sources.py``).
+to that buffer ran down to the spine and back. The buffer of every other north or south port
+whose pin stands over a tile is moved after global placement to the spine's edge right below
+its pin (``flow/rtr_top/port_buffers.tcl``), so that the port's wire runs straight down on M7.
+Left to the placer, these buffers stood at the top of the nearest channel, and the router ran
+each port's wire down to the spine and back up the channel, about 300 um, which broke the slew
+limit at 115 pins (run signoff-4-top). The top's bump pads on the M9 straps and the top's via
+stacks on a tile's M6 pins are the sign-off drop check's feed points
+(``scripts/power_sources.py``).
 
 Layers and power grid
 ~~~~~~~~~~~~~~~~~~~~~
 
 Signals route on M2 to M7. Every fourth M7 track is reserved for the SoC in the same way as the
 tile's M6 tracks. The spine has M1 and M2 rails, 120 nm M5 straps and 288 nm M6 straps, both
-5.4 um apart, under a mesh of 1.6 um M8 straps (12.8 um pitch) and M9 straps (50 um pitch, the
-bump pitch), with the pins on M9. Minimum-width M7 groups on the three free tracks between two
-reserved ones join the mesh to the spine's M6 and to the tiles' M6 pins: VDD VSS VDD and
-VSS VDD VSS in turn, one group every 4.096 um, so that each net reaches each tile's M6 wires at
-least every 4.1 um. Their V6 and V7 cuts stand 78 nm apart, since the deck wants 45 nm between
-cuts. The top's share of the drop is 1.5%. The M8 and M9 sizes are a first cut that the sign-off
-drop check with the real bumps will settle.
+5.4 um apart, under a mesh of M8 and M9 straps with the pins on M9. Minimum-width M7 groups on
+the three free tracks between two reserved ones join the mesh to the spine's M6 and to the
+tiles' M6 pins: VDD VSS VDD and VSS VDD VSS in turn, one group every 4.096 um, so that each net
+reaches each tile's M6 wires at least every 4.1 um. Their V6 and V7 cuts stand 78 nm apart,
+since the deck wants 45 nm between cuts.
+
+M8 and M9 have 0.4 ohm a square in the kit, and the deck allows them at most 2 um wide with
+1 um between wide wires. Both carry 1.6 um straps 1.0 um apart, VDD and VSS in turn, so that
+each net has a strap every 5.2 um on each layer, joined by arrays of 5 x 5 V8 cuts. The M7
+wires between the mesh and the tiles' pins are 12.5 ohm/um, so the M8 pitch sets their length:
+with M8 straps 12.8 um apart a net had its drop mostly on M7, and with M9 at the 50 um bump
+pitch a single strap carried each bump's current along it.
+
+The top's share of the drop is 1.5%. The bumps stand in a staggered array centred on the die,
+rows 50 um apart and VDD and VSS in turn every 25 um in a row, so that each rail's bumps are
+50 um apart. Each bump's 16 um pad feeds the M9 straps of its net that lie under it, which the
+sign-off drop check takes as feed points every 2 um along each strap. The tiles draw 96% of the
+block's power, about 70 mA each.
+
+==================================================  ========  ========
+Grid and feed points                                VDD drop  VSS drop
+==================================================  ========  ========
+M8 every 12.8 um, M9 every 50 um, a point a bump    14.2%
+M8 and M9 every 5.2 um, 16 um pads                  0.64%     0.96%
+==================================================  ========  ========
+
+These estimates come from the router's own drop analysis on the top's floorplan, with each tile
+drawing 49.4 mW and the layer resistances of the sign-off check; the top's own cells are left
+out. The grid of the first row gave 10.0% in sign-off on the routed top (run signoff-4-top).
 
 Constraints
 -----------

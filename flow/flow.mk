@@ -195,7 +195,8 @@ $(TOP)/floorplan.def : $(call stamp,$(TOP_RESULTS)/2_floorplan.odb flow/common/e
 	STAGE=2_floorplan EXPORT=$(abspath $(TOP))/floorplan $(call orfs_script,rtr_top,flow/common/export.tcl,export_floorplan)
 
 $(TOP_RESULTS)/3_place.odb : $(call stamp,$(TOP_RESULTS)/2_floorplan.odb flow/common/padding.tcl \
-    flow/common/scan_stitch.tcl flow/rtr_top/config.mk)
+    flow/common/scan_stitch.tcl flow/rtr_top/global_place_post.tcl flow/rtr_top/port_buffers.tcl \
+    flow/rtr_top/config.mk)
 	$(call orfs,rtr_top,clean_place place)
 
 $(TOP)/placed.def : $(call stamp,$(TOP_RESULTS)/3_place.odb flow/common/export.tcl)

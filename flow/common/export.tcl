@@ -82,6 +82,7 @@ if {[env_var_equals REPORT_TIMING 1]} {
 if {![env_var_equals WRITE_LAYOUT 0]} {
   foreach bterm [$block getBTerms] {
     if {[string match {scan_out*} [$bterm getName]]} {
+      [$bterm getNet] setDoNotTouch 0
       odb::dbBTerm_destroy $bterm
     }
   }

@@ -51,7 +51,7 @@ export SKIP_REPORT_METRICS = 1
 # their ports.
 export SCAN_CHAIN_CLOCKS = core_clk {32 33 34 35} ctl_clk 36
 export SCAN_GROUP_BY_GATE = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/rtr_top/global_place_post.tcl
 
 # clock tree of RVT buffers reaching the tiles early by their own insertion, and timing repaired
 # against the constraints read again after it
