@@ -15,6 +15,7 @@ foreach inst [$block getInsts] {
 
 set port_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
 set moved 0
+set added 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} {
@@ -36,19 +37,39 @@ foreach bterm [$block getBTerms] {
   if {$target eq ""} {
     continue
   }
+  # A port that reaches its logic without a buffer of its own, which timing-driven placement
+  # leaves on a few, gets one.
   set iterms [$net getITerms]
-  if {[llength $iterms] != 1} {
-    continue
+  set buffer ""
+  if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    set buffer [[lindex $iterms 0] getInst]
+    $buffer swapMaster $port_buffer
+  } else {
+    set name "port_buffer_[incr added]"
+    set buffer [odb::dbInst_create $block $port_buffer $name]
+    set port_net [odb::dbNet_create $block ${name}_net]
+    if {[$bterm getIoType] eq "INPUT"} {
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $port_net
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $port_net
+    } else {
+      $bterm disconnect
+      $bterm connect $port_net
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $port_net
+      set net $port_net
+    }
   }
-  set buffer [[lindex $iterms 0] getInst]
-  if {![string match BUF* [[$buffer getMaster] getName]]} {
-    continue
-  }
-  $buffer swapMaster $port_buffer
   $buffer setLocation [expr {$x - [$port_buffer getWidth] / 2}] $target
   $buffer setPlacementStatus PLACED
   $buffer setDoNotTouch 1
   $net setDoNotTouch 1
   incr moved
 }
-puts "port buffers moved below their pins: $moved"
+puts "port buffers below their pins: $moved, $added of them added"
+if {$added} {
+  global_connect
+}
