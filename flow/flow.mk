@@ -115,6 +115,7 @@ $(TILE)/grt.floors : $(call stamp,$(TILE_RESULTS)/5_1_grt.odb flow/common/export
 
 $(TILE_RESULTS)/5_route.odb : $(call stamp,$(TILE_RESULTS)/5_1_grt.odb $(TILE)/grt.floors \
     flow/rtr_tile/config.mk)
+	rm -f $(TILE_RESULTS)/5_2_route*.odb $(TILE_RESULTS)/5_route.odb
 	$(call orfs,rtr_tile,route)
 
 # the routed tile for sign-off: DEF, GDS, netlist, SPEF of each corner, its report and scan chains
@@ -284,6 +285,7 @@ $(TOP_RESULTS)/5_route.odb : export ECO_SETUP_MARGIN = 10
 $(TOP_RESULTS)/5_route.odb : export ECO_HOLD_MARGIN = 15
 $(TOP_RESULTS)/5_route.odb : $(call stamp,$(TOP_RESULTS)/5_1_grt.odb $(TOP)/grt.floors \
     flow/common/eco.tcl flow/common/padding.tcl flow/rtr_top/config.mk)
+	rm -f $(TOP_RESULTS)/5_2_route*.odb $(TOP_RESULTS)/5_route.odb
 	$(call orfs,rtr_top,route)
 
 # the routed top for sign-off, its GDS merged with the tile's

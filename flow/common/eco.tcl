@@ -1,8 +1,8 @@
 # ECO on the routed design, after detailed routing and before the fill cells: setup and hold are
 # repaired on extracted wires at both corners, the changed and moved cells are legalized, the
 # nets they touch are routed again, and the result is extracted and reported once more. A round
-# runs only while an end misses; ECO_ROUNDS bounds them. The routed design before the ECO is
-# kept beside the stage's own database.
+# runs only while an end lies below the slack that the ECO aims at; ECO_ROUNDS bounds them. The
+# routed design before the ECO is kept beside the stage's own database.
 
 proc eco_slacks {} {
   set line ""
@@ -26,8 +26,10 @@ proc eco_extract {name} {
 }
 
 proc eco_misses {} {
-  expr {[worst_slack -max -corner slow] < 0 || [worst_slack -max -corner fast] < 0 ||
-        [worst_slack -min -corner slow] < 0 || [worst_slack -min -corner fast] < 0}
+  set setup $::env(ECO_SETUP_MARGIN)
+  set hold $::env(ECO_HOLD_MARGIN)
+  expr {[worst_slack -max -corner slow] < $setup || [worst_slack -max -corner fast] < $setup ||
+        [worst_slack -min -corner slow] < $hold || [worst_slack -min -corner fast] < $hold}
 }
 
 # The flow drops the other stages' variables here, so the ECO has margins of its own.
