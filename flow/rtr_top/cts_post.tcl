@@ -26,22 +26,57 @@ proc mean_arrival {clock_name step} {
 # carries the trunk from the north edge to the spine: on global routes that gave a 430 ps edge and
 # 280 ps at the root. Each clock now enters through a strong buffer beside its port, which the
 # repairs keep as it is.
-# a buffer between a port and every load that the port drove, placed at x y
-proc buffer_port {port master name x y} {
+# a buffer between a net and the given loads on it, placed at x y
+proc buffer_loads {driven loads master name x y} {
   set block [ord::get_db_block]
-  set port_net [[$block findBTerm $port] getNet]
   set buffer [odb::dbInst_create $block $master $name]
   set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
-  foreach iterm [$port_net getITerms] {
+  foreach iterm $loads {
     $iterm disconnect
     $iterm connect $net
   }
-  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm A] connect $driven
   [$buffer findITerm Y] connect $net
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   return $buffer
+}
+
+# a buffer between a port and every load that the port drove
+proc buffer_port {port master name x y} {
+  set port_net [[[ord::get_db_block] findBTerm $port] getNet]
+  buffer_loads $port_net [$port_net getITerms] $master $name $x $y
+}
+
+# clock arrival of a pin at the slow corner, the middle of its early and late arrival
+proc pin_arrival {pin_name} {
+  with_output_to_variable arrival { report_arrival -scene slow -digits 3 $pin_name }
+  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $arrival -> early late]} {
+    error "no clock arrival at $pin_name"
+  }
+  expr {($early + $late) / 2}
+}
+
+# a clock tree path of the tile's slow timing view at a 40 ps edge, rising
+proc clock_tree_path {kind} {
+  set path [lsearch -inline -glob $::env(SLOW_LIB_FILES) *rtr_tile.slow.lib]
+  set view [open $path]
+  set lines [split [read $view] "\n"]
+  close $view
+  set at [lsearch -glob $lines "*timing_type : ${kind}_clock_tree_path;*"]
+  if {$at < 0} {
+    error "$path has no $kind clock tree path"
+  }
+  set table [lindex [split [lindex $lines [expr {$at + 1}]] "()"] 1]
+  set values [lindex [split [lindex $lines [expr {$at + 2}]] {"}] 1]
+  set template [lsearch -glob $lines "*lu_table_template($table)*"]
+  set index [lindex [split [lindex $lines [expr {$template + 2}]] {"}] 1]
+  set position [lsearch -exact [split $index ,] 40]
+  if {$template < 0 || $position < 0} {
+    error "$path: no 40 ps edge for its $kind clock tree path"
+  }
+  lindex [split $values ,] $position
 }
 
 set entry_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
@@ -89,12 +124,53 @@ while {$ctl_mean + $stage_delay / 2 < $core_mean} {
   set ctl_mean [mean_arrival ctl_clk 4]
   set stage_delay [expr {$ctl_mean - $previous}]
 }
+puts [format "ctl_clk delayed by %d stages: mean flop clock arrival core_clk %.1f ps, ctl_clk %.1f ps" \
+  $stage $core_mean $ctl_mean]
+
+# A tile's flops arrive between the shortest and the longest clock tree path of its timing view
+# (198 and 272 ps in the slow view, flops 228 to 245 ps in the tile's own check), but the tree
+# builder reaches its clock pin early by the longest: the tiles' flops came 70 to 120 ps ahead
+# of the top's on the routed block. Delay stages at each tile's pin bring the middle of the two
+# paths to the top's mean flop arrival.
+set tile_insertion [expr {([clock_tree_path min] + [clock_tree_path max]) / 2}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set iterm [$inst findITerm core_clk]
+  set pin_name "[$inst getName]/core_clk"
+  set tile_mean [expr {[pin_arrival $pin_name] + $tile_insertion}]
+  set start $tile_mean
+  lassign [$iterm getAvgXY] -> pin_x pin_y
+  set box [$inst getBBox]
+  if {$pin_y > ([$box yMin] + [$box yMax]) / 2} {
+    set buffer_y [expr {$pin_y + $row_height}]
+  } else {
+    set buffer_y [expr {$pin_y - 2 * $row_height}]
+  }
+  set stage 0
+  set stage_delay 0.0
+  while {$tile_mean + $stage_delay / 2 < $core_mean} {
+    if {$stage == 10} {
+      error [format "%s is %.1f ps early after %d delay stages" [$inst getName] [expr {$core_mean - $tile_mean}] $stage]
+    }
+    lappend held [buffer_loads [$iterm getNet] [list $iterm] $delay_master [$inst getName]_clock_delay_$stage \
+      $pin_x $buffer_y]
+    incr stage
+    estimate_parasitics -placement
+    set previous $tile_mean
+    set tile_mean [expr {[pin_arrival $pin_name] + $tile_insertion}]
+    set stage_delay [expr {$tile_mean - $previous}]
+  }
+  puts [format "%s delayed by %d stages: its flops at %.1f ps from %.1f ps, the top's mean %.1f ps" \
+    [$inst getName] $stage $tile_mean $start $core_mean]
+}
 global_connect
+source $::env(FLOW_SCRIPTS)/common/padding.tcl
+detailed_placement
 foreach buffer $held {
   $buffer setDoNotTouch 1
 }
-puts [format "ctl_clk delayed by %d stages: mean flop clock arrival core_clk %.1f ps, ctl_clk %.1f ps" \
-  $stage $core_mean $ctl_mean]
 
 # Port delays count from the registers' mean clock arrival, which exists only now.
 set ::clock_tree_built 1
