@@ -122,7 +122,40 @@ set abstract [open $::env(VIEWS)/$design.lef w]
 set section ""
 set current ""
 set written 0
+set supplies {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    lappend supplies [$bterm getName]
+  }
+}
+
+# Supply pins go out in pieces of about 2 um along their length. The parent's drop analysis
+# draws a block's current at the middle of each pin shape, which for a pin of whole wires put
+# the tile's current at the middle of each M6 wire, up to 2 um from the parent's via stacks.
+set pin ""
+set piece 2.048
 foreach line $lines {
+  if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+    set pin $name
+  } elseif {$pin ne "" && [regexp "^\\s*END\\s+$pin\\s*$" $line]} {
+    set pin ""
+  }
+  if {$pin in $supplies && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]} {
+    set along [expr {abs($x1 - $x0) >= abs($y1 - $y0) ? "x" : "y"}]
+    set low [expr {round(1000 * ($along eq "x" ? $x0 : $y0))}]
+    set high [expr {round(1000 * ($along eq "x" ? $x1 : $y1))}]
+    set count [expr {max(1, round(($high - $low) / (1000 * $piece)))}]
+    for {set index 0} {$index < $count} {incr index} {
+      set start [expr {($low + round($index * ($high - $low) / double($count))) / 1000.0}]
+      set end [expr {($low + round(($index + 1) * ($high - $low) / double($count))) / 1000.0}]
+      if {$along eq "x"} {
+        puts $abstract [format "%sRECT %.3f %s %.3f %s ;" $indent $start $y0 $end $y1]
+      } else {
+        puts $abstract [format "%sRECT %s %.3f %s %.3f ;" $indent $x0 $start $x1 $end]
+      }
+    }
+    continue
+  }
   if {[regexp {^\s*OBS\s*$} $line]} {
     set section obs
   } elseif {$section eq "obs" && [regexp {^\s*LAYER\s+(\S+)} $line -> current]} {
