@@ -165,7 +165,7 @@ flat_slow_tile             check-flat           ten times the resistance of ever
 Results
 ~~~~~~~
 
-The checks ran on the routed tile of run route-4-tile and the routed top of run route-6-top
+The checks ran on the routed tile of run route-4-tile and the routed top of run route-11-top
 (``build/flow/*/final.*``), the channel check on the top's floorplan of the same run. The
 memories' timing views are typical only, and the clock figures that include them are
 estimates.
@@ -182,29 +182,28 @@ reset              every control output of both levels known from cycle 8 of    
 clocks, tile, SS   insertion 285.2 ps, skew 57.4 ps over 6,476 sinks (flops      pass
                    227.8 to 245.2 ps, memories 239.3 to 285.2 ps)
 clocks, tile, FF   insertion 149.9 ps, skew 30.6 ps                              pass
-clocks, top, SS    core_clk over the tiles and the top: insertion 621.7 ps,      fail
-                   skew 108.2 ps (flops 513.6 to 621.7 ps); ctl_clk 574.5 to
-                   603.7 ps
-clocks, top, FF    insertion 358.0 ps, skew 76.0 ps                              pass
-SLVT share         tile 0.3% of 32,311 cells, top 14.7% of 87,241 cells          pass
+clocks, top, SS    core_clk over the tiles and the top: insertion 588.2 ps,      pass
+                   skew 88.1 ps (flops 500.0 to 573.2 ps, memories 511.5 to
+                   588.2 ps); ctl_clk 529.4 to 540.7 ps
+clocks, top, FF    insertion 340.3 ps, skew 53.9 ps                              pass
+SLVT share         tile 0.3% of 32,311 cells, top 15.7% of 84,619 cells          pass
 utilization        51.9% of the tile's free core at the floorplan (4,475.4 of    pass
                    8,616.5 um2)
 channels           12.000 um for each of the six channels                        pass
-flat, func         setup -38.6 ps at SS on ``hdr_out_data``, +243.5 ps at FF;    fail
-                   hold -2.0 ps at SS, +4.3 ps at FF
-flat, shift        setup +3,835.0 ps at SS; hold -2.0 ps at SS, +4.3 ps at FF    fail
+flat, func         setup +34.2 ps at SS, +291.8 ps at FF; hold +40.9 ps at SS,   pass
+                   +13.2 ps at FF
+flat, shift        setup +3,920.7 ps at SS; hold +40.9 ps at SS, +13.2 ps at FF  pass
 rules, tile        clock layers 0 of 27 trunk nets, padding 0, M6 tracks 0       pass
-rules, top         clock layers 650 of 1,168 trunk nets (7,361 um on M1 to M5),  fail
+rules, top         clock layers 356 of 535 trunk nets (6,000 um on M1 to M5),    fail
                    padding 0, M6 over the tiles 0, M7 tracks 0
 =================  ============================================================  =======
 
-The flat timing and the block's clock check fail for one cause. The tree reaches each tile's
-clock pin early by the insertion that the tile's timing view gives on placement estimates, and
-on extracted wires the top's own flops come later than that: the tiles' flops arrive from
-513.6 ps, the top's up to 621.7 ps. Port delays count from the mean arrival of all registers,
-so the header-out registers, which launch late, miss their output budget by 38.6 ps. A
-balancing of each tile's clock pin after routing, with one delay buffer each, was tried and not
-kept (route-6-top): the ECO that followed had not closed its detailed routing after 25 minutes.
+The block's clock and the flat timing failed together on route-6-top and route-9-top: the tree
+reached each tile's clock pin early by the longest clock path of the tile's view, and the
+tiles' flops arrived up to 124 ps before the top's. Delay stages at the tiles' clock pins after
+the tree, and a stronger tree, closed both (runs/route-11-top.rst). The clock-layer rule still
+fails on the nets between the clock gates and their own trees, which the routed database has
+partly on M4 and M5 although the global router is given M6 and M7 for clock nets.
 
 Each fault case was seen to fail its check for its own reason (``make own-faults``). The rules
 report has no fault case of its own. It was seen to fail on route-5-top's routed top, with 408

@@ -31,3 +31,8 @@ route-7-top,2026-12-21,rtr_top,detailed route,,,,,4865,,,trial: clock trunks hel
 route-8-top,2026-12-21,rtr_top,detailed route,-0.049,,0.018,,1,,,trial: a delay buffer on each tile clock pin in the ECO; second round's routing did not close in 25 minutes; stopped and not kept (route-6-top)
 signoff-3-top,2026-12-21,rtr_top,whole sign-off,,,,,,,,FAIL: routed netlist unreadable (clock entry nets named as their buffers); gatesim equiv rtl structure crossings power ir in error; drc and lvs clean (signoff-4-top)
 ci-1,2026-12-21,both,CI,,,,,,,,.ci/run from a clean clone of 629f135 with an empty HOME; passed in 74 minutes beside the top's sign-off
+route-9-top,2026-12-21,rtr_top,GDS,0.038,0.000,0.008,0,0,133931,,M8 and M9 every 5.2 um; port buffers under their pins; no ECO round; block clock 611.5/124.0 ps; flat hold -13.5 ps
+signoff-5-top,2026-12-21,rtr_top,sign-off --only ir,,,,,,,,route-9-top layout; drop 3.27% VDD and 3.24% VSS at the tiles' middles (10.0% on route-6-top)
+route-10-top,2026-12-21,rtr_top,GDS,0.033,0.000,0.018,0,0,133641,,strong clock buffers 160 um apart and tile clock pin delays; block clock 568.6/94.0 ps; routed again with the ECO aiming at its margins (+0.7 to +17.8 ps hold)
+route-11-top,2026-12-21,rtr_top,GDS,0.061,0.000,0.018,0,0,133662,,buffers added for 8 ports; tile abstract supply pins in 2 um pieces; no slew limit broken; block clock 588.2/88.1 ps; clock_layers 356
+signoff-6-top,2026-12-21,rtr_top,sign-off --only ir electrical,,,,,,,,route-11-top layout; drop 0.42% VDD and 0.41% VSS; no slew limit broken; both failed only on their stale pending rows
