@@ -11,7 +11,8 @@ six in each tile.
 
 The routed block (569.952 x 286.048 um): two rows of four tiles facing the
 spine that holds the top's own logic, the process-monitor keep-out in the lower
-half of the spine, M8 and M9 power straps over all.
+half of the spine. The M8 and M9 mesh, which covers the whole block, is left out
+of the picture.
 
 ![routed tile](doc/tile_layout.png)
 
@@ -22,17 +23,18 @@ standard cells between them.
 ## Status
 
 The figures come from the runs named in the table, each recorded in runs/. The
-routed layouts were built by `make` from the flow as of commit f615167; the
-scripts that changed after it rebuild the top's clock tree and routed databases
-byte for byte. The tool versions are in [tools/README.rst](tools/README.rst).
+tile's layout is that of route-4-tile; the top's is route-11-top, built by
+`make` from the flow as of commit dc31a3f. The tool versions are in
+[tools/README.rst](tools/README.rst).
 
 The tile is signed off: the sign-off command gives SIGNOFF PASS on the routed
-tile (run signoff-3-tile), its drop fed at the top's via stacks. The top is
-routed, closed on its extracted wires by the ECO after detailed routing
-(route-6-top), merged with the tiles into one GDS, and its whole sign-off gives
-SIGNOFF FAIL on the static drop, with the slew at the north and south ports open
-and 27 checks passed, DRC and LVS among them (run signoff-4-top). The block is
-not signed off.
+tile (run signoff-3-tile), its drop fed at the top's via stacks. On the top,
+route-11-top meets the static drop (0.42% on VDD, 0.41% on VSS) and the slew
+limit (no pin over) in the sign-off command's own checks (signoff-6-top, a
+partial run), and its own clock and flat timing checks pass. Its last whole
+sign-off run (signoff-4-top, on route-6-top) gave SIGNOFF FAIL on the drop. A
+whole `make signoff` from a clean checkout of dc31a3f is the next record. The
+block is not signed off.
 
 **RTL freeze.** The RTL is frozen at the commit that holds this section, with
 the RTL of commit c4054cf, its last change. The frozen outlines are the tile's
@@ -51,37 +53,29 @@ test.
 | Tile clock skew / insertion, SS | 80 ps / 350 ps | 57.4 ps / 285.2 ps with the memories | own check, route-4-tile |
 | Tile static IR drop | 1.0% | 0.44% at the top's via stacks | signoff-3-tile |
 | Tile utilization at RTL freeze | 52% | 51.9% | own check, route-4-tile |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL | signoff-4-top |
-| Top setup, func, SS | 0 ps | +0.6 ps | signoff-4-top |
-| Top hold, func, FF | 0 ps | +17.7 ps | signoff-4-top |
-| Top static IR drop | 1.5% | 10.0% (open) | signoff-4-top |
-| Top slew at 320 ps | 0 pins over | 115 pins (open) | signoff-4-top |
-| Flat setup / hold, func, SS | 0 ps | -38.6 ps / -2.0 ps (open) | own check, route-6-top |
-| Block clock insertion / skew, SS | 600 ps / 100 ps | 621.7 ps / 108.2 ps (open) | own check, route-6-top |
-| Rules: clock layers, padding, M6 over tiles, M7 | 0 each | 650 (open), 0, 0, 0 | own check, route-6-top |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL (route-6-top) | signoff-4-top |
+| Top setup, func, SS | 0 ps | +61.4 ps (flow, extracted) | route-11-top |
+| Top hold, func, FF | 0 ps | +17.5 ps (flow, extracted) | route-11-top |
+| Top static IR drop | 1.5% | 0.42% VDD, 0.41% VSS | signoff-6-top |
+| Top slew at 320 ps | 0 pins over | 0 | signoff-6-top |
+| Flat setup / hold, func, SS | 0 ps | +34.2 ps / +40.9 ps | own check, route-11-top |
+| Block clock insertion / skew, SS | 600 ps / 100 ps | 588.2 ps / 88.1 ps | own check, route-11-top |
+| Rules: clock layers, padding, M6 over tiles, M7 | 0 each | 356 (open), 0, 0, 0 | own check, route-11-top |
 | Tile rules: clock layers, padding, M6 | 0 each | 0, 0, 0 | own check, route-4-tile |
-| SLVT share, tile / top | 35% | 0.3% / 14.7% | own check, route-4-tile, route-6-top |
-| Scan shift, both levels | every chain | 4 tile chains, 37 top chains pass | own check, route-4-tile, route-6-top |
+| SLVT share, tile / top | 35% | 0.3% / 15.7% | own check, route-4-tile, route-11-top |
+| Scan shift, both levels | every chain | 4 tile chains, 37 top chains pass | own check, route-4-tile, route-11-top |
 | Mutants caught, tile / top | 85% / 70% | 90% / 100%, 90% / 85% | signoff-3-tile, signoff-4-top |
-| Channels between tiles | 12 um | 12.000 um | own check, route-6-top |
+| Channels between tiles | 12 um | 12.000 um | own check, route-11-top |
 | Cells, tile | about 27,000 | 28,127 logic, 32,311 placed | signoff-3-tile |
-| Cells, top | about 18,000 | 49,853 logic, 87,241 placed | signoff-4-top |
+| Cells, top | about 18,000 | 84,619 in the Vt count | own check, route-11-top |
 
 Open items stand in `signoff/pending` with their figures:
 
-- The static drop at the top is 10.0% against 1.5%. It is worst at the tiles,
-  which the check holds as one node each drawing the tile's whole current; the
-  top's own cells see up to 4.1%.
-- The AXI4-Lite, reset and scan pins stand over the tiles on M7, and each net
-  runs to the spine and back along the middle channel to its first buffer, so
-  the slew at 115 pins is over the cells' 320 ps limit.
-- Across the block the tiles' flops arrive up to 108 ps before the top's
-  latest, which the flat timing check sees at the header-out ports (-38.6 ps)
-  and the block's clock check as skew and insertion.
 - Clock nets between the clock gates and their own trees run partly on M1 to
-  M5 (7.4 mm in all).
-- The top holds 2.8 times its cell estimate, most of it the merge buffers that
-  let one tile stream alone at one header a cycle, and 24,000 buffers that the
+  M5 (356 of 535 nets, 6.0 mm in all), although the global router is given M6
+  and M7 for clock nets.
+- The top holds several times its cell estimate, most of it the merge buffers
+  that let one tile stream alone at one header a cycle, and the buffers that the
   repair after global routing puts on the nets into and over the tiles.
 
 ## Using it
