@@ -23,14 +23,15 @@ endef
 # A level's stages take $(level_CORES) threads where that is set, else NUM_CORES.
 # The synthesized netlist and constraints are copied in and named with -o, so that make runs
 # no synthesis of its own. -o also hides their changes, so a changed input drops the flow's
-# first database by hand.
+# first database by hand. The flow's make runs one job at a time, since its targets clean a stage
+# and build it again in one call.
 define orfs
 mkdir -p $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base
 cd $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base && \
   cmp -s $(abspath $(FLOW_BUILD)/$(1)/synth/$(1).v) 1_2_yosys.v || cp -p $(abspath $(FLOW_BUILD)/$(1)/synth/$(1).v) 1_2_yosys.v; \
   cmp -s $(abspath constraints/$(1).func.sdc) 1_2_yosys.sdc || cp -p $(abspath constraints/$(1).func.sdc) 1_2_yosys.sdc; \
   if [ 1_2_yosys.v -nt 1_synth.odb ] || [ 1_2_yosys.sdc -nt 1_synth.odb ]; then rm -f 1_synth.odb 1_synth.sdc; fi
-$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+$(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(abspath $(FLOW_BUILD)/$(1)/orfs) \
   OPENROAD_EXE=$(shell command -v $(PNR)) NUM_CORES=$(or $($(1)_CORES),$(NUM_CORES)) \
   -o $(abspath $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v) \
@@ -40,7 +41,7 @@ endef
 
 # a script of OpenROAD commands in the flow's setting: $(call orfs_script,level,script,log[,work folder])
 define orfs_script
-$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+$(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(abspath $(or $(4),$(FLOW_BUILD)/$(1)/orfs)) \
   OPENROAD_EXE=$(shell command -v $(PNR)) NUM_CORES=$(NUM_CORES) \
   RUN_SCRIPT=$(abspath $(2)) RUN_LOG_NAME_STEM=$(3) run
