@@ -237,6 +237,30 @@ These estimates come from the router's own drop analysis on the top's floorplan,
 drawing 49.4 mW and the layer resistances of the sign-off check; the top's own cells are left
 out. The grid of the first row gave 10.0% in sign-off on the routed top (run signoff-4-top).
 
+Clock tree
+~~~~~~~~~~
+
+Each clock enters through a BUFx16f under its pin at the top of the middle channel. The tree
+builder uses BUFx12f and BUFx16f buffers 160 um apart, with clock nets on M6 and M7 in global
+routing, and reaches each tile's clock pin early by the longest clock path of the tile's timing
+view. After the tree, ``flow/rtr_top/cts_post.tcl`` balances the rest on the placement's
+estimates, one BUFx4 stage at a time, until each target lies within half a stage:
+
+============  ====================================================  =====================
+Delay         Brings                                                To
+============  ====================================================  =====================
+``ctl_clk``   the mean arrival of its flops, at its entry before    the mean of the top's
+              the tree                                              ``core_clk`` flops
+each tile     the tile's flops, taken at the middle of its view's   the mean of the top's
+              shortest and longest clock paths at a 40 ps edge      ``core_clk`` flops
+              (235 ps at the slow corner), at the tile's pin
+============  ====================================================  =====================
+
+The tile's flops arrive 228 to 245 ps after its pin in the tile's own check and its memories up
+to 285 ps, so the view's longest path (272 ps) left the tiles' flops up to 124 ps ahead of the
+top's. On route-11-top four tiles took one stage each, and the block's sinks arrive at 500.0 to
+588.2 ps at the slow corner (88.1 ps of skew).
+
 Constraints
 -----------
 
