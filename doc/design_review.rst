@@ -90,8 +90,8 @@ First review
        ``core_clk``, and every crossing bit fails hold at the fast corner.
      - medium
      - ``ctl_clk`` is balanced to the insertion of ``core_clk``.
-     - own clock check on the routed block (route-6-top): ``ctl_clk`` flops
-       574.5 to 603.7 ps against ``core_clk`` flops 513.6 to 621.7 ps at the
+     - own clock check on the routed block (route-11-top): ``ctl_clk`` flops
+       529.4 to 540.7 ps against ``core_clk`` sinks 500.0 to 588.2 ps at the
        slow corner; sign-off ``crossings`` and ``slack`` at the top
        (signoff-4-top)
    * - DR-11
@@ -102,7 +102,8 @@ First review
      - The grid is derived from the spacing rule and the drop budget in the
        floorplan section, with minimum-width M6 groups and dense M5 straps.
      - sign-off ``ir``: tile 0.44% against 1.0%, fed at the top's via stacks
-       (signoff-3-tile); top 10.0% against 1.5%, open (signoff-4-top)
+       (signoff-3-tile); top 0.42% against 1.5% with M8 and M9 straps every
+       5.2 um and 16 um bump pads (signoff-6-top)
    * - DR-12
      - A head pointer read from a register file after the pick made the idle
        latency 11 cycles with no spare.
