@@ -45,22 +45,21 @@ foreach bterm [$block getBTerms] {
     set buffer [[lindex $iterms 0] getInst]
     $buffer swapMaster $port_buffer
   } else {
+    # The port keeps its net and name. Its logic moves to a new net behind the buffer, since a
+    # port on a net of another name reads as a second driver of the port's name.
     set name "port_buffer_[incr added]"
     set buffer [odb::dbInst_create $block $port_buffer $name]
-    set port_net [odb::dbNet_create $block ${name}_net]
+    set logic_net [odb::dbNet_create $block ${name}_net]
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $logic_net
+    }
     if {[$bterm getIoType] eq "INPUT"} {
-      foreach iterm $iterms {
-        $iterm disconnect
-        $iterm connect $port_net
-      }
       [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $port_net
+      [$buffer findITerm Y] connect $logic_net
     } else {
-      $bterm disconnect
-      $bterm connect $port_net
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $port_net
-      set net $port_net
+      [$buffer findITerm A] connect $logic_net
+      [$buffer findITerm Y] connect $net
     }
   }
   $buffer setLocation [expr {$x - [$port_buffer getWidth] / 2}] $target
