@@ -263,9 +263,13 @@ $(TOP)/cts.timing.rpt : $(call stamp,$(TOP_RESULTS)/4_cts.odb flow/common/export
 # Top routing, held to floors of its own before detailed routing. The register file's AXI paths
 # on ctl_clk miss by 133 to 228 ps on global routes and by 24 to 65 ps on extracted wires, which
 # the ECO after detailed routing closes (runs route-5-top and route-6-top). The setup floor lets
-# that miss through to detailed routing and no more.
+# that miss through to detailed routing and no more. On global routes one ctl_clk branch, from a
+# leaf buffer of the tree to a buffer of the next level, takes 97 to 153 ps at the fast corner,
+# which missed hold at the register file's AXI inputs by up to 13.4 ps (route-12-top); extracted,
+# ctl_clk's flops lie within 11 ps of each other (route-11-top), and the ECO repairs hold to
+# 15 ps. The hold floor lets such a miss through.
 TOP_GLOBAL_ROUTE_SETUP_FLOOR = -250
-TOP_GLOBAL_ROUTE_HOLD_FLOOR = 0
+TOP_GLOBAL_ROUTE_HOLD_FLOOR = -30
 
 route-top: $(TOP_RESULTS)/5_route.odb
 
