@@ -21,8 +21,10 @@ check-design:
 # The top's early run reads the routed tile's timing views, so the tile is taken to its views first.
 ci: check-design place-tile equiv-tile check-floorplan early-tile views-tile early-top
 
-# every level from its sources to GDS, the sign-off command on each, then the project's own checks
+# every level from its sources to GDS, the sign-off command on each, then the project's own checks,
+# which read the floorplans too
 signoff: signoff-top
+	$(MAKE) floorplan-tile floorplan-top
 	$(MAKE) own-checks
 
 signoff-tile: final-tile views-tile
