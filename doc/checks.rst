@@ -165,7 +165,7 @@ flat_slow_tile             check-flat           ten times the resistance of ever
 Results
 ~~~~~~~
 
-The checks ran on the routed tile of run route-4-tile and the routed top of run route-11-top
+The checks ran on the routed tile of run route-4-tile and the routed top of run route-12-top
 (``build/flow/*/final.*``), the channel check on the top's floorplan of the same run. The
 memories' timing views are typical only, and the clock figures that include them are
 estimates.
@@ -182,19 +182,19 @@ reset              every control output of both levels known from cycle 8 of    
 clocks, tile, SS   insertion 285.2 ps, skew 57.4 ps over 6,476 sinks (flops      pass
                    227.8 to 245.2 ps, memories 239.3 to 285.2 ps)
 clocks, tile, FF   insertion 149.9 ps, skew 30.6 ps                              pass
-clocks, top, SS    core_clk over the tiles and the top: insertion 588.2 ps,      pass
-                   skew 88.1 ps (flops 500.0 to 573.2 ps, memories 511.5 to
-                   588.2 ps); ctl_clk 529.4 to 540.7 ps
-clocks, top, FF    insertion 340.3 ps, skew 53.9 ps                              pass
-SLVT share         tile 0.3% of 32,311 cells, top 15.7% of 84,619 cells          pass
+clocks, top, SS    core_clk over the tiles and the top: insertion 587.5 ps,      pass
+                   skew 89.7 ps (flops 497.8 to 576.6 ps, memories 509.3 to
+                   587.5 ps); ctl_clk 527.9 to 546.5 ps
+clocks, top, FF    insertion 343.6 ps, skew 58.5 ps                              pass
+SLVT share         tile 0.3% of 32,311 cells, top 15.9% of 84,499 cells          pass
 utilization        51.9% of the tile's free core at the floorplan (4,475.4 of    pass
                    8,616.5 um2)
 channels           12.000 um for each of the six channels                        pass
-flat, func         setup +34.2 ps at SS, +291.8 ps at FF; hold +40.9 ps at SS,   pass
+flat, func         setup +34.2 ps at SS, +299.8 ps at FF; hold +40.9 ps at SS,   pass
                    +13.2 ps at FF
-flat, shift        setup +3,920.7 ps at SS; hold +40.9 ps at SS, +13.2 ps at FF  pass
+flat, shift        setup +3,932.0 ps at SS; hold +40.9 ps at SS, +13.2 ps at FF  pass
 rules, tile        clock layers 0 of 27 trunk nets, padding 0, M6 tracks 0       pass
-rules, top         clock layers 356 of 535 trunk nets (6,000 um on M1 to M5),    fail
+rules, top         clock layers 357 of 535 trunk nets (6,011 um on M1 to M5),    fail
                    padding 0, M6 over the tiles 0, M7 tracks 0
 =================  ============================================================  =======
 

@@ -36,3 +36,8 @@ signoff-5-top,2026-12-21,rtr_top,sign-off --only ir,,,,,,,,route-9-top layout; d
 route-10-top,2026-12-21,rtr_top,GDS,0.033,0.000,0.018,0,0,133641,,strong clock buffers 160 um apart and tile clock pin delays; block clock 568.6/94.0 ps; routed again with the ECO aiming at its margins (+0.7 to +17.8 ps hold)
 route-11-top,2026-12-21,rtr_top,GDS,0.061,0.000,0.018,0,0,133662,,buffers added for 8 ports; tile abstract supply pins in 2 um pieces; no slew limit broken; block clock 588.2/88.1 ps; clock_layers 356
 signoff-6-top,2026-12-21,rtr_top,sign-off --only ir electrical,,,,,,,,route-11-top layout; drop 0.42% VDD and 0.41% VSS; no slew limit broken; both failed only on their stale pending rows
+ci-2,2026-12-21,both,CI,,,,,,,,.ci/run from a clean clone of 043b420; its top design check was stopped by hand with another run (not a result)
+ci-3,2026-12-21,both,CI,,,,,,,,.ci/run from a clean clone of 55d77b6 with an empty HOME; passed in 43 minutes beside the clean sign-off build
+route-12-top,2026-12-21,rtr_top,GDS,0.061,0.000,0.018,0,0,,,built by make signoff in a clean clone of d7b27d9 (calls from dc31a3f on: see runs/signoff-7.rst); port buffers keep their ports' nets; hold floor -30 ps at global route
+signoff-7-tile,2026-12-21,rtr_tile,whole sign-off,0.082,0.000,0.013,0,0,14818,28127,make signoff in a clean clone; route-4-tile's layout rebuilt byte for byte; SIGNOFF PASS
+signoff-7-top,2026-12-21,rtr_top,whole sign-off,0.066,0.000,0.017,0,0,163034,84499,make signoff in a clean clone; route-12-top; SIGNOFF FAIL on record only (figures of route-6-top recorded); 29 checks pass; drop 0.41%; no slew over

@@ -9,32 +9,30 @@ six in each tile.
 
 ![routed block](doc/top_layout.png)
 
-The routed block (569.952 x 286.048 um): two rows of four tiles facing the
+The routed block of route-11-top (569.952 x 286.048 um): two rows of four tiles facing the
 spine that holds the top's own logic, the process-monitor keep-out in the lower
 half of the spine. The M8 and M9 mesh, which covers the whole block, is left out
 of the picture.
 
 ![routed tile](doc/tile_layout.png)
 
-The routed tile (133.488 x 111.008 um): header banks at the east and west edges,
+The routed tile of route-4-tile (133.488 x 111.008 um): header banks at the east and west edges,
 attribute banks over the link and tail register files in the inner columns,
 standard cells between them.
 
 ## Status
 
 The figures come from the runs named in the table, each recorded in runs/. The
-tile's layout is that of route-4-tile; the top's is route-11-top, built by
-`make` from the flow as of commit dc31a3f. The tool versions are in
+layouts are route-4-tile and route-12-top, built by `make signoff` in a clean
+clone of commit d7b27d9 (runs/signoff-7.rst). The tool versions are in
 [tools/README.rst](tools/README.rst).
 
-The tile is signed off: the sign-off command gives SIGNOFF PASS on the routed
-tile (run signoff-3-tile), its drop fed at the top's via stacks. On the top,
-route-11-top meets the static drop (0.42% on VDD, 0.41% on VSS) and the slew
-limit (no pin over) in the sign-off command's own checks (signoff-6-top, a
-partial run), and its own clock and flat timing checks pass. Its last whole
-sign-off run (signoff-4-top, on route-6-top) gave SIGNOFF FAIL on the drop. A
-whole `make signoff` from a clean checkout of dc31a3f is the next record. The
-block is not signed off.
+The tile is signed off: SIGNOFF PASS (signoff-7-tile). The top's whole sign-off
+in the same make call passed all 29 checks that apply but the record, which
+held the figures of route-6-top: setup slack and signal wire had moved by more
+than 2% (signoff-7-top). The top's sign-off with `--record` is run
+signoff-8-top. The block is not signed off while no whole run of the top gives
+SIGNOFF PASS.
 
 **RTL freeze.** The RTL is frozen at the commit that holds this section, with
 the RTL of commit c4054cf, its last change. The frozen outlines are the tile's
@@ -45,38 +43,40 @@ test.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput | 850 M/s | 850 M/s | bench `workload`, signoff-4-top |
-| Idle latency | 11 cycles | 10 cycles | bench `latency`, signoff-4-top |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS | signoff-3-tile |
-| Tile setup, func, SS | 0 ps | +82.0 ps | signoff-3-tile |
-| Tile hold, func, FF | 0 ps | +12.8 ps | signoff-3-tile |
+| Throughput | 850 M/s | 850 M/s | bench `workload`, signoff-7-top |
+| Idle latency | 11 cycles | 10 cycles | bench `latency`, signoff-7-top |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS | signoff-7-tile |
+| Tile setup, func, SS | 0 ps | +82.0 ps | signoff-7-tile |
+| Tile hold, func, FF | 0 ps | +12.8 ps | signoff-7-tile |
 | Tile clock skew / insertion, SS | 80 ps / 350 ps | 57.4 ps / 285.2 ps with the memories | own check, route-4-tile |
-| Tile static IR drop | 1.0% | 0.44% at the top's via stacks | signoff-3-tile |
+| Tile static IR drop | 1.0% | 0.44% at the top's via stacks | signoff-7-tile |
 | Tile utilization at RTL freeze | 52% | 51.9% | own check, route-4-tile |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL (route-6-top) | signoff-4-top |
-| Top setup, func, SS | 0 ps | +61.4 ps (flow, extracted) | route-11-top |
-| Top hold, func, FF | 0 ps | +17.5 ps (flow, extracted) | route-11-top |
-| Top static IR drop | 1.5% | 0.42% VDD, 0.41% VSS | signoff-6-top |
-| Top slew at 320 ps | 0 pins over | 0 | signoff-6-top |
-| Flat setup / hold, func, SS | 0 ps | +34.2 ps / +40.9 ps | own check, route-11-top |
-| Block clock insertion / skew, SS | 600 ps / 100 ps | 588.2 ps / 88.1 ps | own check, route-11-top |
-| Rules: clock layers, padding, M6 over tiles, M7 | 0 each | 356 (open), 0, 0, 0 | own check, route-11-top |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on the record alone | signoff-7-top |
+| Top setup, func, SS / TT / FF | 0 ps | +66.0 / +264.9 / +326.9 ps | signoff-7-top |
+| Top hold, func, FF / TT / SS | 0 ps | +17.4 / +31.4 / +50.3 ps | signoff-7-top |
+| Top static IR drop | 1.5% | 0.41% (2.9 mV) | signoff-7-top |
+| Top slew at 320 ps | 0 pins over | 0 | signoff-7-top |
+| Flat setup / hold, func, SS | 0 ps | +34.2 ps / +40.9 ps (FF hold +13.2 ps) | own check, route-12-top |
+| Block clock insertion / skew, SS | 600 ps / 100 ps | 587.5 ps / 89.7 ps | own check, route-12-top |
+| Rules: clock layers, padding, M6 over tiles, M7 | 0 each | 357 (open), 0, 0, 0 | own check, route-12-top |
 | Tile rules: clock layers, padding, M6 | 0 each | 0, 0, 0 | own check, route-4-tile |
-| SLVT share, tile / top | 35% | 0.3% / 15.7% | own check, route-4-tile, route-11-top |
-| Scan shift, both levels | every chain | 4 tile chains, 37 top chains pass | own check, route-4-tile, route-11-top |
-| Mutants caught, tile / top | 85% / 70% | 90% / 100%, 90% / 85% | signoff-3-tile, signoff-4-top |
-| Channels between tiles | 12 um | 12.000 um | own check, route-11-top |
-| Cells, tile | about 27,000 | 28,127 logic, 32,311 placed | signoff-3-tile |
-| Cells, top | about 18,000 | 84,619 in the Vt count | own check, route-11-top |
+| SLVT share, tile / top | 35% | 0.3% / 15.9% | own check, route-4-tile, route-12-top |
+| Scan shift, both levels | every chain | 4 tile chains, 37 top chains pass | own check, route-4-tile, route-12-top |
+| Mutants caught, tile / top | 85% / 70% | 90% / 100%, 90% / 85% | signoff-7-tile, signoff-7-top |
+| Channels between tiles | 12 um | 12.000 um | own check, route-12-top |
+| Cells, tile | about 27,000 | 28,127 logic, 32,311 placed | signoff-7-tile |
+| Cells, top | about 18,000 | 49,853 logic, 84,499 placed | signoff-7-top |
 
 Open items stand in `signoff/pending` with their figures:
 
 - Clock nets between the clock gates and their own trees run partly on M1 to
-  M5 (356 of 535 nets, 6.0 mm in all), although the global router is given M6
+  M5 (357 of 535 nets, 6.0 mm in all), although the global router is given M6
   and M7 for clock nets.
-- The top holds several times its cell estimate, most of it the merge buffers
-  that let one tile stream alone at one header a cycle, and the buffers that the
-  repair after global routing puts on the nets into and over the tiles.
+
+The top holds 2.8 times its logic cell estimate, most of it the merge buffers
+that let one tile stream alone at one header a cycle; the repair after global
+routing adds buffers on the nets into and over the tiles, which no limit asks
+for (tools/README.rst).
 
 ## Using it
 
