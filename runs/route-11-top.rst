@@ -17,19 +17,19 @@ clock and the flat timing (route-6-top, signoff-4-top).
 - route-11-top: a buffer added under the pin of every port over a tile that had none of its
   own, and the tile's abstract with its supply pins in pieces of about 2 um.
 
-=======================================  ============  ============  ============  ============
-Figure                                   route-6-top   route-9-top   route-10-top  route-11-top
-=======================================  ============  ============  ============  ============
-Setup slack, slow, global route (ps)     -180.3        -19.3         -40.4         +23.1
-Setup slack, slow, final (ps)            +5.4          +37.9         +32.6         +61.4
-Hold slack, fast, before the ECO (ps)    -6.2          +8.3          +0.7          +11.2
-Hold slack, fast, final (ps)             +17.9         +8.3          +17.8         +17.5
-Slew limits broken, slow, final          115           5             2             0
-Block clock insertion / skew, SS (ps)    621.7 / 108.2 611.5 / 124.0 568.6 / 94.0  588.2 / 88.1
-Flat hold, func, SS / FF (ps)            -2.0 / +4.3   -13.5 / -11.2 +12.9 / +0.9  +40.9 / +13.2
-Flat setup, func, SS (ps)                -38.6         +34.2         +32.2         +34.2
-Static drop VDD / VSS (sign-off)         10.0% / 8.2%  3.27% / 3.24%                0.42% / 0.41%
-=======================================  ============  ============  ============  ============
+=====================================  =============  =============  ============  =============
+Figure                                 route-6-top    route-9-top    route-10-top  route-11-top
+=====================================  =============  =============  ============  =============
+Setup slack, slow, global route (ps)   -180.3         -19.3          -40.4         +23.1
+Setup slack, slow, final (ps)          +5.4           +37.9          +32.6         +61.4
+Hold slack, fast, before the ECO (ps)  -6.2           +8.3           +0.7          +11.2
+Hold slack, fast, final (ps)           +17.9          +8.3           +17.8         +17.5
+Slew limits broken, slow, final        115            5              2             0
+Block clock insertion / skew, SS (ps)  621.7 / 108.2  611.5 / 124.0  568.6 / 94.0  588.2 / 88.1
+Flat hold, func, SS / FF (ps)          -2.0 / +4.3    -13.5 / -11.2  +12.9 / +0.9  +40.9 / +13.2
+Flat setup, func, SS (ps)              -38.6          +34.2          +32.2         +34.2
+Static drop VDD / VSS (sign-off)       10.0% / 8.2%   3.27% / 3.24%                0.42% / 0.41%
+=====================================  =============  =============  ============  =============
 
 The block clock and flat figures of route-10-top were measured before its second routing,
 which added only hold buffers. The slew count of route-6-top is the sign-off's (signoff-4-top),
