@@ -76,7 +76,7 @@ then read::
 The rules report of route-11-top::
 
   PASS reserved_tracks       0  2226 reserved M7 tracks; 0 signal and clock shapes on them
-  FAIL clock_layers          (see below)
+  FAIL clock_layers        356  of 535 clock nets above the leaf buffers run 6000.32 um on M1 to M5 away from pins
   PASS block_tracks          0  M6 shapes over the 8 blocks off their reserved tracks
   PASS padding               0
 
