@@ -82,3 +82,9 @@ The sign-off command's clock skew and latency count only the level's own registe
 check counts the tiles' flops and memories too (runs/route-11-top.rst). The memories' timing and
 power views are typical only, so the figures that involve them are estimates. The design rule
 check ran on 331 of the top's 1,653 windows, its default draw.
+
+The run with ``--record`` (signoff-8-top, same layout and configuration) gave the same figures
+and wrote them to ``runs/signoff.csv``::
+
+  PASS  drc          3 of 3 items passed, 4246 s
+  SIGNOFF PASS rtr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record

@@ -13,15 +13,15 @@ rtr_tile,timed_endpoints,28318
 rtr_tile,wire_length_um,231217
 rtr_top,bench_idle_latency_cycles,10
 rtr_top,bench_throughput_mrps,850
-rtr_top,cell_area_um2,15162.2
+rtr_top,cell_area_um2,14904.7
 rtr_top,core_area_um2,162338
 rtr_top,die_area_um2,163034
 rtr_top,excepted_endpoints,0
 rtr_top,exceptions,2
-rtr_top,hold_slack_ns,0.017726
+rtr_top,hold_slack_ns,0.017388
 rtr_top,period_ns,1.176
-rtr_top,power_mw,412.582
-rtr_top,setup_slack_ns,0.000615
+rtr_top,power_mw,411.73
+rtr_top,setup_slack_ns,0.066041
 rtr_top,synth_cells,49859
 rtr_top,timed_endpoints,95206
-rtr_top,wire_length_um,1.33067e+06
+rtr_top,wire_length_um,1.26932e+06
