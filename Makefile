@@ -10,12 +10,13 @@ signoff_cores = $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES))
 
 include tools/tools.mk
 include flow/flow.mk
+include eco/eco.mk
 include tb/sim.mk
 include model/model.mk
 include scripts/checks.mk
 
 # sign-off gates
-.PHONY: check-design check-design-tile check-design-top ci ci-steps signoff signoff-tile signoff-top
+.PHONY: check-design check-design-tile check-design-top ci ci-steps signoff signoff-tile signoff-top signoff-top-eco1
 
 check-design: check-design-tile check-design-top
 
@@ -65,9 +66,10 @@ ci-equiv-tile ci-check-floorplan ci-early-tile ci-views-tile: ci-%: ci-place-til
 ci-early-top: ci-views-tile
 	$(call ci_step,early-top,$(CI_CORES),early-top)
 
-# every level from its sources to GDS, the sign-off command on each, then the project's own checks,
-# which read the floorplans too; each own check runs even where another fails
-signoff: signoff-top
+# every level from its sources to GDS, the top through its ECO, the sign-off command on the tile
+# and the ECO's top, then the project's own checks, which read the floorplans too; each own check
+# runs even where another fails
+signoff: signoff-top-eco1
 	$(MAKE) floorplan-tile floorplan-top
 	$(MAKE) -k own-checks
 
@@ -80,6 +82,9 @@ signoff-tile: final-tile views-tile
 signoff-top: signoff-tile final-top
 	signoff run signoff/rtr_top.toml $(signoff_record)
 
+signoff-top-eco1: signoff-tile final-top-eco1
+	signoff run signoff/rtr_top_eco1.toml $(signoff_record)
+
 .PHONY: help
 help:
 	@echo "make ci              the landing checks"
@@ -87,4 +92,5 @@ help:
 	@echo "make model           the Murphi models"
 	@echo "make place-tile      the tile through global placement"
 	@echo "make place-top       the top through global placement"
-	@echo "make signoff         both levels to GDS, their sign-off and the own checks"
+	@echo "make final-top-eco1  the top's ECO 1 on the routed top, to GDS"
+	@echo "make signoff         both levels to GDS, the top's ECO, their sign-off and the own checks"

@@ -480,9 +480,7 @@ $(HANDOFF)/rtr_tile/manifest.txt : $(call stamp,$(call handoff_files,rtr_tile,$(
     $(TILE)/abstract/rtr_tile.constraints_check)
 	$(call handoff,rtr_tile,$(TILE))
 
-$(HANDOFF)/rtr_top/manifest.txt : $(call stamp,$(call handoff_files,rtr_top,$(TOP)) \
-    $(TOP)/abstract/rtr_top.constraints_check)
-	$(call handoff,rtr_top,$(TOP))
+# The top's hand-off comes from its ECO (eco/eco.mk).
 
 handoff: $(HANDOFF)/rtr_tile/manifest.txt $(HANDOFF)/rtr_top/manifest.txt
 

@@ -3,9 +3,10 @@ YOSYS ?= yosys
 
 # inputs: the routed views and floorplans of both levels, and the RTL
 CHECK_TILE_FINAL = $(FLOW_BUILD)/rtr_tile/final
-CHECK_TOP_FINAL = $(FLOW_BUILD)/rtr_top/final
+CHECK_TOP_FINAL = $(ECO_TOP)/final
 CHECK_TILE_FLOORPLAN = $(FLOW_BUILD)/rtr_tile/floorplan.def
 CHECK_TOP_FLOORPLAN = $(FLOW_BUILD)/rtr_top/floorplan.def
+CHECK_TOP_CONSTRAINTS = $(ECO_CONSTRAINTS)
 CHECK_RTL = $(RTL_SOURCES)
 
 .PHONY: own-checks own-faults check-reset check-scan-tile check-scan-top check-clocks-tile check-clocks-top
@@ -78,14 +79,14 @@ check-clocks-tile:
 
 check-clocks-top:
 	$(call check_script,rtr_top,scripts/clock_report.tcl,clocks_rtr_top,\
-	  FINAL=$(abspath $(CHECK_TOP_FINAL)) TILE_FINAL=$(abspath $(CHECK_TILE_FINAL)) SDC=$(abspath constraints/rtr_top.func.sdc))
+	  FINAL=$(abspath $(CHECK_TOP_FINAL)) TILE_FINAL=$(abspath $(CHECK_TILE_FINAL)) SDC=$(abspath $(CHECK_TOP_CONSTRAINTS)/rtr_top.func.sdc))
 
 # setup and hold of the top linked with the routed tiles, in each mode
 check-flat: check-flat-func check-flat-shift
 
 check-flat-func check-flat-shift: check-flat-%:
 	$(call check_script,rtr_top,scripts/flat_timing.tcl,flat_$*,\
-	  MODE=$* FINAL=$(abspath $(CHECK_TOP_FINAL)) TILE_FINAL=$(abspath $(CHECK_TILE_FINAL)) SDC=$(abspath constraints/rtr_top.$*.sdc))
+	  MODE=$* FINAL=$(abspath $(CHECK_TOP_FINAL)) TILE_FINAL=$(abspath $(CHECK_TILE_FINAL)) SDC=$(abspath $(CHECK_TOP_CONSTRAINTS)/rtr_top.$*.sdc))
 
 # SLVT share of the routed netlist of each level
 check-vt: check-vt-tile check-vt-top
@@ -114,5 +115,5 @@ check-rules: check-rules-tile check-rules-top
 check-rules-tile: $(FLOW_BUILD)/rtr_tile/final.rules
 	cat $<
 
-check-rules-top: $(FLOW_BUILD)/rtr_top/final.rules
+check-rules-top: $(CHECK_TOP_FINAL).rules
 	cat $<
