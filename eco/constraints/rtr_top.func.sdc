@@ -1,0 +1,1 @@
+../../constraints/rtr_top.func.sdc
