@@ -191,8 +191,9 @@ Pins and tree
 
 ``core_clk`` has a period of 1,176 ps (850 MHz). ``ctl_clk`` must be ``core_clk`` divided by two
 outside the block (2,352 ps, 50% duty), each of its rising edges aligned at the pins with a
-rising edge of ``core_clk``. The block has no synchronizer, and every path between the two
-domains is timed as an ordinary path of one ``core_clk`` period.
+rising edge of ``core_clk`` within the skew given in "Skew between the clock pins" below. The
+block has no synchronizer, and every path between the two domains is timed as an ordinary path
+of one ``core_clk`` period.
 
 Each clock pin drives one BUFx16f right under it, at the top of the channel between ``u_tile5``
 and ``u_tile6``, and the tree behind it is built from BUFx12f and BUFx16f buffers. After the
@@ -243,6 +244,39 @@ ctl     554.2           405.8           319.9
 ======  ==============  ==============  ==============
 
 These come from signoff-10-top.
+
+Skew between the clock pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The paths between the two domains are timed with both clocks at their pins at the same time, so
+any skew between the pins comes straight off their slack. A ``ctl_clk`` that lags ``core_clk``
+takes its lag from the setup slack of the paths that it launches and from the hold slack of the
+paths that it captures, and one that leads does the reverse. The worst slack of each kind was
+measured on the routed top with the functional constraints, each tile by its Liberty view, once
+with the extraction that the hand-off carries and once with the sign-off command's own (run
+clocks-1-top). The uncertainties of 35 ps for setup and 8 ps for hold are inside these slacks.
+
+=====================  =====  ======  ===================  ===================
+Launch to capture      Check  Corner  Hand-off extraction  Sign-off extraction
+=====================  =====  ======  ===================  ===================
+``ctl_clk`` to core    setup  SS      +63.8 ps             +73.8 ps
+``ctl_clk`` to core    setup  FF      +541.0 ps            +547.6 ps
+``ctl_clk`` to core    hold   SS      +92.6 ps             +86.3 ps
+``ctl_clk`` to core    hold   FF      +38.4 ps             +33.7 ps
+``core_clk`` to ctl    setup  SS      +618.2 ps            +620.6 ps
+``core_clk`` to ctl    setup  FF      +871.6 ps            +871.5 ps
+``core_clk`` to ctl    hold   SS      +145.6 ps            +145.8 ps
+``core_clk`` to ctl    hold   FF      +63.8 ps             +63.1 ps
+=====================  =====  ======  ===================  ===================
+
+At its pin ``ctl_clk`` may therefore lag ``core_clk`` by at most 63 ps and lead it by at most
+33 ps, at every corner. The lag is bound by the hold of the counters of ``u_counters`` into
+``u_regs.axil_rdata`` at FF, and with the hand-off's extraction equally by the setup of the BAR
+base registers of ``u_regs`` into ``u_classify.vf_index_a`` at SS. The lead is bound by the hold
+of ``u_regs.g_bar[23].u_size`` into ``u_classify.vf_index_a[121]`` at FF. With ``ctl_clk`` moved
+by either limit, the worst path between the domains was timed again at zero slack.
+``scripts/clock_pin_skew.tcl`` makes these measurements. The limits are slacks of this layout,
+so they must be measured again on any layout that changes.
 
 Port timing
 -----------
@@ -354,8 +388,43 @@ The worst output setup path is ``hdr_out_data[57]`` at SS and the worst hold pat
 ``hdr_out_data[81]`` at FF. The output hold slack at FF equals that of the routed netlist timed
 with the same constraints (``rtr_top.constraints_check``, +16.2 ps). With the project's own
 constraints the sign-off command reads +60.7 ps of output hold at FF and +156.5 ps of output
-setup at SS. The difference is of the size of the clock reconvergence credit that a port delay
-given as a number cannot take, and was not traced path by path. The timer also notes that the
+setup at SS (``hdr_out_data[56]``, and +158.4 ps at ``hdr_out_data[57]``). The setup path of
+``hdr_out_data[57]`` at SS was timed step by step from the one figure to the other, on the
+routed netlist of signoff-10 (run clocks-1-top):
+
+==================================================================  ==========  ==========
+Timing of ``hdr_out_data[57]`` at SS                                Slack (ps)  Step (ps)
+==================================================================  ==========  ==========
+sign-off command, project's constraints                             +158.4
+the flow's static timer, same netlist, extraction and reference     +108.7      -49.7
+the extraction that the hand-off carries                            +111.2      +2.5
+the reference register of the hand-off constraints                  +117.0      +5.8
+hand-off constraints, the port delay as a number                    +79.4       -37.6
+Liberty view with the hand-off constraints (``make handoff-read``)  +79.2       -0.2
+==================================================================  ==========  ==========
+
+The Liberty view is not the cause. Its clock-to-output arc gives the routed netlist's arrival
+within 0.2 ps. Three causes lie in the constraints:
+
+- The sign-off command's timer takes the late clock arrival at the reference register as the
+  edge against which a maximum output delay counts (591.5 ps at SS), and the early one for a
+  minimum output delay, without reconvergence credit. The flow's timer, like the hand-off,
+  takes the early arrival for setup (509.9 ps) with a credit of 31.8 ps for the clock path that
+  the reference register shares with the launching register. The sign-off command's output
+  slacks are therefore about 50 ps larger than the flow's on the same files, for setup and for
+  hold alike (50.1 ps of hold at SS on this port).
+- ``at_mean_arrival`` picks the reference register afresh in each session, as the register
+  nearest the mean at the corners loaded. The sign-off command loads one corner a session and
+  picked ``u_merge.g_tile[1].u_buffer.g_class[0].g_entry[5].value[65]``, and the hand-off, whose
+  session loads both corners, picked ``u_merge.g_tile[3].u_buffer.g_class[1].g_entry[1].value[27]``.
+- A port delay given as a number cannot take the reconvergence credit, which was 37.6 ps on this
+  port with the hand-off's reference register.
+
+The hand-off's output setup on this port is thus 37.8 ps below the flow's timing of the
+project's constraints with the same reference register, 37.6 ps of it the reconvergence credit
+and 0.2 ps the view. The credit is not taken back, because the SoC's registers share no part of
+the block's tree with the launching register, and +79.2 ps is the output setup margin that the
+SoC should count on. The timer also notes that the
 case analysis on ``scan_en`` cannot reach inside the view. The views were written with
 ``scan_en`` free, so that they keep the scan arcs for the shift mode, and they keep them in the
 functional mode too.
@@ -496,12 +565,47 @@ edge-aligned, with ``ctl_clk`` not divided. Loading the longest chain takes 5,18
 netlist without a mismatch (signoff-10). The hand-off's chain file (``rtr_top.scan_chains``)
 lists the flops of every chain in order, a flop inside a tile as ``u_tileN/NAME``.
 
-``scan_en`` is held at 0 in the functional constraints and at 1 in the shift constraints, so no
-check times a change of ``scan_en``. The flow repairs hold from ``scan_en`` but leaves its setup
-untimed, because no buffer tree reaches the top's 22,600 scan enables within half a functional
-cycle (cts-1-top). Until the delay of that tree is measured, the tester should change
-``scan_en`` only while the clocks are stopped. In the shift mode the flat check of the block
-gives +3,930.3 ps of setup slack at SS and +13.2 ps of hold slack at FF (signoff-10).
+In the shift mode the flat check of the block gives +3,930.3 ps of setup slack at SS and
++13.2 ps of hold slack at FF (signoff-10).
+
+Scan enable
+~~~~~~~~~~~
+
+``scan_en`` is held at 0 in the functional constraints. In the shift constraints of release
+1.1 it is no longer held at 1 but timed as an input on ``core_clk``, with the shift mode's
+budget of every port (at most 5,000 ps and at least 0 ps after the rising edge at the reference
+register). Its changes are then timed into the SE pins of the 22,743 scan flops and the 385
+clock gates and into the ``scan_en`` pins of the eight tiles, whose Liberty views keep their
+scan-enable checks. The shift paths stay timed, because no value of ``scan_en`` is assumed. With
+``scan_en`` free the worst shift-path slacks equal those with it held at 1, and the sign-off
+command times every one of the 47,350 endpoints that it timed with the constraints of 1.0, and
+the 23,136 enables besides, with the same worst shift-mode setup slack of +3,924.8 ps at SS
+(clocks-1-top).
+
+The flow repairs hold from ``scan_en``, and its buffer tree is slow. On the worst setup path
+the delay from the pin is 2,109.7 ps at SS and 1,017.7 ps at FF, and on the worst hold path
+177.5 ps at SS and 109.1 ps at FF. The worst slacks of the paths from ``scan_en`` on the routed
+top of signoff-10 are below (clocks-1-top).
+
+======  ===========  ===========  ======================  ======================
+Corner  Setup        Hold         Setup, sign-off         Hold, sign-off
+======  ===========  ===========  ======================  ======================
+SS      +2,728.9 ps  +74.0 ps     +2,767.9 ps             +91.8 ps
+FF      +3,882.6 ps  +17.6 ps     +3,890.4 ps             +28.0 ps
+======  ===========  ===========  ======================  ======================
+
+The first two columns come from the flow's static timer with the extraction that the hand-off
+carries, and the last two from the sign-off command's timing run. Every worst path ends at the
+SE pin of a scan flop in ``u_merge``, and the setup slack of ``scan_en`` at SS is now the worst
+setup slack of the shift mode. The clock gates have at least +3,208.5 ps of setup and
++280.4 ps of hold, and the tiles +3,309.0 ps and +270.8 ps.
+
+The tester may therefore change ``scan_en`` while both clocks run at the shift period of
+10,000 ps, and need not stop them. A change must come from 0 to 5,000 ps after the clock edge at
+the reference register, which follows a rising edge at the clock pins by 550.6 ps at SS and
+311.6 ps at FF (see "Insertion delay"). The next rising edge of either clock must follow that
+edge by a full shift period. A capture edge at the functional period right after a change of
+``scan_en`` is not timed, and is not allowed.
 
 Estimates and open items
 ------------------------
@@ -547,8 +651,7 @@ Open items
    * - process monitor
      - The abstract blocks M1 to M5 over the keep-out. How the monitor is inserted is not
        settled.
-   * - skew between the two clock pins
-     - The block was timed with the two edges aligned at its pins. No run gives the skew that
-       the paths between the domains can take.
-   * - ``scan_en`` changes
-     - Not timed (see Scan).
+   * - output slacks of the sign-off command
+     - Its timer counts a maximum output delay from the late clock arrival at the reference
+       register, which gives about 50 ps more output slack than the flow's timer on the same
+       files (see "Reading the views"). The hand-off's figures do not depend on it.
