@@ -281,8 +281,9 @@ Constraints
 
 Both levels are constrained in two modes, ``func`` and ``shift``, with every port given a delay
 in each. In ``func`` ``scan_en`` is held at 0 and the scan ports get delays. In ``shift`` both
-clocks run at 10 ns, ``scan_en`` is held at 1 and every port gets half the shift period. Port
-delays count from the mean clock arrival at the registers. Uncertainty is 35 ps for setup and
+clocks run at 10 ns, ``scan_en`` is held at 1 and every port gets half the shift period. The
+top's shift constraints of release 1.1 time ``scan_en`` as an input instead (integration notes,
+section "Scan enable"). Port delays count from the mean clock arrival at the registers. Uncertainty is 35 ps for setup and
 8 ps for hold, and cells and nets are derated 5% early and late, the memories' typical-only
 views 10%. ``ctl_clk`` is edge-aligned with ``core_clk`` and timed with it.
 

@@ -79,9 +79,9 @@ Open items, each also in the integration notes, section "Open items":
 - The top's clock-layer rule (47 nets, 30.4 um), in `signoff/pending`.
 - The design rule check drew 331 of the top's 1,653 windows and 36 of the
   tile's 168, the sign-off command's default.
-- `scan_en` changes are not timed, so the tester should change it only while
-  the clocks are stopped.
-- The skew that the SoC may put between the two clock pins is not analysed.
+- The sign-off command's timer counts a maximum output delay from the late
+  clock arrival at the reference register, so its output slacks are about
+  50 ps larger than the flow's timer finds on the same files.
 - How the process monitor is placed in the keep-out is not settled.
 - CI takes 31.9 minutes against its aim of 20 (ci-4). The top's design check
   sets it, and its mutant runs, each a run of the top's testbench, take 25
