@@ -46,6 +46,14 @@ Shift hold, FF (sign-off)              +17.9 ps         +17.9 ps
 Port skew (sign-off)                   33.0 ps          47.2 ps
 =====================================  ===============  ===============
 
+The hand-off constraints of the shift mode were written from the ECO's constraints by the
+project's hand-off script and passed its check at SS and FF, with ``scan_en`` given
+502.7 ps (min) and 5,582.2 ps (max) at SS::
+
+  rtr_top shift: slow    setup worst slack  2704.635 ps against  2704.635 ps with the project's constraints, without reconvergence removal  2704.635 ps against  2704.635 ps
+  PASS rtr_top shift slow hand-off constraints stand alone and time as the project's own
+  PASS rtr_top shift fast hand-off constraints stand alone and time as the project's own
+
 The worst setup of the shift mode is now ``scan_en`` into ``u_merge.g_tile[3].u_buffer.count[5]``.
 The port skew rose because the registers on ``scan_en``'s paths are now port registers, and it
 is judged against the shift period.
@@ -86,6 +94,6 @@ Not run or not judged
 
 The first run of the scan enable script stopped on a report line that it did not read (the
 transition mark before the input delay), and was run again once mended. TT was not timed by the
-own scripts. The output hold at FF was not traced step by step, only the output hold at SS of
+own scripts, and the typical hand-off constraints of the shift mode were not written. The output hold at FF was not traced step by step, only the output hold at SS of
 ``hdr_out_data[57]``, where the two timers differ by 50.1 ps. The ECO's own layout did not exist
 yet, so every figure here is of the 1.0 layout and must be measured again on the ECO's.
