@@ -23,16 +23,21 @@ rebuilds unchanged from the frozen RTL, constraints and scripts:
 Script                     Step
 =========================  ============================================================================
 ``def_from_db.tcl``        the released top before its final report, routing obstructions included, as DEF
-``clock_layers.tcl``       a scratch session on that DEF: the trunks with wire below M6 are found, every
-                           other net is held as special wiring, M2 to M5 are closed around each dip, and
-                           the trunks are routed again on M6 and M7, in up to three rounds
-``splice_nets.py``         the trunks' new wiring put into the released DEF, all else kept as it stands
+``dip_sites.tcl``          the trunks with wire below M6 more than a micron from their pins, each dip as a
+                           site, with what stands on M6 over it
+``trim_dips.py``           the wire and vias of each site cut out of its trunk in the DEF
+``clock_layers.tcl``       a scratch session on that DEF: every other net is held as special wiring, M2 to
+                           M5 are closed over the sites, and the router joins the cut trunks on M6 and M7
+``splice_nets.py``         the trunks' new wiring put into the DEF, all else kept as it stands
 ``db_from_def.tcl``        the database read from that DEF, and checked whole for opens and spacing
 =========================  ============================================================================
 
+The middle four steps repeat in rounds until no dip is left, at most four times. The first round
+joins the cut trunks, which keeps the rest of their wiring and the order of their loads. A trunk
+that dips again beside its closed sites, where supply vias fill the M6 tracks, is routed anew in
+the next round, with its sites closed by a wider margin. ``tools/eco_router.tcl`` holds the
+router's own commands that the steps use.
+
 The flow's final report, extraction and GDS merge then run on that database in
 ``build/flow/rtr_top_eco1/``. The views and the hand-off of the top are written from it, with
-the ECO's constraints in ``eco/constraints/``.
-
-The scratch session also lists each dip with the objects on M6 over it in
-``build/flow/rtr_top_eco1/sites.tsv``.
+the ECO's constraints in ``eco/constraints/``, whose shift mode times ``scan_en`` as an input.

@@ -1,7 +1,7 @@
 CHECKS = $(BUILD)/checks
 YOSYS ?= yosys
 
-# inputs: the routed views and floorplans of both levels, and the RTL
+# inputs: the routed views and floorplans of both levels, the top's from its ECO, and the RTL
 CHECK_TILE_FINAL = $(FLOW_BUILD)/rtr_tile/final
 CHECK_TOP_FINAL = $(ECO_TOP)/final
 CHECK_TILE_FLOORPLAN = $(FLOW_BUILD)/rtr_tile/floorplan.def
@@ -12,9 +12,10 @@ CHECK_RTL = $(RTL_SOURCES)
 .PHONY: own-checks own-faults check-reset check-scan-tile check-scan-top check-clocks-tile check-clocks-top
 .PHONY: check-vt check-vt-tile check-vt-top check-utilization check-utilization-tile check-utilization-top
 .PHONY: check-flat check-flat-func check-flat-shift check-rules check-rules-tile check-rules-top
+.PHONY: check-clock-pin-skew check-scan-enable
 
 own-checks: check-reset check-scan-tile check-scan-top check-clocks-tile check-clocks-top check-vt \
-  check-utilization check-flat check-rules own-faults
+  check-utilization check-flat check-rules check-clock-pin-skew check-scan-enable own-faults
 
 own-faults:
 	failed=0; for fault in tests/cases/checks/*.sh; do $$fault || failed=1; done; exit $$failed
@@ -87,6 +88,16 @@ check-flat: check-flat-func check-flat-shift
 check-flat-func check-flat-shift: check-flat-%:
 	$(call check_script,rtr_top,scripts/flat_timing.tcl,flat_$*,\
 	  MODE=$* FINAL=$(abspath $(CHECK_TOP_FINAL)) TILE_FINAL=$(abspath $(CHECK_TILE_FINAL)) SDC=$(abspath $(CHECK_TOP_CONSTRAINTS)/rtr_top.$*.sdc))
+
+# how far ctl_clk may lag or lead core_clk at the top's pins
+check-clock-pin-skew:
+	$(call check_script,rtr_top,scripts/clock_pin_skew.tcl,clock_pin_skew_rtr_top,\
+	  FINAL=$(abspath $(CHECK_TOP_FINAL)) SDC=$(abspath $(CHECK_TOP_CONSTRAINTS)/rtr_top.func.sdc))
+
+# scan_en's own paths in the top's shift mode
+check-scan-enable:
+	$(call check_script,rtr_top,scripts/scan_enable_timing.tcl,scan_enable_rtr_top,\
+	  FINAL=$(abspath $(CHECK_TOP_FINAL)) SDC=$(abspath $(CHECK_TOP_CONSTRAINTS)/rtr_top.shift.sdc))
 
 # SLVT share of the routed netlist of each level
 check-vt: check-vt-tile check-vt-top
