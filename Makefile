@@ -73,17 +73,18 @@ signoff: signoff-top-eco1
 	$(MAKE) floorplan-tile floorplan-top
 	$(MAKE) -k own-checks
 
-# RECORD=1 writes a changed layout's figures to runs/signoff.csv, which the record check compares
-signoff_record = $(if $(RECORD),--record)
+# RECORD=1 writes a changed layout's figures to runs/signoff.csv, which the record check compares;
+# RELEASE=1 adds the release bars, under which nothing may be pending
+signoff_flags = $(if $(RECORD),--record) $(if $(RELEASE),--release)
 
 signoff-tile: final-tile views-tile
-	signoff run signoff/rtr_tile.toml $(signoff_record)
+	signoff run signoff/rtr_tile.toml $(signoff_flags)
 
 signoff-top: signoff-tile final-top
-	signoff run signoff/rtr_top.toml $(signoff_record)
+	signoff run signoff/rtr_top.toml $(signoff_flags)
 
 signoff-top-eco1: signoff-tile final-top-eco1
-	signoff run signoff/rtr_top_eco1.toml $(signoff_record)
+	signoff run signoff/rtr_top_eco1.toml $(signoff_flags)
 
 .PHONY: help
 help:

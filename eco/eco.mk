@@ -44,7 +44,8 @@ $(ECO_TOP)/patched.def $(ECO_TOP)/rerouted.nets $(ECO_TOP)/sites.tsv : NUM_CORES
 $(ECO_TOP)/patched.def $(ECO_TOP)/rerouted.nets $(ECO_TOP)/sites.tsv &: $(call stamp,$(ECO_TOP)/start.def \
     $(TOP_RESULTS)/6_1_fill.sdc eco/dips.tcl eco/dip_sites.tcl eco/trim_dips.py eco/clock_layers.tcl \
     eco/splice_nets.py $(ROUTER_ECO))
-	rm -rf $(ECO_ROUND) $(ECO_TOP)/patched.def $(ECO_TOP)/rerouted.nets $(ECO_TOP)/sites.tsv
+	rm -rf $(ECO_ROUND) $(ECO_TOP)/patched.def $(ECO_TOP)/rerouted.nets $(ECO_TOP)/sites.tsv $(ECO_TOP)/dip_sites_*.log \
+	  $(ECO_TOP)/clock_layers_*.log
 	mkdir -p $(ECO_ROUND)
 	cp $(ECO_TOP)/start.def $(ECO_ROUND)/0.def
 	for round in $$(seq 1 $$(( $(ECO_REROUTE_ROUNDS) + 1 ))); do \

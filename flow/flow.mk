@@ -342,11 +342,13 @@ $(TOP)/final.scan_chains.txt : $(call stamp,$(TOP_RESULTS)/6_final.gds flow/comm
 	  $(call orfs_script,rtr_top,flow/common/scan_chains.tcl,scan_chains_final)
 	mv $@.partial $@
 
-# a picture of the routed top, drawn by OpenROAD from the DEF
+# a picture of the routed top after its ECO (eco/eco.mk), drawn by OpenROAD from the DEF
 picture-top: doc/top_layout.png
 
-doc/top_layout.png : $(call stamp,$(TOP)/final.def flow/common/picture.tcl)
-	DEF=$(abspath $(TOP)/final.def) PICTURE=$(abspath $@) PICTURE_WIDTH=640 PICTURE_HIDDEN_LAYERS="M4 M5 M6 M7 M8 M9 V3 V4 V5 V6 V7 V8" QT_QPA_PLATFORM=offscreen \
+TOP_PICTURE_DEF = $(FLOW_BUILD)/rtr_top_eco1/final.def
+
+doc/top_layout.png : $(call stamp,$(TOP_PICTURE_DEF) flow/common/picture.tcl)
+	DEF=$(abspath $(TOP_PICTURE_DEF)) PICTURE=$(abspath $@) PICTURE_WIDTH=640 PICTURE_HIDDEN_LAYERS="M4 M5 M6 M7 M8 M9 V3 V4 V5 V6 V7 V8" QT_QPA_PLATFORM=offscreen \
 	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/rtr_top/config.mk) \
 	  WORK_HOME=$(abspath $(TOP))/orfs OPENROAD_EXE=$(shell command -v $(OPENROAD)) NUM_CORES=$(NUM_CORES) \
 	  RUN_SCRIPT=$(abspath flow/common/picture.tcl) RUN_LOG_NAME_STEM=picture run
