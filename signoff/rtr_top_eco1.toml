@@ -102,9 +102,11 @@ output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
-# ECO 1 changes wiring only: the routed top of release 1.0 is its start
+# ECO 1 changes wiring only: the routed top of release 1.0 is its start. The rerouted trunks
+# change M1 to M7 and their vias, down to the V1 pads of the pins of the trunks that are
+# routed anew, and nothing of the mesh on M8 and M9.
 [frozen]
 start = "build/flow/rtr_top/final.def"
 keep = ["logic", "netlist", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["M1", "M8", "M9", "V7", "V8"]
-reason = "clock trunks that dipped below M6 are routed again on M6 and M7"
+layers = ["M8", "M9", "V7", "V8"]
+reason = "clock trunks that dipped below M6 are joined again on M6 and M7"
