@@ -54,3 +54,4 @@ signoff-10-top,2026-12-21,rtr_top,whole sign-off,0.075,0.000,0.018,0,0,163034,67
 ci-4,2026-12-21,both,CI,,,,,,,,.ci/run from a clean clone of 4decde1 (v1.0) with an empty HOME and a bare environment on an idle machine; passed in 31.9 minutes; the top's design check (11 threads) is the critical path at 1911 s of which its mutants take 1501 s; the tile's steps in series took 1120 s beside it
 clocks-1-top,2026-12-21,rtr_top,static timing,0.064,0.000,0.018,,,,,own scripts on signoff-10's routed top with the tile's Liberty views; ctl_clk may lag core_clk by 63.8 ps and lead it by 38.4 ps (63.1 and 33.7 with the sign-off extraction); scan_en in the ECO's shift mode +2728.9 ps setup at SS and +17.6 ps hold at FF; hdr_out_data[57] traced from +158.4 to +79.2 ps
 clocks-1-top-signoff,2026-12-21,rtr_top,sign-off timing,0.075,0.000,0.018,,,,,signoff run --only timing -j 3 on signoff-10's layout with the ECO's shift constraints; 8 timing checks pass; shift setup +2.768 ns at SS on scan_en; 118342 timed endpoints; 1 exception
+eco-1-top,2026-12-21,rtr_top_eco1,ECO on the routed top,0.075,0.000,0.018,0,0,163034,67255,metal-only ECO on release 1.0's top: 47 clock trunks cut at their 52 dips and joined again on M6 and M7 (4 routed anew in a second round); clock-layer count 47 to 0; 0 cells added or moved; 47 nets rerouted; slacks from signoff run --only timing
