@@ -15,7 +15,8 @@ Each check is a make target that writes its report to ``build/checks/`` and fail
 figure misses its limit, when an input is missing or when a tool stops. A report holds one
 ``PASS`` or ``FAIL`` line for each figure. ``make own-checks`` runs every check and then the
 fault cases. The checks read the routed views that ``make final-tile views-tile`` writes, and
-the top's when it is routed. They never build those views, which must therefore be current.
+the top's after its ECO (``make final-top-eco1``), with the ECO's constraints. They never build
+those views, which must therefore be current.
 
 ==========================  ============================  =============================  ===================
 Target                      Script                        Measures                       Limit
@@ -41,6 +42,14 @@ check-rules-tile,           flow/common/route_rules.tcl   clock layers above the
 check-rules-top                                           buffers, padding, the tiles'
                                                           M6 tracks, the top's M7
                                                           tracks, on the routed levels
+check-clock-pin-skew        scripts/clock_pin_skew.tcl    how far ``ctl_clk`` may lag    no negative slack
+                                                          or lead ``core_clk`` at the    at either limit
+                                                          top's pins, from the worst
+                                                          slacks between the domains
+check-scan-enable           scripts/scan_enable_timing    setup and hold from            no negative slack
+                            .tcl                          ``scan_en`` to the scan
+                                                          flops, clock gates and tiles
+                                                          in the shift mode
 ==========================  ============================  =============================  ===================
 
 Scan shift
@@ -160,6 +169,14 @@ vt_logic_slvt              check-vt             every logic cell of the tile mov
 channel_wide               check-utilization    the second lower tile moved 3 um east
 flat_slow_tile             check-flat           ten times the resistance of every tile net at
                                                 the slow corner
+clock_pin_skew_late        check-clock-pin-     100 ps of source latency on ``ctl_clk`` at its
+                           skew                 pin
+scan_enable_held           check-scan-enable    the shift constraints of release 1.0, which hold
+                                                ``scan_en`` at 1
+eco_dips_left              the top's ECO        no round of reroute allowed, so that the
+                                                released top's dips are left
+eco_layout_open            the ECO's database   one M6 wire of a rerouted trunk taken out of
+                           check                the ECO's DEF
 =========================  ===================  ================================================
 
 Results
