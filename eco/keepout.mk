@@ -1,0 +1,26 @@
+# Process-monitor keep-out in the top's abstract. The stretches of the channel under the keep-out
+# that the abstract opens to the south edge: layer, then west and east edge in um.
+KEEPOUT = 124.488 111.780 154.488 141.780
+KEEPOUT_CHANNEL = M1 133.488 145.488 M3 138.690 144.216
+
+# The keep-out step, run on the same database right after flow/common/abstract.tcl has written
+# the abstract into the views folder:
+#   $(call keepout_abstract,views folder[,work folder])
+define keepout_abstract
+STAGE=6_final VIEWS=$(abspath $(1)) KEEPOUT_CHANNEL='$(KEEPOUT_CHANNEL)' \
+  $(call orfs_script,rtr_top,eco/abstract_keepout.tcl,abstract_keepout,$(2)) > $(1)/keepout.log 2>&1 \
+  || { grep -E 'Error|ERROR' $(1)/keepout.log; exit 1; }
+grep -E '^(Count|Channel|Abstract)' $(1)/keepout.log
+endef
+
+# An abstract against the keep-out and the channel, read by OpenROAD with the PDK's technology
+# LEF. KEEPOUT_LEF names the abstract.
+KEEPOUT_LEF ?= $(TOP)/abstract/rtr_top.lef
+
+.PHONY: check-keepout
+check-keepout: $(KEEPOUT_LEF) eco/check_keepout.tcl
+	TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef ABSTRACT=$(abspath $(KEEPOUT_LEF)) \
+	  DESIGN_NAME=rtr_top KEEPOUT='$(KEEPOUT)' KEEPOUT_CHANNEL='$(KEEPOUT_CHANNEL)' \
+	  $(OPENROAD) -exit -no_init -no_splash -threads 1 eco/check_keepout.tcl > $(KEEPOUT_LEF).keepout 2>&1 \
+	  || { grep -E '^(PASS|FAIL)|Error' $(KEEPOUT_LEF).keepout; exit 1; }
+	grep -E '^(PASS|FAIL)' $(KEEPOUT_LEF).keepout
