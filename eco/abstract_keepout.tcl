@@ -132,16 +132,22 @@ foreach inst [$block getInsts] {
   }
 }
 
-# rows, which would take cells, and obstructions other than the keep-out's own
+# rows, which would take cells, and obstructions other than those of the keep-out and of the
+# settled stretches of the channel
 foreach row [$block getRows] {
   set box [$row getBBox]
   gather row placement [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [$row getName]
 }
+set settled {}
+foreach {layer low high} $::env(KEEPOUT_CHANNEL) {
+  lappend settled [list $layer [expr {round($low * $units)}] [$die yMin] [expr {round($high * $units)}] $keepout_bottom]
+}
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
   set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  if {$rect ne $keepout} {
-    gather obstruction [[$box getTechLayer] getName] $rect ""
+  set layer [[$box getTechLayer] getName]
+  if {$rect ne $keepout && [list $layer {*}$rect] ni $settled} {
+    gather obstruction $layer $rect ""
   }
 }
 
@@ -177,7 +183,7 @@ foreach key [lsort [dict keys $counts]] {
 foreach item $shapes {
   lassign $item kind layer x0 y0 x1 y1 name
   if {$layer in [concat $monitor_layers placement] && [overlaps [list $x0 $y0 $x1 $y1] $keepout]} {
-    error "$kind $name on $layer lies inside the keep-out"
+    error "[string trim "$kind $name"] on $layer lies inside the keep-out"
   }
 }
 
