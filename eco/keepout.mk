@@ -3,14 +3,14 @@
 KEEPOUT = 124.488 111.780 154.488 141.780
 KEEPOUT_CHANNEL = M1 133.488 145.488 M3 138.690 144.216
 
-# The keep-out step, run on the same database right after flow/common/abstract.tcl has written
-# the abstract into the views folder:
-#   $(call keepout_abstract,views folder[,work folder])
+# The keep-out step, run in the same setting and on the same database right after
+# flow/common/abstract.tcl has written the abstract into the views folder:
+#   $(call keepout_abstract,level,views folder[,work folder])
 define keepout_abstract
-STAGE=6_final VIEWS=$(abspath $(1)) KEEPOUT_CHANNEL='$(KEEPOUT_CHANNEL)' \
-  $(call orfs_script,rtr_top,eco/abstract_keepout.tcl,abstract_keepout,$(2)) > $(1)/keepout.log 2>&1 \
-  || { grep -E 'Error|ERROR' $(1)/keepout.log; exit 1; }
-grep -E '^(Count|Channel|Abstract)' $(1)/keepout.log
+STAGE=6_final VIEWS=$(abspath $(2)) KEEPOUT_CHANNEL='$(KEEPOUT_CHANNEL)' \
+  $(call orfs_script,$(1),eco/abstract_keepout.tcl,abstract_keepout,$(3)) > $(2)/keepout.log 2>&1 \
+  || { grep -E 'Error|ERROR' $(2)/keepout.log; exit 1; }
+grep -E '^(Count|Channel|Abstract)' $(2)/keepout.log
 endef
 
 # An abstract against the keep-out and the channel, read by OpenROAD with the PDK's technology
