@@ -13,6 +13,7 @@ include flow/flow.mk
 include tb/sim.mk
 include model/model.mk
 include scripts/checks.mk
+include eco/keepout.mk
 
 # sign-off gates
 .PHONY: check-design check-design-tile check-design-top ci ci-steps signoff signoff-tile signoff-top

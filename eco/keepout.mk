@@ -26,7 +26,7 @@ check-keepout: $(KEEPOUT_LEF) eco/check_keepout.tcl
 	grep -E '^(PASS|FAIL)' $(KEEPOUT_LEF).keepout
 
 # The monitor's nets routed in a one-block SoC along the channel on M3, with the test case's
-# guides, by OpenROAD's detailed router.
+# guides, by OpenROAD's detailed router, and a picture of the channel beside the route.
 KEEPOUT_CASE = tests/cases/keepout
 
 .PHONY: check-keepout-route
@@ -34,7 +34,7 @@ check-keepout-route: $(KEEPOUT_LEF) eco/route_keepout.tcl
 	mkdir -p $(KEEPOUT_LEF).route
 	TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef ABSTRACT=$(abspath $(KEEPOUT_LEF)) \
 	  MONITOR_LEF=$(abspath $(KEEPOUT_CASE))/monitor.lef SOC_DEF=$(abspath $(KEEPOUT_CASE))/soc.def \
-	  SOC_GUIDE=$(abspath $(KEEPOUT_CASE))/soc.guide OUT=$(abspath $(KEEPOUT_LEF)).route \
+	  SOC_GUIDE=$(abspath $(KEEPOUT_CASE))/soc.guide OUT=$(abspath $(KEEPOUT_LEF)).route QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit -no_init -no_splash -threads $(NUM_CORES) eco/route_keepout.tcl \
 	  > $(KEEPOUT_LEF).route/route.log 2>&1 || { grep -E '^(PASS|FAIL)|Error' $(KEEPOUT_LEF).route/route.log; exit 1; }
 	grep -E '^(PASS|FAIL)' $(KEEPOUT_LEF).route/route.log
