@@ -14,8 +14,12 @@ set_routing_layers -signal M2-M7
 read_guides $::env(SOC_GUIDE)
 detailed_route -output_drc $::env(OUT)/route.drc -verbose 1
 write_def $::env(OUT)/soc.routed.def
-save_image -area {118 0 161 170} -width 360 -display_option {Layers/M6 false} -display_option {Layers/M7 false} \
-  -display_option {Layers/M8 false} -display_option {Layers/M9 false} $::env(OUT)/keepout.png
+# picture of the keep-out and the channel on M3
+set options {}
+foreach layer {M1 M2 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+  lappend options -display_option [list Layers/$layer false]
+}
+save_image -area {118 0 161 170} -width 360 {*}$options $::env(OUT)/keepout.png
 
 # every net spans from its pin at the SoC's edge to its monitor pin, and the router leaves no
 # violation
