@@ -11,7 +11,8 @@ whose M9 straps are its supply pins. ``make handoff`` writes the views below int
 File                               Contents
 =================================  ==============================================================
 ``rtr_top.gds``                    layout, the tiles merged in
-``rtr_top.lef``                    abstract, open only on the reserved M7 tracks
+``rtr_top.lef``                    abstract, open on the reserved M7 tracks and, from release
+                                   1.1, over the keep-out and the channel below it
 ``rtr_top.slow.lib``               timing view of the slow corner, and likewise ``.typical.lib``
                                    and ``.fast.lib``
 ``rtr_top.v``                      routed netlist
@@ -80,12 +81,14 @@ Layers
 ~~~~~~
 
 The abstract blocks every layer that the block uses over its whole outline, except the reserved
-M7 tracks. The SoC may route over the block on those tracks and nowhere else.
+M7 tracks and, from release 1.1, the keep-out and two stretches of the channel below it (see
+Keep-out). The SoC may route over the block there and nowhere else.
 
 ======  ================================================  ====================================
 Layer   Use inside the block                              Open to the SoC over the block
 ======  ================================================  ====================================
-M1-M5   cells, signals, rails and straps                  no
+M1-M5   cells, signals, rails and straps                  the keep-out, and on M1 and M3 the
+                                                          channel below it
 M6      tile signals and supply groups, spine straps,     no
         the top's routes over the tiles
 M7      top signals and pins, supply groups on the        every fourth track
@@ -103,12 +106,84 @@ M7 grid for them to fall on the SoC's tracks. No signal or clock shape of the bl
 Keep-out
 ~~~~~~~~
 
-The process-monitor keep-out is a placement blockage and an obstruction on M1 to M5. The block
-leaves those layers empty inside it, and the rows through it are cut at its edges. Over it, M6
-and M7 carry the dispatch bus and supply wires, and M8 and M9 the mesh.
+The process monitor is the SoC's own cell. The SoC places it inside the block's keep-out, at x
+124.488 to 154.488 um and y 111.780 to 141.780 um, as a fixed instance. The block has no cell,
+row, pin or metal on M1 to M5 there, and from release 1.1 its abstract is open there on M1 to M5
+and on the six implant layers. The monitor's shapes on M1 to M5 must keep the layer's spacing
+from the keep-out's edges, because the block's obstruction begins at them. The PDK's technology
+LEF defines no overlap layer, so the abstract cannot cut the keep-out out of the block's
+outline. A placer or placement check that reads the abstract will therefore see the monitor
+overlapping the block, and that overlap must be accepted for the keep-out alone.
 
-Note that the abstract does not show the keep-out. It blocks M1 to M5 over the whole outline,
-so the monitor cannot be placed against the abstract as it stands (see the open items).
+The monitor is reached from the south edge along the channel between ``u_tile0`` and
+``u_tile1``. The abstract opens the two stretches below from the bottom of the outline up to the
+keep-out, where they join it.
+
+.. figure:: keepout_channel.png
+   :width: 180
+
+   The block's M3 obstruction (green) around the keep-out and the M3 stretch of the channel, with
+   the four test signals of ``make check-keepout-route`` (run keepout-1-top)
+
+=====  ====================  ===================================================================
+Layer  x (um)                Use
+=====  ====================  ===================================================================
+M3     138.690 to 144.216    the monitor's signals and its VDD and VSS, on vertical wires
+M1     133.488 to 145.488    free, the full width between the two tiles
+=====  ====================  ===================================================================
+
+The other layers stay closed in the channel. Below y = 109.49 um the channel holds no block shape
+on M1 to M4, and on M5 only two pairs of the spine's supply straps (x 136.320 to 136.632 um and
+141.720 to 142.032 um). In the top 2.3 um of the channel the block's own wires pass round the
+south side of the keep-out: 12 nets on M2, 7 on M3, 23 on M4 and 25 on M5. The M3 wires stand
+west and east of the opened stretch. SoC wires in the M3 stretch cross over those M2 and M4
+wires, which the block's timing did not include.
+
+Nothing reaches the monitor from above. Over the keep-out, M6 carries the spine's VDD and VSS
+straps and 233 signal nets of the dispatch bus, so M6 stays closed, and M7 is open on the
+reserved tracks only.
+
+The block offers the monitor no supply. Its VDD and VSS pins over the keep-out are M7 groups and
+M9 straps, which the closed M6 separates from the monitor, and its M5 and M6 straps nearby are
+not pins. The SoC therefore brings VDD and VSS from its own grid at the south edge along the M3
+stretch. The widest M3 wire that the PDK allows is 0.378 um, and by the platform's resistance of
+M3 such a wire over the 112 um from the edge to the keep-out has about 190 ohm, so a rail of four
+of them has about 48 ohm. Both figures are estimates. The specification states no current for
+the monitor, and its drop must be checked in the SoC with the monitor's own current.
+
+The figures of this section come from the routed database and abstract of release 1.0, which
+the abstract step and the keep-out checks read in run keepout-1-top.
+
+The abstract of release 1.1 is written in two steps on the routed database of the ECO level.
+``flow/common/abstract.tcl`` writes the abstract, and ``eco/abstract_keepout.tcl`` then lists
+every block shape in the keep-out and the channel and rewrites the obstructions of M1 to M5 and
+of the implant layers. The step stops, and leaves the abstract as it was, when a shape of the
+block lies inside the keep-out or inside a stretch that ``KEEPOUT_CHANNEL`` in
+``eco/keepout.mk`` names. ``eco/keepout_channel.tcl`` obstructs those stretches in the ECO's
+database before the ECO routes, so that no new wire closes them.
+
+``make check-keepout`` reads an abstract into OpenROAD with the technology LEF and places it at
+the origin with a 30 x 30 um probe that obstructs M1 to M5 over the keep-out. It fails when a
+block shape meets the probe or a channel stretch, when the obstructions leave any other part of
+the outline open, or when an implant layer covers the keep-out. ``make check-keepout-route``
+routes four signals from the SoC's edge to a 20 x 20 um stand-in for the monitor, with the block
+placed 23.04 um above that edge, on the guides of the test case, with OpenROAD's detailed router.
+``KEEPOUT_LEF`` names the abstract for both.
+
+==================================  ==================================  =======================
+Check                               Abstract of release 1.0             Keep-out step on the
+                                                                        same database
+==================================  ==================================  =======================
+``make check-keepout``              fails: M1 to M5 and every implant   passes
+                                    layer cover the probe
+``make check-keepout-route``        fails: 40 router violations left    passes: four nets, no
+                                    after five passes                   violation
+==================================  ==================================  =======================
+
+The global router found no way along the channel in the same test case. It overflowed with both
+abstracts and took the monitor's nets across the block, although the keep-out's opening added to
+its M3 capacity. The cause was not found, so the SoC may have to guide these nets along the
+channel itself.
 
 Power
 -----
@@ -545,8 +620,9 @@ Open items
      - It ran on 331 of the top's 1,653 windows and 36 of the tile's 168, the sign-off
        command's default draw (signoff-10).
    * - process monitor
-     - The abstract blocks M1 to M5 over the keep-out. How the monitor is inserted is not
-       settled.
+     - The abstract of release 1.1 opens the keep-out and the channel below it (see Keep-out).
+       The monitor's supply drop along the channel is not checked, because its current is not
+       given, and the global router does not route along the channel unguided.
    * - skew between the two clock pins
      - The block was timed with the two edges aligned at its pins. No run gives the skew that
        the paths between the domains can take.

@@ -82,7 +82,10 @@ Open items, each also in the integration notes, section "Open items":
 - `scan_en` changes are not timed, so the tester should change it only while
   the clocks are stopped.
 - The skew that the SoC may put between the two clock pins is not analysed.
-- How the process monitor is placed in the keep-out is not settled.
+- The abstract of release 1.1 opens the process monitor's keep-out and a
+  channel from it to the south edge on M1 and M3. The monitor's supply drop
+  along that channel is not checked, and the global router did not find the
+  channel without guides.
 - CI takes 31.9 minutes against its aim of 20 (ci-4). The top's design check
   sets it, and its mutant runs, each a run of the top's testbench, take 25
   minutes of that on 11 threads.
