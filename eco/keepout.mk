@@ -26,7 +26,9 @@ check-keepout: $(KEEPOUT_LEF) eco/check_keepout.tcl
 	grep -E '^(PASS|FAIL)' $(KEEPOUT_LEF).keepout
 
 # The monitor's nets routed in a one-block SoC along the channel on M3, with the test case's
-# guides, by OpenROAD's detailed router, and a picture of the channel beside the route.
+# guides, by OpenROAD's detailed router, and a picture of the channel beside the route. The
+# open channel routes in about three minutes on one thread. A closed one kept the router in its
+# last pass for over 40 minutes, so the check fails at ten.
 KEEPOUT_CASE = tests/cases/keepout
 
 .PHONY: check-keepout-route
@@ -35,6 +37,6 @@ check-keepout-route: $(KEEPOUT_LEF) eco/route_keepout.tcl
 	TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef ABSTRACT=$(abspath $(KEEPOUT_LEF)) \
 	  MONITOR_LEF=$(abspath $(KEEPOUT_CASE))/monitor.lef SOC_DEF=$(abspath $(KEEPOUT_CASE))/soc.def \
 	  SOC_GUIDE=$(abspath $(KEEPOUT_CASE))/soc.guide OUT=$(abspath $(KEEPOUT_LEF)).route QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -exit -no_init -no_splash -threads $(NUM_CORES) eco/route_keepout.tcl \
+	  timeout 600 $(OPENROAD) -exit -no_init -no_splash -threads $(NUM_CORES) eco/route_keepout.tcl \
 	  > $(KEEPOUT_LEF).route/route.log 2>&1 || { grep -E '^(PASS|FAIL)|Error' $(KEEPOUT_LEF).route/route.log; exit 1; }
 	grep -E '^(PASS|FAIL)' $(KEEPOUT_LEF).route/route.log
