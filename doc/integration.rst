@@ -176,8 +176,8 @@ Check                               Abstract of release 1.0             Keep-out
 ==================================  ==================================  =======================
 ``make check-keepout``              fails: M1 to M5 and every implant   passes
                                     layer cover the probe
-``make check-keepout-route``        fails: 40 router violations left    passes: four nets, no
-                                    after five passes                   violation
+``make check-keepout-route``        fails: stopped at ten minutes, 46   passes: four nets, no
+                                    router violations after one pass    violation
 ==================================  ==================================  =======================
 
 The global router found no way along the channel in the same test case. It overflowed with both

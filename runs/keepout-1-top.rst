@@ -61,7 +61,7 @@ M1 to M5 open over the keep-out            none                         all five
 Channel open to the south edge             none                         M1 133.488 to 145.488 um,
                                                                         M3 138.690 to 144.216 um
 Global route of the test case, overflow    2,125                        1,878
-Detailed route on guides, violations       40 after five passes         0 after four passes
+Detailed route on guides, violations       40 at the fifth pass         0 after four passes
 =========================================  ===========================  ===========================
 
 OpenROAD's global router did not find the channel. With either abstract it overflowed and sent
@@ -77,8 +77,11 @@ inside the keep-out::
   PASS violations 0
 
 On the abstract of release 1.0 the detailed router still held 40 violations at its fourth and
-fifth passes, where the nets cross the block's obstructions. The check stops the router after
-five passes, because the new abstract routed clean at its fourth. The picture of the keep-out and
+fifth passes, where the nets cross the block's obstructions, and then stayed in its last pass for
+over 40 minutes until it was stopped. The check therefore stops the router after five passes and
+fails at ten minutes, because the new abstract routed clean in its fourth pass and in about three
+minutes on one thread. Run so on the abstract of release 1.0, the check failed at its time
+limit in the router's second pass, with 46 violations after the first. The picture of the keep-out and
 the channel in the integration notes is the one that this check drew.
 
 Not checked: the monitor's supply drop, because the specification gives no current for it; a
