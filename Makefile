@@ -14,6 +14,7 @@ include eco/eco.mk
 include tb/sim.mk
 include model/model.mk
 include scripts/checks.mk
+include eco/keepout.mk
 
 # sign-off gates
 .PHONY: check-design check-design-tile check-design-top ci ci-steps signoff signoff-tile signoff-top signoff-top-eco1
