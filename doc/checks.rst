@@ -50,6 +50,13 @@ check-scan-enable           scripts/scan_enable_timing    setup and hold from   
                             .tcl                          ``scan_en`` to the scan
                                                           flops, clock gates and tiles
                                                           in the shift mode
+check-keepout               eco/check_keepout.tcl         the top's abstract over the    open on M1 to M5
+                                                          process-monitor keep-out and   there and on the
+                                                          its channel                    channel, closed
+                                                                                         elsewhere
+check-keepout-route         eco/route_keepout.tcl         four signals of a stand-in     routed with no
+                                                          monitor routed along the       violation in 10
+                                                          channel in a one-block SoC     minutes
 ==========================  ============================  =============================  ===================
 
 Scan shift

@@ -141,11 +141,14 @@ $(ECO_TOP)/abstract/rtr_top.slow.lib $(ECO_TOP)/abstract/rtr_top.fast.lib $(ECO_
 	    || exit 1; \
 	done
 
+# The abstract of the ECO's top opens the process monitor's keep-out and its channel as well
+# (eco/keepout.mk).
 $(ECO_TOP)/abstract/rtr_top.lef $(ECO_TOP)/abstract/rtr_top.pins &: $(call stamp,$(ECO_TOP)/final.def \
-    flow/common/abstract.tcl)
+    flow/common/abstract.tcl eco/abstract_keepout.tcl)
 	mkdir -p $(ECO_TOP)/abstract
 	ABSTRACT_OPEN_LAYER=M7 STAGE=6_final VIEWS=$(abspath $(ECO_TOP))/abstract \
 	  $(call orfs_script,rtr_top,flow/common/abstract.tcl,abstract,$(ECO_WORK))
+	$(call keepout_abstract,rtr_top,$(ECO_TOP)/abstract,$(ECO_WORK))
 
 # hand-off constraints of the ECO's top, written and checked as the released top's
 $(call handoff_sdc,rtr_top,$(ECO_TOP)) : export CONSTRAINTS_DIR = $(abspath $(ECO_CONSTRAINTS))

@@ -15,7 +15,8 @@ CHECK_RTL = $(RTL_SOURCES)
 .PHONY: check-clock-pin-skew check-scan-enable
 
 own-checks: check-reset check-scan-tile check-scan-top check-clocks-tile check-clocks-top check-vt \
-  check-utilization check-flat check-rules check-clock-pin-skew check-scan-enable own-faults
+  check-utilization check-flat check-rules check-clock-pin-skew check-scan-enable check-keepout \
+  check-keepout-route own-faults
 
 own-faults:
 	failed=0; for fault in tests/cases/checks/*.sh; do $$fault || failed=1; done; exit $$failed
