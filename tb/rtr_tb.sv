@@ -1116,6 +1116,7 @@ module rtr_tb;
       for (int waited = 0; model.in_tile[tile][1] > funcs.size() && waited < 400; waited++)
         tick();
       tick(40);
+      new_head_elsewhere(func_of(tile, part == 0 ? FUNCS_PER_TILE - 1 : 0), requester_b);
       wrong = 0;
       foreach (funcs[i]) begin
         if (model.pending_of(funcs[i], 0) != 2 || model.pending_of(funcs[i], 1) != 1)
@@ -1128,6 +1129,23 @@ module rtr_tb;
         go(funcs[i], 1'b0);
       drain();
     end
+  endtask
+
+  // Another function of the tile gets a new non-posted head with its pass bit set, while the
+  // swept functions hold heads that may not pass. The witness is stopped while both of its headers
+  // arrive, so that the second becomes the head behind the first.
+  task automatic new_head_elsewhere(int witness, logic [15:0] requester);
+    stop(witness, 1'b1);
+    send(witness, 1'b1, requester, 1'b1);
+    send(witness, 1'b1, requester, 1'b1);
+    wait_sent();
+    tick(20);
+    go(witness, 1'b1);
+    for (int waited = 0; model.pending_of(witness, 1) != 0 && waited < 60; waited++)
+      tick();
+    if (model.pending_of(witness, 1) != 0)
+      fail($sformatf("function %0d: %0d non-posted headers of a free queue not delivered", witness,
+                     model.pending_of(witness, 1)));
   endtask
 
   // runs
