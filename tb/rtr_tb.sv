@@ -1148,6 +1148,93 @@ module rtr_tb;
                      model.pending_of(witness, 1)));
   endtask
 
+  // Every queue of the class in every tile gets one header, and each tile releases its queues from
+  // the highest function down. Each pick then finds one request, below the previous pick.
+  task automatic pick_from_below(bit np);
+    for (int k = FUNCS_PER_TILE - 1; k >= 0; k--) begin
+      for (int t = 0; t < TILES; t++) begin
+        send(func_of(t, k), np);
+        go(func_of(t, k), np);
+      end
+    end
+    wait_sent();
+    wait_events();
+    drain();
+  endtask
+
+  // Queues of one class with backlogs of 0 to 3 headers in every tile, all released. The class is
+  // held at header out while the backlogs build, so that each tile stalls after the picks that its
+  // merge credits and the output register allow, and from then on each tile must serve its
+  // queues in strict round robin of function number. The released queues stay released.
+  task automatic pick_rounds(bit np);
+    int depth [TILES][FUNCS_PER_TILE];
+    int left [FUNCS_PER_TILE];
+    int order [TILES][$];
+    int previous;
+    int expected;
+    int wrong;
+    foreach (depth[t, k])
+      depth[t][k] = chance(60) ? 0 : 1 + random_below(3);
+    ready_mode[np] = 1;
+    record_on = 1'b1;
+    deliveries.delete();
+    for (int round = 0; round < 3; round++) begin
+      for (int k = 0; k < FUNCS_PER_TILE; k++) begin
+        for (int t = 0; t < TILES; t++) begin
+          if (depth[t][k] > round)
+            send(func_of(t, k), np);
+        end
+      end
+    end
+    wait_sent();
+    tick(20);
+    ready_mode[np] = 0;
+    for (int waited = 0; model.pending() != 0; waited++) begin
+      tick();
+      if (waited > 4000) begin
+        fail($sformatf("round robin: %0d headers not delivered", model.pending()));
+        return;
+      end
+    end
+
+    foreach (deliveries[i])
+      order[model.tile_of(deliveries[i].dest)].push_back(deliveries[i].dest % FUNCS_PER_TILE);
+    for (int t = 0; t < TILES; t++) begin
+      wrong = 0;
+      for (int k = 0; k < FUNCS_PER_TILE; k++)
+        left[k] = depth[t][k];
+      previous = -1;
+      foreach (order[t][i]) begin
+        if (i >= MERGE_DEPTH + 1) begin
+          expected = -1;
+          for (int step = 1; step <= FUNCS_PER_TILE && expected < 0; step++) begin
+            if (left[(previous + step) % FUNCS_PER_TILE] > 0)
+              expected = (previous + step) % FUNCS_PER_TILE;
+          end
+          if (order[t][i] != expected && wrong == 0) begin
+            fail($sformatf("tile %0d class %0d: header %0d of the round robin from function %0d, expected %0d",
+                           t, np, i, func_of(t, order[t][i]), func_of(t, expected)));
+            wrong = 1;
+          end
+        end
+        left[order[t][i]]--;
+        previous = order[t][i];
+      end
+    end
+    record_on = 1'b0;
+  endtask
+
+  task automatic wait_events();
+    for (int waited = 0; event_queue.size() != 0; waited++) begin
+      tick();
+      if (waited > 4 * FUNCS) begin
+        fail("flow-control events not sent");
+        return;
+      end
+    end
+    tick(GO_DELAY);
+  endtask
+
   // runs
 
   task automatic test_workload();
@@ -1331,6 +1418,13 @@ module rtr_tb;
     longint window_from;
     int count;
     start();
+
+    // pick order of each class in every tile
+    for (int np = 0; np < 2; np++) begin
+      pick_from_below(np);
+      pick_rounds(np);
+    end
+
     for (int k = 0; k < 8; k++)
       funcs.push_back(func_of(5, 3 + 29 * k % FUNCS_PER_TILE));
     go_all(funcs);
