@@ -2082,6 +2082,12 @@ module rtr_tb;
     drain();
     bar_edges();
     check_counters();
+
+    // the UR counters past bit 10, one Unsupported Request a cycle
+    for (int i = 0; i < 2 * 1030; i++)
+      send_raw(ur_header(1'(i), 16'h0100));
+    drain();
+    check_counters();
   endtask
 
   task automatic test_stop_go();
