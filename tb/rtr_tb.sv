@@ -1162,10 +1162,11 @@ module rtr_tb;
     drain();
   endtask
 
-  // Queues of one class with backlogs of 0 to 3 headers in every tile, all released. The class is
-  // held at header out while the backlogs build, so that each tile stalls after the picks that its
-  // merge credits and the output register allow, and from then on each tile must serve its
-  // queues in strict round robin of function number. The released queues stay released.
+  // Every queue of the class in every tile holds one header, and some hold two. The class is held
+  // at header out while the headers arrive, so that each tile picks the first header of each of
+  // functions 0 to 5, spends its merge credits and stalls. From then on each tile must serve its
+  // queues in strict round robin of function number, every pick with all the tile's higher queues
+  // requesting. The queues must be released.
   task automatic pick_rounds(bit np);
     int depth [TILES][FUNCS_PER_TILE];
     int left [FUNCS_PER_TILE];
@@ -1174,11 +1175,17 @@ module rtr_tb;
     int expected;
     int wrong;
     foreach (depth[t, k])
-      depth[t][k] = chance(60) ? 0 : 1 + random_below(3);
+      depth[t][k] = chance(15) ? 2 : 1;
     ready_mode[np] = 1;
     record_on = 1'b1;
     deliveries.delete();
-    for (int round = 0; round < 3; round++) begin
+    for (int k = 0; k < MERGE_DEPTH; k++) begin
+      for (int t = 0; t < TILES; t++)
+        send(func_of(t, k), np);
+    end
+    wait_sent();
+    tick(10);
+    for (int round = 0; round < 2; round++) begin
       for (int k = 0; k < FUNCS_PER_TILE; k++) begin
         for (int t = 0; t < TILES; t++) begin
           if (depth[t][k] > round)
@@ -1202,10 +1209,10 @@ module rtr_tb;
     for (int t = 0; t < TILES; t++) begin
       wrong = 0;
       for (int k = 0; k < FUNCS_PER_TILE; k++)
-        left[k] = depth[t][k];
+        left[k] = depth[t][k] + (k < MERGE_DEPTH ? 1 : 0);
       previous = -1;
       foreach (order[t][i]) begin
-        if (i >= MERGE_DEPTH + 1) begin
+        if (i >= MERGE_DEPTH) begin
           expected = -1;
           for (int step = 1; step <= FUNCS_PER_TILE && expected < 0; step++) begin
             if (left[(previous + step) % FUNCS_PER_TILE] > 0)
@@ -1222,6 +1229,19 @@ module rtr_tb;
       end
     end
     record_on = 1'b0;
+  endtask
+
+  // Every tile's cap of the class is raised to 248 through a core reset, so that each of its 128
+  // queues can hold a header or two.
+  task automatic caps_for_class(int np);
+    logic [31:0] caps;
+    caps = np < 0 ? 32'h0080_0080 : np == 1 ? {7'd0, 9'd248, 7'd0, 9'd8} : {7'd0, 9'd8, 7'd0, 9'd248};
+    for (int t = 0; t < TILES; t++)
+      axi_write(ADDR_TILE_CAP + 12'(4 * t), caps);
+    axi_sync();
+    core_reset(4);
+    tick(30);
+    wait_credits();
   endtask
 
   task automatic wait_events();
@@ -1421,9 +1441,11 @@ module rtr_tb;
 
     // pick order of each class in every tile
     for (int np = 0; np < 2; np++) begin
+      caps_for_class(np);
       pick_from_below(np);
       pick_rounds(np);
     end
+    caps_for_class(-1);
 
     for (int k = 0; k < 8; k++)
       funcs.push_back(func_of(5, 3 + 29 * k % FUNCS_PER_TILE));
