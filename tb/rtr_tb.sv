@@ -3,8 +3,7 @@ module rtr_tb;
   import rtr_pkg::*;
   import rtr_ref_pkg::*;
 
-  localparam int WATCHDOG_CYCLES = 200000;
-  localparam int ERROR_LIMIT = 20;
+  localparam int ERROR_LIMIT = 1;
 
   // clocks
   real period_ns;
@@ -107,6 +106,7 @@ module rtr_tb;
   rtr_ref_model model;
   string test_name;
   longint cycle;
+  longint watchdog_cycles;
   bit finished;
 
   // random numbers, the same in every simulator
@@ -131,6 +131,21 @@ module rtr_tb;
 
   function automatic void fail(string message);
     model.fail(message);
+  endfunction
+
+  // Each run stops at about twice its own length, so that a run that stalls fails at once and
+  // does not wait for the simulator's time limit.
+  function automatic longint run_cycle_limit(string name);
+    case (name)
+      "latency", "backlog", "np_hold": return 2000;
+      "bank_fill": return 3000;
+      "caps", "slot_reuse": return 4000;
+      "workload", "resets": return 5000;
+      "ur_axi": return 11000;
+      "one_tile": return 18000;
+      "ordering", "stop_go": return 18000;
+      default: return 20000;
+    endcase
   endfunction
 
   // reset drive and history, bit 0 the last cycle driven
@@ -287,7 +302,7 @@ module rtr_tb;
   function automatic void step();
     cycle++;
     model.cycle = cycle;
-    if (cycle > WATCHDOG_CYCLES) begin
+    if (cycle > watchdog_cycles) begin
       fail("watchdog: the run did not finish");
       finish_bench();
     end
@@ -858,9 +873,12 @@ module rtr_tb;
     inject.push_back(item);
   endfunction
 
-  task automatic wait_sent(int limit = 5000);
+  // the limits allow each header eight cycles, far more than credits and the merge need
+  task automatic wait_sent(int limit = 0);
     int waited;
     waited = 0;
+    if (limit == 0)
+      limit = 1000 + 8 * inject.size();
     while (inject.size() != 0) begin
       tick();
       waited++;
@@ -913,12 +931,14 @@ module rtr_tb;
   endtask
 
   // lets every queued header out, then expects the initial credits back
-  task automatic drain(int limit = 20000);
+  task automatic drain();
     int waited;
+    int limit;
     gen_off();
     ready_mode[0] = 0;
     ready_mode[1] = 0;
-    wait_sent(limit);
+    wait_sent();
+    limit = 1000 + 8 * model.pending();
     waited = 0;
     while (model.pending() != 0) begin
       tick();
@@ -1039,8 +1059,14 @@ module rtr_tb;
     longint sent;
     int waited;
     send_t item;
-    while (model.held[np] == 0)
+    for (int waited = 0; model.held[np] == 0; waited++) begin
       tick();
+      if (waited > 100) begin
+        fail($sformatf("no class %0d credit for a single header", np));
+        latency = -1;
+        return;
+      end
+    end
     item.np = np;
     item.data = ur ? ur_header(np, 16'h0100) : header_for(func, np, 16'h0100, 1'b0, 1'b0);
     inject.push_back(item);
@@ -1344,8 +1370,14 @@ module rtr_tb;
     gen_only_np = np;
     gen_rate = 100;
     gen_on = 1'b1;
-    while (model.pending_of(func, np) < depth)
+    for (int waited = 0; model.pending_of(func, np) < depth; waited++) begin
       tick();
+      if (waited > 4 * depth + 100) begin
+        fail($sformatf("function %0d class %0d: backlog of %0d reached only %0d", func, np, depth,
+                       model.pending_of(func, np)));
+        return;
+      end
+    end
     gen_funcs = others.size() != 0 ? others : gen_funcs;
     gen_only_p = others.size() != 0 ? 1'b0 : gen_only_p;
     gen_only_np = others.size() != 0 ? 1'b0 : gen_only_np;
@@ -1694,8 +1726,14 @@ module rtr_tb;
     gen_rate = 100;
     gen_p_percent = 70;
     gen_on = 1'b1;
-    while (model.pending_of(held_func, 0) < 225)
+    for (int waited = 0; model.pending_of(held_func, 0) < 225; waited++) begin
       tick();
+      if (waited > 2000) begin
+        fail($sformatf("stopped function %0d holds only %0d posted headers", held_func,
+                       model.pending_of(held_func, 0)));
+        return;
+      end
+    end
     gen_p_funcs = '{stream_func};
     record_on = 1'b1;
     deliveries.delete();
@@ -2235,6 +2273,7 @@ module rtr_tb;
     headers = new(random, model.regs);
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    watchdog_cycles = run_cycle_limit(test_name);
     core_reset_drive = 1'b1;
     ctl_reset_drive = 1'b1;
     core_reset_left = 0;
