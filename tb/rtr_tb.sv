@@ -137,12 +137,13 @@ module rtr_tb;
   // does not wait for the simulator's time limit.
   function automatic longint run_cycle_limit(string name);
     case (name)
-      "latency", "backlog", "np_hold": return 2000;
+      "latency", "np_hold": return 2000;
       "bank_fill": return 3000;
       "caps", "slot_reuse": return 4000;
       "workload", "resets": return 5000;
+      "backlog": return 7000;
       "ur_axi": return 11000;
-      "one_tile": return 18000;
+      "one_tile": return 13000;
       "ordering", "stop_go": return 18000;
       default: return 20000;
     endcase
@@ -1192,7 +1193,7 @@ module rtr_tb;
   // at header out while the headers arrive, so that each tile picks the first header of each of
   // functions 0 to 5, spends its merge credits and stalls. From then on each tile must serve its
   // queues in strict round robin of function number, every pick with all the tile's higher queues
-  // requesting. The queues must be released.
+  // requesting.
   task automatic pick_rounds(bit np);
     int depth [TILES][FUNCS_PER_TILE];
     int left [FUNCS_PER_TILE];
@@ -1206,11 +1207,18 @@ module rtr_tb;
     record_on = 1'b1;
     deliveries.delete();
     for (int k = 0; k < MERGE_DEPTH; k++) begin
-      for (int t = 0; t < TILES; t++)
+      for (int t = 0; t < TILES; t++) begin
+        go(func_of(t, k), np);
         send(func_of(t, k), np);
+      end
     end
     wait_sent();
+    wait_events();
     tick(10);
+    for (int k = MERGE_DEPTH; k < FUNCS_PER_TILE; k++) begin
+      for (int t = 0; t < TILES; t++)
+        go(func_of(t, k), np);
+    end
     for (int round = 0; round < 2; round++) begin
       for (int k = 0; k < FUNCS_PER_TILE; k++) begin
         for (int t = 0; t < TILES; t++) begin
@@ -1220,6 +1228,7 @@ module rtr_tb;
       end
     end
     wait_sent();
+    wait_events();
     tick(20);
     ready_mode[np] = 0;
     for (int waited = 0; model.pending() != 0; waited++) begin
@@ -1429,6 +1438,11 @@ module rtr_tb;
     others = '{func_of(2, 11), func_of(2, 12), func_of(2, 200 % FUNCS_PER_TILE)};
     backlog_phase(func, 1'b0, 40, others);
     check_counters();
+
+    // every queue picked alone, each class in every tile
+    pick_from_below(1'b0);
+    pick_from_below(1'b1);
+    check_counters();
   endtask
 
   task automatic test_np_hold();
@@ -1474,7 +1488,6 @@ module rtr_tb;
     // pick order of each class in every tile
     for (int np = 0; np < 2; np++) begin
       caps_for_class(np);
-      pick_from_below(np);
       pick_rounds(np);
     end
     caps_for_class(-1);
