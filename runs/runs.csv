@@ -52,3 +52,8 @@ signoff-9-top,2026-12-21,rtr_top,whole sign-off,0.075,0.000,0.018,0,0,163034,672
 signoff-10-tile,2026-12-21,rtr_tile,whole sign-off,0.082,0.000,0.013,0,0,14818,32311,release run: make signoff in a clean clone of 4decde1 (v1.0); figures equal to signoff-9 and its record; SIGNOFF PASS
 signoff-10-top,2026-12-21,rtr_top,whole sign-off,0.075,0.000,0.018,0,0,163034,67255,same make call; SIGNOFF PASS with the record compared; own checks pass but the clock-layer rule (47 nets); make exits 2; hand-off written
 ci-4,2026-12-21,both,CI,,,,,,,,.ci/run from a clean clone of 4decde1 (v1.0) with an empty HOME and a bare environment on an idle machine; passed in 31.9 minutes; the top's design check (11 threads) is the critical path at 1911 s of which its mutants take 1501 s; the tile's steps in series took 1120 s beside it
+design-top-1,2026-12-21,rtr_top,design check,,,,,,,,make check-design-top SIGNOFF_CORES=5 on 8e03a69 (new tests and the old waits); 1765 s; mutants 1754 s with 28 of 30 and 19 of 20 and 14 time-outs; coverage 100% of lines and branches; machine load 15 to 20
+design-top-2,2026-12-21,rtr_top,design check,,,,,,,,same on b8c0085 (first-error stop and bounded waits); 2010 s; mutants 2004 s with 28 of 30 and 19 of 20 and no time-out; one_tile had become the longest run and ran last
+design-top-3,2026-12-21,rtr_top,design check,,,,,,,,same on e04f6ed; 1784 s; mutants 1778 s with 28 of 30 and 19 of 20 and no time-out; coverage 100% of lines and branches; the default draw of mutants-2
+tile-m0,2026-12-21,rtr_tile,mutants,,,,,,,,signoff run --only bench and mutants on 3 threads with the tile bench of v1.0; 27 of 30 and 20 of 20 in 300 s; survivors as at release
+tile-m11,2026-12-21,rtr_tile,mutants,,,,,,,,same with --seed 11; 29 of 30 and 20 of 20 in 243 s; survivor the kept posted hash bit 4 of the tail field

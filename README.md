@@ -60,7 +60,7 @@ which of them runs each step are listed in [tools/README.rst](tools/README.rst).
 | Rule: every fourth M7 track free | 0 | 0 | own check |
 | Scan shift | every chain | 4 tile chains, 37 top chains | own check |
 | Mutants caught, all / control, tile | 85% / 70% | 90% / 100% | signoff-10-tile |
-| Mutants caught, all / control, top | 85% / 70% | 90% / 85% | signoff-10-top |
+| Mutants caught, all / control, top | 85% / 70% | 93% / 95% | design-top-3 (mutants-2) |
 | Line and branch coverage | 90% | 100% / 100% at both levels | signoff-10 |
 | Cells, tile | about 27,000 | 28,127 logic, 32,311 placed | signoff-10-tile |
 | Cells, top | about 18,000 | 49,853 logic, 67,255 placed | signoff-10-top |
@@ -85,7 +85,9 @@ Open items, each also in the integration notes, section "Open items":
 - How the process monitor is placed in the keep-out is not settled.
 - CI takes 31.9 minutes against its aim of 20 (ci-4). The top's design check
   sets it, and its mutant runs, each a run of the top's testbench, take 25
-  minutes of that on 11 threads.
+  minutes of that on 11 threads. Most of the mutant check goes to reading the
+  RTL, drawing the mutants, building their simulator and trying the survivors
+  for equivalence, not to the runs themselves (mutants-2).
 
 ## Using it
 
