@@ -1267,7 +1267,7 @@ module rtr_tb;
   endtask
 
   // Every tile's cap of the class is raised to 248 through a core reset, so that each of its 128
-  // queues can hold a header or two.
+  // queues can hold a header or two. A class of -1 restores the reset caps.
   task automatic caps_for_class(int np);
     logic [31:0] caps;
     caps = np < 0 ? 32'h0080_0080 : np == 1 ? {7'd0, 9'd248, 7'd0, 9'd8} : {7'd0, 9'd8, 7'd0, 9'd248};
