@@ -55,3 +55,8 @@ ci-4,2026-12-21,both,CI,,,,,,,,.ci/run from a clean clone of 4decde1 (v1.0) with
 clocks-1-top,2026-12-21,rtr_top,static timing,0.064,0.000,0.018,,,,,own scripts on signoff-10's routed top with the tile's Liberty views; ctl_clk may lag core_clk by 63.8 ps and lead it by 38.4 ps (63.1 and 33.7 with the sign-off extraction); scan_en in the ECO's shift mode +2728.9 ps setup at SS and +17.6 ps hold at FF; hdr_out_data[57] traced from +158.4 to +79.2 ps
 clocks-1-top-signoff,2026-12-21,rtr_top,sign-off timing,0.075,0.000,0.018,,,,,signoff run --only timing -j 3 on signoff-10's layout with the ECO's shift constraints; 8 timing checks pass; shift setup +2.768 ns at SS on scan_en; 118342 timed endpoints; 1 exception
 eco-1-top,2026-12-21,rtr_top_eco1,ECO on the routed top,0.075,0.000,0.018,0,0,163034,67255,metal-only ECO on release 1.0's top: 47 clock trunks cut at their 52 dips and joined again on M6 and M7 (4 routed anew in a second round); clock-layer count 47 to 0; 0 cells added or moved; 47 nets rerouted; slacks from signoff run --only timing
+design-top-1,2026-12-21,rtr_top,design check,,,,,,,,make check-design-top SIGNOFF_CORES=5 on 8e03a69 (new tests and the old waits); 1765 s; mutants 1754 s with 28 of 30 and 19 of 20 and 14 time-outs; coverage 100% of lines and branches; machine load 15 to 20
+design-top-2,2026-12-21,rtr_top,design check,,,,,,,,same on b8c0085 (first-error stop and bounded waits); 2010 s; mutants 2004 s with 28 of 30 and 19 of 20 and no time-out; one_tile had become the longest run and ran last
+design-top-3,2026-12-21,rtr_top,design check,,,,,,,,same on e04f6ed; 1784 s; mutants 1778 s with 28 of 30 and 19 of 20 and no time-out; coverage 100% of lines and branches; the default draw of mutants-2
+tile-m0,2026-12-21,rtr_tile,mutants,,,,,,,,signoff run --only bench and mutants on 3 threads with the tile bench of v1.0; 27 of 30 and 20 of 20 in 300 s; survivors as at release
+tile-m11,2026-12-21,rtr_tile,mutants,,,,,,,,same with --seed 11; 29 of 30 and 20 of 20 in 243 s; survivor the kept posted hash bit 4 of the tail field

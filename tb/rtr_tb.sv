@@ -3,8 +3,7 @@ module rtr_tb;
   import rtr_pkg::*;
   import rtr_ref_pkg::*;
 
-  localparam int WATCHDOG_CYCLES = 200000;
-  localparam int ERROR_LIMIT = 20;
+  localparam int ERROR_LIMIT = 1;
 
   // clocks
   real period_ns;
@@ -107,6 +106,7 @@ module rtr_tb;
   rtr_ref_model model;
   string test_name;
   longint cycle;
+  longint watchdog_cycles;
   bit finished;
 
   // random numbers, the same in every simulator
@@ -131,6 +131,22 @@ module rtr_tb;
 
   function automatic void fail(string message);
     model.fail(message);
+  endfunction
+
+  // Each run stops at about twice its own length, so that a run that stalls fails at once and
+  // does not wait for the simulator's time limit.
+  function automatic longint run_cycle_limit(string name);
+    case (name)
+      "latency", "np_hold": return 2000;
+      "bank_fill": return 3000;
+      "caps", "slot_reuse": return 4000;
+      "workload", "resets": return 5000;
+      "backlog": return 7000;
+      "ur_axi": return 11000;
+      "one_tile": return 13000;
+      "ordering", "stop_go": return 18000;
+      default: return 20000;
+    endcase
   endfunction
 
   // reset drive and history, bit 0 the last cycle driven
@@ -287,7 +303,7 @@ module rtr_tb;
   function automatic void step();
     cycle++;
     model.cycle = cycle;
-    if (cycle > WATCHDOG_CYCLES) begin
+    if (cycle > watchdog_cycles) begin
       fail("watchdog: the run did not finish");
       finish_bench();
     end
@@ -858,9 +874,12 @@ module rtr_tb;
     inject.push_back(item);
   endfunction
 
-  task automatic wait_sent(int limit = 5000);
+  // the limits allow each header eight cycles, far more than credits and the merge need
+  task automatic wait_sent(int limit = 0);
     int waited;
     waited = 0;
+    if (limit == 0)
+      limit = 1000 + 8 * inject.size();
     while (inject.size() != 0) begin
       tick();
       waited++;
@@ -913,12 +932,14 @@ module rtr_tb;
   endtask
 
   // lets every queued header out, then expects the initial credits back
-  task automatic drain(int limit = 20000);
+  task automatic drain();
     int waited;
+    int limit;
     gen_off();
     ready_mode[0] = 0;
     ready_mode[1] = 0;
-    wait_sent(limit);
+    wait_sent();
+    limit = 1000 + 8 * model.pending();
     waited = 0;
     while (model.pending() != 0) begin
       tick();
@@ -1039,8 +1060,14 @@ module rtr_tb;
     longint sent;
     int waited;
     send_t item;
-    while (model.held[np] == 0)
+    for (int waited = 0; model.held[np] == 0; waited++) begin
       tick();
+      if (waited > 100) begin
+        fail($sformatf("no class %0d credit for a single header", np));
+        latency = -1;
+        return;
+      end
+    end
     item.np = np;
     item.data = ur ? ur_header(np, 16'h0100) : header_for(func, np, 16'h0100, 1'b0, 1'b0);
     inject.push_back(item);
@@ -1116,6 +1143,7 @@ module rtr_tb;
       for (int waited = 0; model.in_tile[tile][1] > funcs.size() && waited < 400; waited++)
         tick();
       tick(40);
+      new_head_elsewhere(func_of(tile, part == 0 ? FUNCS_PER_TILE - 1 : 0), requester_b);
       wrong = 0;
       foreach (funcs[i]) begin
         if (model.pending_of(funcs[i], 0) != 2 || model.pending_of(funcs[i], 1) != 1)
@@ -1128,6 +1156,138 @@ module rtr_tb;
         go(funcs[i], 1'b0);
       drain();
     end
+  endtask
+
+  // Another function of the tile gets a new non-posted head with its pass bit set, while the
+  // swept functions hold heads that may not pass. The witness is stopped while both of its headers
+  // arrive, so that the second becomes the head behind the first.
+  task automatic new_head_elsewhere(int witness, logic [15:0] requester);
+    stop(witness, 1'b1);
+    send(witness, 1'b1, requester, 1'b1);
+    send(witness, 1'b1, requester, 1'b1);
+    wait_sent();
+    tick(20);
+    go(witness, 1'b1);
+    for (int waited = 0; model.pending_of(witness, 1) != 0 && waited < 60; waited++)
+      tick();
+    if (model.pending_of(witness, 1) != 0)
+      fail($sformatf("function %0d: %0d non-posted headers of a free queue not delivered", witness,
+                     model.pending_of(witness, 1)));
+  endtask
+
+  // Every queue of the class in every tile gets one header, and each tile releases its queues from
+  // the highest function down. Each pick then finds one request, below the previous pick.
+  task automatic pick_from_below(bit np);
+    for (int k = FUNCS_PER_TILE - 1; k >= 0; k--) begin
+      for (int t = 0; t < TILES; t++) begin
+        send(func_of(t, k), np);
+        go(func_of(t, k), np);
+      end
+    end
+    wait_sent();
+    wait_events();
+    drain();
+  endtask
+
+  // Every queue of the class in every tile holds one header, and some hold two. The class is held
+  // at header out while the headers arrive, so that each tile picks the first header of each of
+  // functions 0 to 5, spends its merge credits and stalls. From then on each tile must serve its
+  // queues in strict round robin of function number, every pick with all the tile's higher queues
+  // requesting.
+  task automatic pick_rounds(bit np);
+    int depth [TILES][FUNCS_PER_TILE];
+    int left [FUNCS_PER_TILE];
+    int order [TILES][$];
+    int previous;
+    int expected;
+    int wrong;
+    foreach (depth[t, k])
+      depth[t][k] = chance(15) ? 2 : 1;
+    ready_mode[np] = 1;
+    record_on = 1'b1;
+    deliveries.delete();
+    for (int k = 0; k < MERGE_DEPTH; k++) begin
+      for (int t = 0; t < TILES; t++) begin
+        go(func_of(t, k), np);
+        send(func_of(t, k), np);
+      end
+    end
+    wait_sent();
+    wait_events();
+    tick(10);
+    for (int k = MERGE_DEPTH; k < FUNCS_PER_TILE; k++) begin
+      for (int t = 0; t < TILES; t++)
+        go(func_of(t, k), np);
+    end
+    for (int round = 0; round < 2; round++) begin
+      for (int k = 0; k < FUNCS_PER_TILE; k++) begin
+        for (int t = 0; t < TILES; t++) begin
+          if (depth[t][k] > round)
+            send(func_of(t, k), np);
+        end
+      end
+    end
+    wait_sent();
+    wait_events();
+    tick(20);
+    ready_mode[np] = 0;
+    for (int waited = 0; model.pending() != 0; waited++) begin
+      tick();
+      if (waited > 4000) begin
+        fail($sformatf("round robin: %0d headers not delivered", model.pending()));
+        return;
+      end
+    end
+
+    foreach (deliveries[i])
+      order[model.tile_of(deliveries[i].dest)].push_back(deliveries[i].dest % FUNCS_PER_TILE);
+    for (int t = 0; t < TILES; t++) begin
+      wrong = 0;
+      for (int k = 0; k < FUNCS_PER_TILE; k++)
+        left[k] = depth[t][k] + (k < MERGE_DEPTH ? 1 : 0);
+      previous = -1;
+      foreach (order[t][i]) begin
+        if (i >= MERGE_DEPTH) begin
+          expected = -1;
+          for (int step = 1; step <= FUNCS_PER_TILE && expected < 0; step++) begin
+            if (left[(previous + step) % FUNCS_PER_TILE] > 0)
+              expected = (previous + step) % FUNCS_PER_TILE;
+          end
+          if (order[t][i] != expected && wrong == 0) begin
+            fail($sformatf("tile %0d class %0d: header %0d of the round robin from function %0d, expected %0d",
+                           t, np, i, func_of(t, order[t][i]), func_of(t, expected)));
+            wrong = 1;
+          end
+        end
+        left[order[t][i]]--;
+        previous = order[t][i];
+      end
+    end
+    record_on = 1'b0;
+  endtask
+
+  // Every tile's cap of the class is raised to 248 through a core reset, so that each of its 128
+  // queues can hold a header or two. A class of -1 restores the reset caps.
+  task automatic caps_for_class(int np);
+    logic [31:0] caps;
+    caps = np < 0 ? 32'h0080_0080 : np == 1 ? {7'd0, 9'd248, 7'd0, 9'd8} : {7'd0, 9'd8, 7'd0, 9'd248};
+    for (int t = 0; t < TILES; t++)
+      axi_write(ADDR_TILE_CAP + 12'(4 * t), caps);
+    axi_sync();
+    core_reset(4);
+    tick(30);
+    wait_credits();
+  endtask
+
+  task automatic wait_events();
+    for (int waited = 0; event_queue.size() != 0; waited++) begin
+      tick();
+      if (waited > 4 * FUNCS) begin
+        fail("flow-control events not sent");
+        return;
+      end
+    end
+    tick(GO_DELAY);
   endtask
 
   // runs
@@ -1219,8 +1379,14 @@ module rtr_tb;
     gen_only_np = np;
     gen_rate = 100;
     gen_on = 1'b1;
-    while (model.pending_of(func, np) < depth)
+    for (int waited = 0; model.pending_of(func, np) < depth; waited++) begin
       tick();
+      if (waited > 4 * depth + 100) begin
+        fail($sformatf("function %0d class %0d: backlog of %0d reached only %0d", func, np, depth,
+                       model.pending_of(func, np)));
+        return;
+      end
+    end
     gen_funcs = others.size() != 0 ? others : gen_funcs;
     gen_only_p = others.size() != 0 ? 1'b0 : gen_only_p;
     gen_only_np = others.size() != 0 ? 1'b0 : gen_only_np;
@@ -1272,6 +1438,11 @@ module rtr_tb;
     others = '{func_of(2, 11), func_of(2, 12), func_of(2, 200 % FUNCS_PER_TILE)};
     backlog_phase(func, 1'b0, 40, others);
     check_counters();
+
+    // every queue picked alone, each class in every tile
+    pick_from_below(1'b0);
+    pick_from_below(1'b1);
+    check_counters();
   endtask
 
   task automatic test_np_hold();
@@ -1313,6 +1484,14 @@ module rtr_tb;
     longint window_from;
     int count;
     start();
+
+    // pick order of each class in every tile
+    for (int np = 0; np < 2; np++) begin
+      caps_for_class(np);
+      pick_rounds(np);
+    end
+    caps_for_class(-1);
+
     for (int k = 0; k < 8; k++)
       funcs.push_back(func_of(5, 3 + 29 * k % FUNCS_PER_TILE));
     go_all(funcs);
@@ -1560,8 +1739,14 @@ module rtr_tb;
     gen_rate = 100;
     gen_p_percent = 70;
     gen_on = 1'b1;
-    while (model.pending_of(held_func, 0) < 225)
+    for (int waited = 0; model.pending_of(held_func, 0) < 225; waited++) begin
       tick();
+      if (waited > 2000) begin
+        fail($sformatf("stopped function %0d holds only %0d posted headers", held_func,
+                       model.pending_of(held_func, 0)));
+        return;
+      end
+    end
     gen_p_funcs = '{stream_func};
     record_on = 1'b1;
     deliveries.delete();
@@ -1970,6 +2155,12 @@ module rtr_tb;
     drain();
     bar_edges();
     check_counters();
+
+    // the UR counters past bit 10, one Unsupported Request a cycle
+    for (int i = 0; i < 2 * 1030; i++)
+      send_raw(ur_header(1'(i), 16'h0100));
+    drain();
+    check_counters();
   endtask
 
   task automatic test_stop_go();
@@ -2095,6 +2286,7 @@ module rtr_tb;
     headers = new(random, model.regs);
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    watchdog_cycles = run_cycle_limit(test_name);
     core_reset_drive = 1'b1;
     ctl_reset_drive = 1'b1;
     core_reset_left = 0;
