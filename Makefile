@@ -74,18 +74,20 @@ signoff: signoff-top-eco1
 	$(MAKE) floorplan-tile floorplan-top
 	$(MAKE) -k own-checks
 
-# RECORD=1 writes a changed layout's figures to runs/signoff.csv, which the record check compares;
-# RELEASE=1 adds the release bars, under which nothing may be pending
-signoff_flags = $(if $(RECORD),--record) $(if $(RELEASE),--release)
+# RECORD=1 writes a changed layout's figures to runs/signoff.csv, which the record check compares,
+# and RECORD=NAME those of level NAME alone; RELEASE=1 adds the release bars, under which nothing
+# may be pending.
+#   $(call signoff_flags,level)
+signoff_flags = $(if $(filter 1 $(1),$(RECORD)),--record) $(if $(RELEASE),--release)
 
 signoff-tile: final-tile views-tile
-	signoff run signoff/rtr_tile.toml $(signoff_flags)
+	signoff run signoff/rtr_tile.toml $(call signoff_flags,rtr_tile)
 
 signoff-top: signoff-tile final-top
-	signoff run signoff/rtr_top.toml $(signoff_flags)
+	signoff run signoff/rtr_top.toml $(call signoff_flags,rtr_top)
 
 signoff-top-eco1: signoff-tile final-top-eco1
-	signoff run signoff/rtr_top_eco1.toml $(signoff_flags)
+	signoff run signoff/rtr_top_eco1.toml $(call signoff_flags,rtr_top_eco1)
 
 .PHONY: help
 help:
