@@ -250,7 +250,9 @@ routing, and reaches each tile's clock pin early by the longest clock path of th
 view. The clock nets get no double-spacing rule, because the global router does not apply the
 clock layer range to nets that carry it, and with the rule most trunk nets ran partly on M2 to
 M5 (route-13-top). After the tree, ``flow/rtr_top/cts_post.tcl`` adds delay stages on the
-placement's estimates.
+placement's estimates. The detailed router still left 47 trunk nets with short runs on M4 and
+M5 where other clock nets or supply vias stand on their M6 tracks. ECO 1 of the routed top
+joins those trunks again on M6 and M7 (``eco/``, run eco-1-top).
 
 ============  ====================================================  =====================
 Delay         Brings                                                To

@@ -33,9 +33,31 @@ of its own. Output paths can time worse with them than with the project's constr
 clock reconvergence credit that a number cannot carry. The tile's hand-off in
 ``build/handoff/rtr_tile/`` has the same files.
 
-The figures below name the run that made them. The release layouts are those of route-4-tile
-and route-17-top, built again from a clean checkout by signoff-10, whose sign-off runs are
-signoff-10-tile and signoff-10-top and whose own checks ran in the same make call.
+The figures below name the run that made them. The layouts of release 1.1 are route-4-tile
+and the top of route-17-top after its metal-only ECO 1, built again from a clean checkout by
+signoff-11, whose sign-off runs are signoff-11-tile and signoff-11-top and whose own checks ran
+in the same make call. Release 1.0 (signoff-10) is the same but for the points below.
+
+Changes from release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============================  ===================================================================
+Item                           Release 1.1
+=============================  ===================================================================
+Clock trunks                   47 clock nets above the leaf buffers are rerouted on M6 and M7, so
+                               that no clock net above the leaf buffers runs on M1 to M5 away from
+                               its pins. No cell, pin or supply wire has changed, and M8 and M9
+                               are as in 1.0 (ECO 1, run eco-1-top).
+Abstract                       open over the process-monitor keep-out and a channel from it to
+                               the south edge on M1 and M3 (see Keep-out)
+Shift constraints              ``scan_en`` is timed as an input, not held at 1 (see Scan enable)
+Clock pins                     the skew that the SoC may put between the two clock pins is given
+                               (see Skew between the clock pins)
+=============================  ===================================================================
+
+The views and constraints of 1.1 replace those of 1.0. The netlist's cells and connections, the
+pins and the port budgets are unchanged, but the clock arrivals, and with them the timing views
+and the port delays of the hand-off constraints, moved by a few picoseconds.
 
 Outline and layers
 ------------------
@@ -101,7 +123,7 @@ The reserved M7 tracks stand at x = 0.208 + 0.256 k um (k = 0 to 2,225) and run 
 of the die. They are tracks of the PDK's M7 grid (offset 0.016 um, pitch 0.064 um) counted from
 the block's origin, so the block's x position must be a multiple of 0.064 um on the SoC's own
 M7 grid for them to fall on the SoC's tracks. No signal or clock shape of the block lies on them
-(M7 track rule, signoff-10).
+(M7 track rule, signoff-11).
 
 Keep-out
 ~~~~~~~~
@@ -290,19 +312,19 @@ arrival, counted from the clock pin. The sinks are every flop and every memory c
 ======  ========  ================================  ============  ============
 Corner  Clock     Sinks                             Arrival (ps)  Run
 ======  ========  ================================  ============  ============
-SS      core_clk  flops of the top and the tiles    507.8-587.5   signoff-10
-SS      core_clk  memory clock pins                 521.2-582.4   signoff-10
-SS      ctl_clk   flops                             543.6-568.5   signoff-10
-FF      core_clk  flops of the top and the tiles    282.1-337.5   signoff-10
-FF      core_clk  memory clock pins                 292.3-324.6   signoff-10
-FF      ctl_clk   flops                             307.6-329.5   signoff-10
+SS      core_clk  flops of the top and the tiles    507.8-589.0   signoff-11
+SS      core_clk  memory clock pins                 521.2-582.5   signoff-11
+SS      ctl_clk   flops                             543.6-568.5   signoff-11
+FF      core_clk  flops of the top and the tiles    284.9-339.7   signoff-11
+FF      core_clk  memory clock pins                 292.3-324.7   signoff-11
+FF      ctl_clk   flops                             307.6-329.5   signoff-11
 ======  ========  ================================  ============  ============
 
 ======  ===================================  ==============  =========  ============
 Corner  Sinks                                Insertion (ps)  Skew (ps)  Run
 ======  ===================================  ==============  =========  ============
-SS      both clocks, every sink              587.5           79.7       signoff-10
-FF      both clocks, every sink              337.5           55.4       signoff-10
+SS      both clocks, every sink              589.0           81.2       signoff-11
+FF      both clocks, every sink              339.7           54.8       signoff-11
 ======  ===================================  ==============  =========  ============
 
 The port budgets below count from the clock arrival at a reference register, the top's own
@@ -314,11 +336,11 @@ The mean arrivals of the top's own registers, as the sign-off command reads them
 ======  ==============  ==============  ==============
 Clock   SS (ps)         TT (ps)         FF (ps)
 ======  ==============  ==============  ==============
-core    550.6           397.8           311.6
+core    551.2           398.2           312.0
 ctl     554.2           405.8           319.9
 ======  ==============  ==============  ==============
 
-These come from signoff-10-top.
+These come from signoff-11-top.
 
 Skew between the clock pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -438,8 +460,8 @@ capacitance of each pin and each arc.
 
 At sign-off the block met every budget in both modes at the SS, TT and FF corners. The worst
 functional slacks are +74.7 ps of setup at SS and +17.9 ps of hold at FF, and the worst
-shift-mode setup slack is +3,924.8 ps at SS (signoff-10-top). These are the worst paths of the
-whole block, not of the ports alone.
+shift-mode setup slack is +2,768.6 ps at SS, that of ``scan_en`` (signoff-11-top). These are the
+worst paths of the whole block, not of the ports alone.
 
 Reading the views
 ~~~~~~~~~~~~~~~~~
@@ -449,14 +471,14 @@ the PDK's cell LEF and Liberty of one corner, ``rtr_top.lef``, the block's Liber
 corner, a netlist that holds one instance of the block with every port brought out, and the
 hand-off constraints of the functional mode at that corner. The timer found no unconstrained
 port and no unclocked register. The worst slacks at the ports, read on the hand-off of
-signoff-10, were:
+signoff-11, were:
 
 ======  ==============  ==============  ==============  ==============
 Corner  Input setup     Output setup    Input hold      Output hold
 ======  ==============  ==============  ==============  ==============
-SS      +100.1 ps       +79.2 ps        +58.1 ps        +45.7 ps
-TT      +281.1 ps       +213.4 ps       +39.7 ps        +27.1 ps
-FF      +337.1 ps       +290.7 ps       +22.4 ps        +16.2 ps
+SS      +100.1 ps       +78.9 ps        +48.0 ps        +44.6 ps
+TT      +279.9 ps       +212.8 ps       +39.1 ps        +25.9 ps
+FF      +336.5 ps       +291.0 ps       +22.6 ps        +15.6 ps
 ======  ==============  ==============  ==============  ==============
 
 The worst output setup path is ``hdr_out_data[57]`` at SS and the worst hold path
@@ -622,26 +644,26 @@ tied to ``scan_en``. Each chain passes its input to its output without inversion
      - ``scan_in[31:0]``, ``scan_out[31:0]``
      - core_clk
      - 1,616 to 1,618
-     - signoff-10
+     - signoff-11
    * - 32 to 35, the top's registers
      - ``scan_in[35:32]``, ``scan_out[35:32]``
      - core_clk
      - 5,178 to 5,180
-     - signoff-10
+     - signoff-11
    * - 36, the top's registers
      - ``scan_in[36]``, ``scan_out[36]``
      - ctl_clk
      - 2,028
-     - signoff-10
+     - signoff-11
 
 In the shift mode ``scan_en`` is 1 and both clock pins take the same 100 MHz clock,
 edge-aligned, with ``ctl_clk`` not divided. Loading the longest chain takes 5,180 cycles
 (51.8 us). The project's scan check shifted a pattern through all 37 chains of the routed
-netlist without a mismatch (signoff-10). The hand-off's chain file (``rtr_top.scan_chains``)
+netlist without a mismatch (signoff-11). The hand-off's chain file (``rtr_top.scan_chains``)
 lists the flops of every chain in order, a flop inside a tile as ``u_tileN/NAME``.
 
-In the shift mode the flat check of the block gives +3,930.3 ps of setup slack at SS and
-+13.2 ps of hold slack at FF (signoff-10).
+In the shift mode the flat check of the block, with ``scan_en`` timed, gives +2,726.1 ps of
+setup slack at SS, on a path from ``scan_en``, and +13.2 ps of hold slack at FF (signoff-11).
 
 Scan enable
 ~~~~~~~~~~~
@@ -660,7 +682,9 @@ the 23,136 enables besides, with the same worst shift-mode setup slack of +3,924
 The flow repairs hold from ``scan_en``, and its buffer tree is slow. On the worst setup path
 the delay from the pin is 2,109.7 ps at SS and 1,017.7 ps at FF, and on the worst hold path
 177.5 ps at SS and 109.1 ps at FF. The worst slacks of the paths from ``scan_en`` on the routed
-top of signoff-10 are below (clocks-1-top).
+top of signoff-10 are below (clocks-1-top). On the top of release 1.1 the project's scan enable
+check gives the same slacks within 0.3 ps (+2,728.6 ps of setup at SS and +17.6 ps of hold at
+FF, signoff-11), and the sign-off command +2,768.6 ps of setup at SS.
 
 ======  ===========  ===========  ======================  ======================
 Corner  Setup        Hold         Setup, sign-off         Hold, sign-off
@@ -677,8 +701,8 @@ setup slack of the shift mode. The clock gates have at least +3,208.5 ps of setu
 
 The tester may therefore change ``scan_en`` while both clocks run at the shift period of
 10,000 ps, and need not stop them. A change must come from 0 to 5,000 ps after the clock edge at
-the reference register, which follows a rising edge at the clock pins by 550.6 ps at SS and
-311.6 ps at FF (see "Insertion delay"). The next rising edge of either clock must follow that
+the reference register, which follows a rising edge at the clock pins by 551.2 ps at SS and
+312.0 ps at FF (see "Insertion delay"). The next rising edge of either clock must follow that
 edge by a full shift period. A capture edge at the functional period right after a change of
 ``scan_en`` is not timed, and is not allowed.
 
@@ -715,14 +739,9 @@ Open items
 
    * - Item
      - State
-   * - clock nets on low layers at the top
-     - 47 of 539 clock nets above the leaf buffers run 30.4 um on M1 to M5, against a limit of
-       0 (signoff-10). Each is a dip of 0.01 to 0.72 um under a via stack that a north port
-       wire or an M7 supply group puts on a trunk's M6 track. Three different attempts missed
-       zero, and the item stands in ``signoff/pending``.
    * - design rule check of the top
-     - It ran on 331 of the top's 1,653 windows and 36 of the tile's 168, the sign-off
-       command's default draw (signoff-10).
+     - It ran on the sign-off command's default draw of windows (signoff-11), not on the
+       whole layout.
    * - process monitor
      - The abstract of release 1.1 opens the keep-out and the channel below it (see Keep-out).
        The monitor's supply drop along the channel is not checked, because its current is not
