@@ -183,3 +183,66 @@ Second review
      - Headers already picked are delivered. At most 8 follow a stop event,
        which the function must hold in reserve.
      - testbench run ``stop_go``
+
+Findings on release 1.0
+-----------------------
+
+These findings concern the routed and handed-off block of release 1.0 (signoff-10), and
+release 1.1 answers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - RF-1
+     - 47 clock nets above the leaf buffers of the top run 30.4 um on M1 to M5, against the
+       clock-layer rule's limit of zero.
+     - high
+     - ECO 1 cuts each dip out of its trunk and joins the trunk again on M6 and M7, holding
+       every other net.
+     - routing rules on the ECO's top, run eco-1-top
+   * - RF-2
+     - Survivors of two mutant draws at the top show the pick order inside a tile, the upper
+       bits of the statistics counters and one function's head compare untested.
+     - medium
+     - New testbench checks of the pick order in every tile, of every function's head compare
+       against a held head, and of the counters past bit 10; the top's bench stops at its
+       first error.
+     - testbench runs ``backlog``, ``one_tile``, ``ordering``, ``stop_go`` and ``ur_axi``, run
+       mutants-2
+   * - RF-3
+     - ``scan_en`` is held by case analysis in both modes, so its own paths are never timed.
+     - medium
+     - The ECO's shift constraints time ``scan_en`` as an input at the shift clock.
+     - check-scan-enable, sign-off timing of ``rtr_top_eco1``
+   * - RF-4
+     - The paths between ``core_clk`` and ``ctl_clk`` were timed only with the clock pins
+       edge-aligned.
+     - medium
+     - The skew that each direction can take is measured and given to the SoC as a budget.
+     - check-clock-pin-skew, run clocks-1-top
+   * - RF-5
+     - The top's Liberty view gives 77 ps less output setup than the project's constraints.
+     - low
+     - Traced to the sign-off command's reference edge and the clock reconvergence credit
+       that a port delay given as a number cannot carry. The view stands, and the integration
+       notes give the margin that the SoC should count on.
+     - run clocks-1-top
+   * - RF-6
+     - The abstract blocks M1 to M5 over the whole outline, so the SoC cannot place the
+       process monitor in its keep-out.
+     - high
+     - The abstract opens the keep-out and a channel from it to the south edge on M1 and M3.
+     - check-keepout, check-keepout-route, run keepout-1-top
+   * - RF-7
+     - CI takes 31.9 minutes against its aim of 20.
+     - low
+     - The top's bench stops at its first error and bounds its waits, so that no mutant waits
+       for the simulator's time limit. The time of the top's design check did not fall
+       measurably, and the aim is not met.
+     - run mutants-2
