@@ -17,9 +17,9 @@ The tests follow the interface specification and the plan's sections "Pick" and 
 and they judge only what header out and the registers show.
 
 * Pick order, run ``backlog``. Every queue of each class in every tile gets one header, and
-  each tile's queues are released from the highest function down. Every pick then finds a
-  single request below the previous pick, so the wrap search is used at each of the 256 pick
-  numbers of every tile.
+  each tile's queues are released from the highest function down. Each pick then finds a
+  single request below the previous pick, so the wrap search meets each of the 256 pick
+  numbers of every tile alone.
 * Pick order, run ``one_tile``. Each class in turn gets a tile cap of 248 through a core reset.
   Every queue of the class in every tile is loaded with one header, and about one in seven with
   two, while the class is held at header out. Each tile picks the six headers that its merge
@@ -30,13 +30,13 @@ and they judge only what header out and the registers show.
   function of the tile then gets a new head with its pass bit set, and none of the held heads
   may leave. A function's own new head with its pass bit set was already tested by the sweep.
 * Counters, run ``ur_axi``. 1,030 Unsupported Requests of each class, so that both UR counters
-  are read past bit 10. The RX and TX counters are read past bit 11 in several runs.
+  are read past bit 10. By the headers that the runs send, the non-posted RX and TX counters
+  are read past bit 11 in the sweeps and the posted ones past bit 10 in several runs.
 
 The counters are read-only and count from the core reset, one event a cycle at most, so bit
 ``k`` is reached only after ``2^k`` headers of its kind. Bit 19 needs 524,288 cycles, about
 twelve times the 44,554 cycles of all twelve runs together, and no register writes a counter.
-Mutants in the RX and TX counters above bit 11 and in the UR counters above bit 10 are
-therefore left as survivors.
+Mutants in the counter bits above those are therefore left as survivors.
 
 Before these tests were committed, each was seen to fail on a copy of the RTL with one fault,
 built outside the project: ``masked[24]`` held at 0 and ``above[50]`` inverted in every tile
@@ -57,11 +57,14 @@ Level    Draw     Before, all / control       After, all / control        Run af
 tile     default  27 of 30 / 20 of 20         27 of 30 / 20 of 20         tile-m0
 tile     seed 11  29 of 30 / not recorded     29 of 30 / 20 of 20         tile-m11
 top      default  27 of 30 / 17 of 20         28 of 30 / 19 of 20         design-top-3
+top      seed 11  27 of 30 / 19 of 20         29 of 30 / 20 of 20         top-m11
 =======  =======  ==========================  ==========================  ===========
 
-The tile bench was not changed, and its figures are the same as at release. The top's second
-draw after the tests (top-m11) had not finished when this record was written. Coverage of lines
-and branches stayed at 100% at the top (design-top-3).
+The tile bench was not changed, and its figures are the same as at release. In top-m11 the
+drawn survivors of the second draw at release were caught: ``masked[24]`` (tile 6) and
+``above[50]`` (tile 2) by ``one_tile``, and the head compare of function 43 in tile 4 by
+``stop_go``. Coverage of lines and branches stayed at 100% at the top, as measured by the
+coverage check inside design-top-3. No separate coverage run was made.
 
 Survivors
 ---------
@@ -74,6 +77,8 @@ Survivors
   mask edge, none of 40 to 45 does and 46 does. The top offers each group of 16 pick numbers
   single and dense requests. The sparse pairs that the tile bench offers would take about 40
   patterns for each group, search and tile at the top, some 10,000 headers, and were not added.
+* Top, seed 11, number 20: bit 19 of a counter's adder held at 0, unreachable as explained
+  above.
 * Tile, default draw, numbers 6, 9 and 14: the same as at release (mutants-1).
 * Tile, seed 11, number 29: bit 4 of the posted requester hash that the tail field keeps is
   lost when a second posted header joins a queue. A test needs a requester with bit 4 of its ID

@@ -57,3 +57,4 @@ design-top-2,2026-12-21,rtr_top,design check,,,,,,,,same on b8c0085 (first-error
 design-top-3,2026-12-21,rtr_top,design check,,,,,,,,same on e04f6ed; 1784 s; mutants 1778 s with 28 of 30 and 19 of 20 and no time-out; coverage 100% of lines and branches; the default draw of mutants-2
 tile-m0,2026-12-21,rtr_tile,mutants,,,,,,,,signoff run --only bench and mutants on 3 threads with the tile bench of v1.0; 27 of 30 and 20 of 20 in 300 s; survivors as at release
 tile-m11,2026-12-21,rtr_tile,mutants,,,,,,,,same with --seed 11; 29 of 30 and 20 of 20 in 243 s; survivor the kept posted hash bit 4 of the tail field
+top-m11,2026-12-21,rtr_top,mutants,,,,,,,,signoff run --only bench and mutants --seed 11 on 5 threads on e04f6ed; 29 of 30 and 20 of 20 in 1376 s; survivor bit 19 of a counter
