@@ -76,7 +76,8 @@ signoff: signoff-top-eco1
 
 # RECORD=1 writes a changed layout's figures to runs/signoff.csv, which the record check compares,
 # and RECORD=NAME those of level NAME alone; RELEASE=1 adds the release bars, under which nothing
-# may be pending.
+# may be pending. The sign-off command refuses the two together (signoff-11): a release compares
+# with a record written before it.
 #   $(call signoff_flags,level)
 signoff_flags = $(if $(filter 1 $(1),$(RECORD)),--record) $(if $(RELEASE),--release)
 

@@ -35,7 +35,7 @@ clock reconvergence credit that a number cannot carry. The tile's hand-off in
 
 The figures below name the run that made them. The layouts of release 1.1 are route-4-tile
 and the top of route-17-top after its metal-only ECO 1, built again from a clean checkout by
-signoff-11, whose sign-off runs are signoff-11-tile and signoff-11-top and whose own checks ran
+signoff-12, whose sign-off runs are signoff-12-tile and signoff-12-top and whose own checks ran
 in the same make call. Release 1.0 (signoff-10) is the same but for the points below.
 
 Changes from release 1.0
@@ -123,7 +123,7 @@ The reserved M7 tracks stand at x = 0.208 + 0.256 k um (k = 0 to 2,225) and run 
 of the die. They are tracks of the PDK's M7 grid (offset 0.016 um, pitch 0.064 um) counted from
 the block's origin, so the block's x position must be a multiple of 0.064 um on the SoC's own
 M7 grid for them to fall on the SoC's tracks. No signal or clock shape of the block lies on them
-(M7 track rule, signoff-11).
+(M7 track rule, signoff-12).
 
 Keep-out
 ~~~~~~~~
@@ -312,19 +312,19 @@ arrival, counted from the clock pin. The sinks are every flop and every memory c
 ======  ========  ================================  ============  ============
 Corner  Clock     Sinks                             Arrival (ps)  Run
 ======  ========  ================================  ============  ============
-SS      core_clk  flops of the top and the tiles    507.8-589.0   signoff-11
-SS      core_clk  memory clock pins                 521.2-582.5   signoff-11
-SS      ctl_clk   flops                             543.6-568.5   signoff-11
-FF      core_clk  flops of the top and the tiles    284.9-339.7   signoff-11
-FF      core_clk  memory clock pins                 292.3-324.7   signoff-11
-FF      ctl_clk   flops                             307.6-329.5   signoff-11
+SS      core_clk  flops of the top and the tiles    507.8-589.0   signoff-12
+SS      core_clk  memory clock pins                 521.2-582.5   signoff-12
+SS      ctl_clk   flops                             543.6-568.5   signoff-12
+FF      core_clk  flops of the top and the tiles    284.9-339.7   signoff-12
+FF      core_clk  memory clock pins                 292.3-324.7   signoff-12
+FF      ctl_clk   flops                             307.6-329.5   signoff-12
 ======  ========  ================================  ============  ============
 
 ======  ===================================  ==============  =========  ============
 Corner  Sinks                                Insertion (ps)  Skew (ps)  Run
 ======  ===================================  ==============  =========  ============
-SS      both clocks, every sink              589.0           81.2       signoff-11
-FF      both clocks, every sink              339.7           54.8       signoff-11
+SS      both clocks, every sink              589.0           81.2       signoff-12
+FF      both clocks, every sink              339.7           54.8       signoff-12
 ======  ===================================  ==============  =========  ============
 
 The port budgets below count from the clock arrival at a reference register, the top's own
@@ -340,7 +340,7 @@ core    551.2           398.2           312.0
 ctl     554.2           405.8           319.9
 ======  ==============  ==============  ==============
 
-These come from signoff-11-top.
+These come from signoff-12-top.
 
 Skew between the clock pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -460,7 +460,7 @@ capacitance of each pin and each arc.
 
 At sign-off the block met every budget in both modes at the SS, TT and FF corners. The worst
 functional slacks are +74.7 ps of setup at SS and +17.9 ps of hold at FF, and the worst
-shift-mode setup slack is +2,768.6 ps at SS, that of ``scan_en`` (signoff-11-top). These are the
+shift-mode setup slack is +2,768.6 ps at SS, that of ``scan_en`` (signoff-12-top). These are the
 worst paths of the whole block, not of the ports alone.
 
 Reading the views
@@ -471,7 +471,7 @@ the PDK's cell LEF and Liberty of one corner, ``rtr_top.lef``, the block's Liber
 corner, a netlist that holds one instance of the block with every port brought out, and the
 hand-off constraints of the functional mode at that corner. The timer found no unconstrained
 port and no unclocked register. The worst slacks at the ports, read on the hand-off of
-signoff-11, were:
+signoff-12, were:
 
 ======  ==============  ==============  ==============  ==============
 Corner  Input setup     Output setup    Input hold      Output hold
@@ -644,26 +644,26 @@ tied to ``scan_en``. Each chain passes its input to its output without inversion
      - ``scan_in[31:0]``, ``scan_out[31:0]``
      - core_clk
      - 1,616 to 1,618
-     - signoff-11
+     - signoff-12
    * - 32 to 35, the top's registers
      - ``scan_in[35:32]``, ``scan_out[35:32]``
      - core_clk
      - 5,178 to 5,180
-     - signoff-11
+     - signoff-12
    * - 36, the top's registers
      - ``scan_in[36]``, ``scan_out[36]``
      - ctl_clk
      - 2,028
-     - signoff-11
+     - signoff-12
 
 In the shift mode ``scan_en`` is 1 and both clock pins take the same 100 MHz clock,
 edge-aligned, with ``ctl_clk`` not divided. Loading the longest chain takes 5,180 cycles
 (51.8 us). The project's scan check shifted a pattern through all 37 chains of the routed
-netlist without a mismatch (signoff-11). The hand-off's chain file (``rtr_top.scan_chains``)
+netlist without a mismatch (signoff-12). The hand-off's chain file (``rtr_top.scan_chains``)
 lists the flops of every chain in order, a flop inside a tile as ``u_tileN/NAME``.
 
 In the shift mode the flat check of the block, with ``scan_en`` timed, gives +2,726.1 ps of
-setup slack at SS, on a path from ``scan_en``, and +13.2 ps of hold slack at FF (signoff-11).
+setup slack at SS, on a path from ``scan_en``, and +13.2 ps of hold slack at FF (signoff-12).
 
 Scan enable
 ~~~~~~~~~~~
@@ -684,7 +684,7 @@ the delay from the pin is 2,109.7 ps at SS and 1,017.7 ps at FF, and on the wors
 177.5 ps at SS and 109.1 ps at FF. The worst slacks of the paths from ``scan_en`` on the routed
 top of signoff-10 are below (clocks-1-top). On the top of release 1.1 the project's scan enable
 check gives the same slacks within 0.3 ps (+2,728.6 ps of setup at SS and +17.6 ps of hold at
-FF, signoff-11), and the sign-off command +2,768.6 ps of setup at SS.
+FF, signoff-12), and the sign-off command +2,768.6 ps of setup at SS.
 
 ======  ===========  ===========  ======================  ======================
 Corner  Setup        Hold         Setup, sign-off         Hold, sign-off
@@ -740,7 +740,7 @@ Open items
    * - Item
      - State
    * - design rule check of the top
-     - It ran on the sign-off command's default draw of windows (signoff-11), not on the
+     - It ran on the sign-off command's default draw of windows (signoff-12), not on the
        whole layout.
    * - process monitor
      - The abstract of release 1.1 opens the keep-out and the channel below it (see Keep-out).
