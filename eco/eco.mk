@@ -91,8 +91,10 @@ $(ECO_RESULTS)/6_final.gds : $(call stamp,$(ECO_RESULTS)/6_1_fill.odb $(TILE)/fi
 	  DESIGN_CONFIG=$(abspath flow/rtr_top/config.mk) WORK_HOME=$(abspath $(ECO_WORK)) \
 	  OPENROAD_EXE=$(shell command -v $(PNR)) NUM_CORES=$(rtr_top_CORES) do-6_report do-gds
 
+# The released top's DEF is the start that the ECO's sign-off holds it to.
 final-top-eco1: $(ECO_TOP)/final.def $(ECO_TOP)/final.gds $(ECO_TOP)/final.v $(ECO_TOP)/final.slow.spef \
-    $(ECO_TOP)/final.fast.spef $(ECO_TOP)/final.timing.rpt $(ECO_TOP)/final.scan_chains.txt $(ECO_TOP)/final.rules.report
+    $(ECO_TOP)/final.fast.spef $(ECO_TOP)/final.timing.rpt $(ECO_TOP)/final.scan_chains.txt $(ECO_TOP)/final.rules.report \
+    $(TOP)/final.def
 
 $(ECO_TOP)/final.def $(ECO_TOP)/final.gds $(ECO_TOP)/final.v $(ECO_TOP)/final.slow.spef $(ECO_TOP)/final.fast.spef &: \
     $(call stamp,$(ECO_RESULTS)/6_final.gds)
