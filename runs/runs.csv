@@ -61,3 +61,5 @@ design-top-3,2026-12-21,rtr_top,design check,,,,,,,,same on e04f6ed; 1784 s; mut
 tile-m0,2026-12-21,rtr_tile,mutants,,,,,,,,signoff run --only bench and mutants on 3 threads with the tile bench of v1.0; 27 of 30 and 20 of 20 in 300 s; survivors as at release
 tile-m11,2026-12-21,rtr_tile,mutants,,,,,,,,same with --seed 11; 29 of 30 and 20 of 20 in 243 s; survivor the kept posted hash bit 4 of the tail field
 top-m11,2026-12-21,rtr_top,mutants,,,,,,,,signoff run --only bench and mutants --seed 11 on 5 threads on e04f6ed; 29 of 30 and 20 of 20 in 1376 s; survivor bit 19 of a counter
+signoff-11-tile,2026-12-21,rtr_tile,whole sign-off,0.082,0.000,0.013,0,0,14818,32311,make signoff RELEASE=1 RECORD=rtr_top_eco1 in a clean clone of e62913a; SIGNOFF PASS with the release bars and the record compared; figures equal to signoff-10-tile
+signoff-11-top,2026-12-21,rtr_top_eco1,ECO to GDS,,,,,,,,same make call; the ECO rebuilt as in eco-1-top (47 trunks; 0 dips; 0 wiring faults and violations; four rule counts 0); the sign-off command refused --record with --release (SIGNOFF ERROR); the clean build had not written the released top's DEF that the frozen check starts from
