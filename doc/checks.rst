@@ -189,10 +189,11 @@ eco_layout_open            the ECO's database   one M6 wire of a rerouted trunk 
 Results
 ~~~~~~~
 
-Every check ran in the build of signoff-10, a clean ``make signoff`` of release 1.0, on the
-routed tile and top of that build (the layouts of route-4-tile and route-17-top), the
-utilization and channel checks on the floorplans of the same build. The memories' timing views
-are typical only, and the clock figures that include them are estimates.
+Every check ran in the build of signoff-12, a clean ``make signoff RELEASE=1`` of release 1.1,
+on the routed tile and the top after ECO 1 of that build (the layouts of route-4-tile and of
+route-17-top after the ECO), the utilization and channel checks on the floorplans of the same
+build. The memories' timing views are typical only, and the clock figures that include them are
+estimates.
 
 =======================  =========================================================  ======
 Check                    Figure                                                     Result
@@ -208,38 +209,46 @@ clocks, tile, SS         insertion 285.2 ps, skew 57.4 ps over 6,476 sinks (flop
                          227.8 to 245.2 ps, memories 239.3 to 285.2 ps)
 clocks, tile, FF         insertion 149.9 ps, skew 30.6 ps                           pass
 clocks, top, SS          both clocks over the tiles and the top, insertion          pass
-                         587.5 ps and skew 79.7 ps over 74,551 sinks (core_clk
-                         flops 507.8 to 587.5 ps, memories 521.2 to 582.4 ps,
+                         589.0 ps and skew 81.2 ps over 74,551 sinks (core_clk
+                         flops 507.8 to 589.0 ps, memories 521.2 to 582.5 ps,
                          ctl_clk flops 543.6 to 568.5 ps)
-clocks, top, FF          insertion 337.5 ps, skew 55.4 ps                           pass
+clocks, top, FF          insertion 339.7 ps, skew 54.8 ps                           pass
+clock pin skew           ``ctl_clk`` may lag ``core_clk`` by 63.8 ps and lead it    pass
+                         by 38.4 ps, each limit timed again at zero slack
+scan enable              setup +2,728.6 ps at SS and hold +17.6 ps at FF, to the    pass
+                         scan flops, 385 clock gates and 8 tiles
 SLVT share, tile         0.3% of 32,311 cells                                       pass
 SLVT share, top          11.0% of 67,255 cells                                      pass
 utilization              51.9% of the tile's free core at the floorplan (4,475.4    pass
                          of 8,616.5 um2)
 channels                 12.000 um for each of the six channels                     pass
-flat, func               setup +34.2 ps at SS and +294.6 ps at FF, hold +34.1 ps    pass
+flat, func               setup +34.2 ps at SS and +294.6 ps at FF, hold +24.2 ps    pass
                          at SS and +13.2 ps at FF
-flat, shift              setup +3,930.3 ps at SS and +4,375.0 ps at FF, hold        pass
-                         +34.1 ps at SS and +13.2 ps at FF
+flat, shift              setup +2,726.1 ps at SS and +3,870.5 ps at FF, on paths    pass
+                         from ``scan_en``, hold +24.2 ps at SS and +13.2 ps at FF
 rules, tile              clock layers 0 of 27 trunk nets, padding 0, M6 tracks 0    pass
-rules, top               clock layers 47 of 539 trunk nets (30.4 um on M1 to M5),   fail
-                         padding 0, M6 over the tiles 0, M7 tracks 0
+rules, top               clock layers 0 of 539 trunk nets, padding 0, M6 over the   pass
+                         tiles 0, M7 tracks 0
+keep-out                 the abstract open on M1 to M5 over the keep-out and on     pass
+                         the channel, closed elsewhere (11 rules)
+keep-out route           four signals of a stand-in monitor routed along the        pass
+                         channel with no violation
 =======================  =========================================================  ======
 
 The block's clock and the flat timing failed together on route-6-top and route-9-top. The tree
 reached each tile's clock pin early by the longest clock path of the tile's view, and the
 tiles' flops arrived up to 124 ps before the top's. Delay stages at the tiles' clock pins after
 the tree, and a stronger tree, closed both (route-11-top). Stages of eight sizes, aimed 25 ps
-past the top's mean flop arrival, then brought the block's skew to 79.7 ps (route-17-top).
+past the top's mean flop arrival, then brought the block's skew to 79.7 ps (route-17-top), and
+81.2 ps after ECO 1.
 
-The clock-layer rule still fails. Without the double-spacing rule on the top's clock nets the
-trunks keep to M6 and M7 in global routing, and the 47 nets left on route-17-top are dips of
-the detailed router from M6 to M5 or M4 and back, 0.01 to 0.72 um long, under the via stacks
-that north port wires and M7 supply groups put on the trunks' M6 tracks.
+The clock-layer rule failed on release 1.0 with 47 trunk nets, each a short run of the
+detailed router on M4 and M5 where another clock net or a supply via stood on the trunk's M6
+track. ECO 1 joins those trunks again on M6 and M7 (eco-1-top), and the rule passes.
 
-Each of the six fault cases was refused by its check in signoff-10 (``make own-faults``). The
+Each of the ten fault cases was refused by its check in signoff-12 (``make own-faults``). The
 rules report has no fault case of its own. It was seen to fail on route-5-top's routed top, with
-408 M6 shapes over the tiles off their reserved tracks, and fails on the release layout with its
-47 clock nets. In signoff-9 the target that turns the report into a verdict read the report's
-checksum stamp in its place, found no failing line and passed. That was mended before
+408 M6 shapes over the tiles off their reserved tracks, and on release 1.0's top with its 47
+clock nets (signoff-10). In signoff-9 the target that turns the report into a verdict read the
+report's checksum stamp in its place, found no failing line and passed. That was mended before
 signoff-10, where the target failed as it must (record of signoff-9).
