@@ -25,3 +25,17 @@ rtr_top,setup_slack_ns,0.074733
 rtr_top,synth_cells,49859
 rtr_top,timed_endpoints,95206
 rtr_top,wire_length_um,1.2241e+06
+rtr_top_eco1,bench_idle_latency_cycles,10
+rtr_top_eco1,bench_throughput_mrps,850
+rtr_top_eco1,cell_area_um2,13253.6
+rtr_top_eco1,core_area_um2,162338
+rtr_top_eco1,die_area_um2,163034
+rtr_top_eco1,excepted_endpoints,0
+rtr_top_eco1,exceptions,1
+rtr_top_eco1,hold_slack_ns,0.017914
+rtr_top_eco1,period_ns,1.176
+rtr_top_eco1,power_mw,410.493
+rtr_top_eco1,setup_slack_ns,0.074719
+rtr_top_eco1,synth_cells,49859
+rtr_top_eco1,timed_endpoints,118342
+rtr_top_eco1,wire_length_um,1.22416e+06
