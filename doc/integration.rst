@@ -253,8 +253,8 @@ cells. Each level's sign-off holds its own share. The percentages are of 0.7 V a
 =====  =====  ==========================================  ==============  ==============
 Level  Share  Fed at                                      Measured        Run
 =====  =====  ==========================================  ==============  ==============
-top    1.5%   the bump pads on M9                         0.39% (2.8 mV)  signoff-10-top
-tile   1.0%   the top's 3,264 VDD and 3,264 VSS via       0.44% (3.1 mV)  signoff-10-tile
+top    1.5%   the bump pads on M9                         0.39% (2.8 mV)  signoff-12-top
+tile   1.0%   the top's 3,264 VDD and 3,264 VSS via       0.44% (3.1 mV)  signoff-12-tile
               stacks on the M6 pins of ``u_tile0``
 block  2.5%                                               0.83% or less   the sum
 =====  =====  ==========================================  ==============  ==============
@@ -270,10 +270,10 @@ states for it, added to the power of its Liberty view.
 ===========================  ==========  ==================================================
 Part                         Power (mW)  Basis
 ===========================  ==========  ==================================================
-block                        410.5       signoff-10-top
-eight tiles                  395.3       49.4 each (signoff-10-tile)
+block                        410.5       signoff-12-top
+eight tiles                  395.3       49.4 each (signoff-12-tile)
 top's own cells              15.2        block less tiles
-48 macros, within the tiles  345.6       43.2 a tile (signoff-10-tile), of which 24.0 are the
+48 macros, within the tiles  345.6       43.2 a tile (signoff-12-tile), of which 24.0 are the
                                          stated 6.0 each 256x128, 3.5 each 256x64 and 2.5
                                          each 128x64, and 19.2 their Liberty views
 ===========================  ==========  ==================================================

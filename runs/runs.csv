@@ -63,3 +63,5 @@ tile-m11,2026-12-21,rtr_tile,mutants,,,,,,,,same with --seed 11; 29 of 30 and 20
 top-m11,2026-12-21,rtr_top,mutants,,,,,,,,signoff run --only bench and mutants --seed 11 on 5 threads on e04f6ed; 29 of 30 and 20 of 20 in 1376 s; survivor bit 19 of a counter
 signoff-11-tile,2026-12-21,rtr_tile,whole sign-off,0.082,0.000,0.013,0,0,14818,32311,make signoff RELEASE=1 RECORD=rtr_top_eco1 in a clean clone of e62913a; SIGNOFF PASS with the release bars and the record compared; figures equal to signoff-10-tile
 signoff-11-top,2026-12-21,rtr_top_eco1,ECO to GDS,,,,,,,,same make call; the ECO rebuilt as in eco-1-top (47 trunks; 0 dips; 0 wiring faults and violations; four rule counts 0); the sign-off command refused --record with --release (SIGNOFF ERROR); the clean build had not written the released top's DEF that the frozen check starts from
+signoff-12-tile,2026-12-22,rtr_tile,whole sign-off,0.082,0.000,0.013,0,0,14818,32311,release run of 1.1: make signoff RELEASE=1 in a clean clone (c52fcda moved on to aaadb59 with records and documents only); SIGNOFF PASS with the release bars and the record compared; figures equal to signoff-10-tile
+signoff-12-top,2026-12-22,rtr_top_eco1,whole sign-off,0.075,0.000,0.018,0,0,163034,67255,same make call; the top through ECO 1; SIGNOFF PASS with the release bars and the record compared (16 of 16); frozen: 0 cells added removed resized or moved and 47 nets rerouted; own checks all pass with the four rule counts 0; make exits 0 after 103 minutes
