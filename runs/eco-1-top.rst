@@ -80,7 +80,8 @@ Before and after
 
 The sign-off figures are the sign-off command's timing group (``--only timing,frozen``) on the
 ECO's layout, with the ECO's constraints, whose shift mode times ``scan_en``; the rest are the
-project's own checks. The drop comes from the release run.
+project's own checks. The drop comes from the release run of 1.1, signoff-12, whose sign-off
+of the ECO's level gave the same timing figures.
 
 =========================================  ===============================  ===============================
 Figure                                     Release 1.0 (signoff-10-top)     ECO 1
@@ -96,12 +97,13 @@ Block clock, SS: insertion / skew          587.5 / 79.7 ps                  589.
 Block clock, FF: insertion / skew          337.5 / 55.4 ps                  339.7 / 54.8 ps
 Mean register arrival, core_clk, SS        550.6 ps                         551.2 ps
 Scan chains                                37 pass                          37 pass
+Static drop, worst rail                    0.39% (2.76 mV)                  0.39% (2.76 mV), signoff-12-top
 =========================================  ===============================  ===============================
 
 The shift setup of the ECO is that of ``scan_en``, which its shift constraints time as an input
 (run clocks-1-top); the shift paths behind it keep their slack. The flat hold at SS lost 9.9 ps
 and stays positive; that path was not traced.
 
-Not run on the ECO here: the other sign-off checks, which the release run of 1.1 runs. The
+The other sign-off checks ran on the ECO's level in signoff-12 and passed. The
 objects over each site were read from the layout, not traced through the router's choices, so
 the grouping names what stands beside a dip, not why the router chose it.
