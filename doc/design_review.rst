@@ -243,6 +243,6 @@ release 1.1 answers them.
      - CI takes 31.9 minutes against its aim of 20.
      - low
      - The top's bench stops at its first error and bounds its waits, so that no mutant waits
-       for the simulator's time limit. The time of the top's design check did not fall
-       measurably, and the aim is not met.
-     - run mutants-2
+       for the simulator's time limit. CI took 24.0 minutes on release 1.1, and the aim is not
+       met.
+     - runs mutants-2 and ci-5

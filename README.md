@@ -74,7 +74,7 @@ listed in [tools/README.rst](tools/README.rst).
 | Cells, top | about 18,000 | 49,853 logic, 67,255 placed | signoff-12-top |
 | Cells, block | about 234,000 | 274,869 logic, 325,743 placed | signoff-12 |
 | Power, typical, on the workload | none | 410.5 mW, 395.3 in the tiles | signoff-12-top |
-| CI time | 20 minutes (aim) | 31.9 minutes; the top's design check, which sets it, took 1,765 s before the bench changes of 1.1 and 1,784 s after | ci-4, design-top-1, design-top-3 |
+| CI time | 20 minutes (aim) | 24.0 minutes, the top's design check setting it, against 31.9 at release 1.0 | ci-5, ci-4 |
 
 The memories have typical-only timing and power views, so the slacks through
 them, the memory clock arrivals, the power and the drop are estimates. The top
@@ -98,11 +98,10 @@ Open items, each also in the integration notes, section "Open items":
   order, bank 1's free slot, the tail table's write clock, and bit 4 of the
   tile's requester hash, for which the tile's testbench has no test yet
   (mutants-2).
-- CI takes 31.9 minutes (ci-4) against its aim of 20, and the bench changes of
-  1.1 did not shorten the top's design check, which sets it. Most
-  of its mutant check goes to reading the RTL, drawing the mutants, building
-  their simulator and trying the survivors for equivalence, not to the runs
-  themselves (mutants-2).
+- CI takes 24.0 minutes (ci-5) against its aim of 20. The top's design check
+  sets it, and most of its mutant check goes to reading the RTL, drawing the
+  mutants, building their simulator and trying the survivors for equivalence,
+  not to the runs themselves (mutants-2).
 
 ## Using it
 
