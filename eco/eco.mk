@@ -110,10 +110,7 @@ $(ECO_TOP)/final.timing.rpt : $(call stamp,$(ECO_TOP)/final.slow.spef $(ECO_TOP)
 
 $(ECO_TOP)/final.rules.report : $(call stamp,$(ECO_RESULTS)/6_final.gds flow/common/route_rules.tcl \
     flow/common/padding_rule.tcl)
-	rm -f $@.partial
-	STAGE=6_final RULES=$(abspath $@).partial $(call orfs_script,rtr_top,flow/common/route_rules.tcl,route_rules,$(ECO_WORK)) \
-	  || [ -s $@.partial ]
-	mv $@.partial $@
+	$(call rules_report,rtr_top,$@,$(ECO_WORK))
 
 $(ECO_TOP)/final.rules : $(call stamp,$(ECO_TOP)/final.rules.report)
 	if grep '^FAIL' $(ECO_TOP)/final.rules.report; then exit 1; fi
@@ -152,31 +149,17 @@ $(ECO_TOP)/abstract/rtr_top.lef $(ECO_TOP)/abstract/rtr_top.pins &: $(call stamp
 	  $(call orfs_script,rtr_top,flow/common/abstract.tcl,abstract,$(ECO_WORK))
 	$(call keepout_abstract,rtr_top,$(ECO_TOP)/abstract,$(ECO_WORK))
 
-# hand-off constraints of the ECO's top, written and checked as the released top's
+# hand-off constraints of the ECO's top, written and checked as the released top's, in the
+# ECO's work folder
 $(call handoff_sdc,rtr_top,$(ECO_TOP)) : export CONSTRAINTS_DIR = $(abspath $(ECO_CONSTRAINTS))
 $(call handoff_sdc,rtr_top,$(ECO_TOP)) &: $(call stamp,$(ECO_RESULTS)/6_final.gds $(ECO_TOP)/final.slow.spef \
     flow/common/handoff_constraints.tcl flow/common/timing_summary.tcl \
     $(ECO_CONSTRAINTS)/rtr_top.func.sdc $(ECO_CONSTRAINTS)/rtr_top.shift.sdc $(TILE)/abstract/rtr_tile.typical.lib)
-	mkdir -p $(ECO_TOP)/abstract
-	for mode in $(HANDOFF_MODES); do \
-	  MODE=$$mode STAGE=6_final SPEF=$(abspath $(ECO_TOP))/final.slow.spef VIEWS=$(abspath $(ECO_TOP))/abstract \
-	    $(call orfs_script,rtr_top,flow/common/handoff_constraints.tcl,handoff_constraints_$$mode,$(ECO_WORK)) || exit 1; \
-	  MODE=$$mode STAGE=6_final SPEF=$(abspath $(ECO_TOP))/final.slow.spef VIEWS=$(abspath $(ECO_TOP))/abstract \
-	    $(call orfs_script,rtr_top,flow/common/handoff_constraints.tcl,handoff_constraints_$${mode}_typical,$(ECO_WORK)) \
-	    CORNERS=typical $(TOP_TYPICAL_LIBS) || exit 1; \
-	done
+	$(call handoff_constraints,rtr_top,$(ECO_TOP),$(TOP_TYPICAL_LIBS),$(ECO_WORK))
 
 $(ECO_TOP)/abstract/rtr_top.constraints_check : $(call stamp,$(call handoff_sdc,rtr_top,$(ECO_TOP)) $(ECO_TOP)/final.v \
     flow/common/handoff_constraints_check.tcl flow/common/timing_summary.tcl)
-	rm -f $@.partial
-	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
-	  MODE=$$mode NETLIST=$(abspath $(ECO_TOP))/final.v SPEF=$(abspath $(ECO_TOP))/final.slow.spef \
-	    VIEWS=$(abspath $(ECO_TOP))/abstract \
-	    $(call orfs_script,rtr_top,flow/common/handoff_constraints_check.tcl,handoff_constraints_check_$${mode}_$$corner,$(ECO_WORK)) \
-	    CORNERS=$$corner $(TOP_TYPICAL_LIBS) > $@.log 2>&1 || { grep -E '^(FAIL|  )|Error' $@.log; exit 1; }; \
-	  grep -E '^(PASS|rtr_top )' $@.log >> $@.partial; \
-	done; done
-	mv $@.partial $@
+	$(call handoff_constraints_check,rtr_top,$(ECO_TOP),$@,$(TOP_TYPICAL_LIBS),$(ECO_WORK))
 
 # The top's hand-off comes from the ECO's database. Its manifest names the ECO as well.
 $(HANDOFF)/rtr_top/manifest.txt : $(call stamp,$(call handoff_files,rtr_top,$(ECO_TOP)) \

@@ -40,10 +40,10 @@ endef
 # The routing rules of a routed level. The report is kept, and handed off, whatever its counts,
 # and the rules pass only where every count is zero. The script stops with an error on a count
 # above zero after it has written the report, so a missing report means that it did not run.
-#   $(call rules_report,level,report)
+#   $(call rules_report,level,report[,work folder])
 define rules_report
 rm -f $(2).partial
-STAGE=6_final RULES=$(abspath $(2)).partial $(call orfs_script,$(1),flow/common/route_rules.tcl,route_rules) \
+STAGE=6_final RULES=$(abspath $(2)).partial $(call orfs_script,$(1),flow/common/route_rules.tcl,route_rules,$(3)) \
   || [ -s $(2).partial ]
 mv $(2).partial $(2)
 endef
@@ -390,8 +390,8 @@ $(TOP)/abstract/rtr_top.lef $(TOP)/abstract/rtr_top.pins &: $(call stamp,$(TOP)/
 
 # Hand-off constraints of a level, one file for each mode and corner, written from the routed
 # database with the project's constraints and checked in fresh sessions on the routed netlist.
-#   $(call handoff_constraints,level,folder[,flow arguments])
-#   $(call handoff_constraints_check,level,folder,check[,flow arguments])
+#   $(call handoff_constraints,level,folder[,flow arguments[,work folder]])
+#   $(call handoff_constraints_check,level,folder,check[,flow arguments[,work folder]])
 HANDOFF_MODES = func shift
 HANDOFF_CORNERS = slow fast typical
 handoff_sdc = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(2)/abstract/$(1).$(mode).$(corner).sdc))
@@ -400,9 +400,9 @@ define handoff_constraints
 mkdir -p $(2)/abstract
 for mode in $(HANDOFF_MODES); do \
   MODE=$$mode STAGE=6_final SPEF=$(abspath $(2))/final.slow.spef VIEWS=$(abspath $(2))/abstract \
-    $(call orfs_script,$(1),flow/common/handoff_constraints.tcl,handoff_constraints_$$mode) || exit 1; \
+    $(call orfs_script,$(1),flow/common/handoff_constraints.tcl,handoff_constraints_$$mode,$(4)) || exit 1; \
   MODE=$$mode STAGE=6_final SPEF=$(abspath $(2))/final.slow.spef VIEWS=$(abspath $(2))/abstract \
-    $(call orfs_script,$(1),flow/common/handoff_constraints.tcl,handoff_constraints_$${mode}_typical) \
+    $(call orfs_script,$(1),flow/common/handoff_constraints.tcl,handoff_constraints_$${mode}_typical,$(4)) \
     CORNERS=typical $(3) || exit 1; \
 done
 endef
@@ -411,7 +411,7 @@ define handoff_constraints_check
 rm -f $(3).partial
 for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
   MODE=$$mode NETLIST=$(abspath $(2))/final.v SPEF=$(abspath $(2))/final.slow.spef VIEWS=$(abspath $(2))/abstract \
-    $(call orfs_script,$(1),flow/common/handoff_constraints_check.tcl,handoff_constraints_check_$${mode}_$$corner) \
+    $(call orfs_script,$(1),flow/common/handoff_constraints_check.tcl,handoff_constraints_check_$${mode}_$$corner,$(5)) \
     CORNERS=$$corner $(4) > $(3).log 2>&1 || { grep -E '^(FAIL|  )|Error' $(3).log; exit 1; }; \
   grep -E '^(PASS|$(1) )' $(3).log >> $(3).partial; \
 done; done
