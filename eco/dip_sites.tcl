@@ -16,39 +16,7 @@ set reach [expr {round(1.0 * $units)}]
 
 source [file join [file dirname [info script]] dips.tcl]
 
-# trunk nets: from the clock ports through buffers, inverters and gates, every net whose loads
-# are all buffers or inverters (the same tracing as the routing rules)
-set trunks {}
-set queue {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend queue [[$block findBTerm [get_full_name $source]] getNet]
-  }
-}
-while {[llength $queue]} {
-  set queue [lassign $queue net]
-  set leaf 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set kind ""
-    if {[regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName] -> kind]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend queue [$output getNet]
-        }
-      }
-    }
-    if {$kind ne "BUF" && $kind ne "INV"} {
-      set leaf 1
-    }
-  }
-  if {!$leaf} {
-    lappend trunks $net
-  }
-}
+set trunks [clock_trunks $block]
 
 set low_trunks {}
 set sites_of {}

@@ -10,30 +10,7 @@ proc rule {name count detail} {
   lappend results [format "%s %-16s %6d  %s" [expr {$count == 0 ? "PASS" : "FAIL"}] $name $count $detail]
 }
 
-# Every shape of a net's routing as {layer xMin yMin xMax yMax}, vias by their layers.
-proc net_shapes {net} {
-  set shapes {}
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return $shapes
-  }
-  set walker [odb::dbWireShapeItr]
-  set shape [odb::dbShape]
-  $walker begin $wire
-  while {[$walker next $shape]} {
-    if {[$shape isVia]} {
-      lassign [$shape getViaXY] x y
-      set via [$shape getTechVia]
-      foreach box [$via getBoxes] {
-        lappend shapes [list [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-          [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}] via]
-      }
-    } else {
-      lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] wire]
-    }
-  }
-  return $shapes
-}
+source $::env(FLOW_SCRIPTS)/common/clock_trunks.tcl
 
 # reserved tracks: the places at the layer's pitch that the track grid skips
 set reserved_layer [expr {[env_var_exists_and_non_empty RESERVED_TRACK_LAYER] ? $::env(RESERVED_TRACK_LAYER) : "M6"}]
@@ -61,40 +38,7 @@ for {set position [lindex $origins 0]} {$position < $extent} {incr position $pit
 }
 set half_width [expr {[$layer getWidth] / 2}]
 
-# Clock nets above the leaf buffers, found from the clock ports through buffers, inverters and
-# gates: every net whose loads are all buffers or inverters. A net into clock gates, flops or
-# memories is a leaf net, as the router's clock layer range has it.
-set trunks {}
-set queue {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend queue [[$block findBTerm [get_full_name $source]] getNet]
-  }
-}
-while {[llength $queue]} {
-  set queue [lassign $queue net]
-  set leaf 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set kind ""
-    if {[regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName] -> kind]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend queue [$output getNet]
-        }
-      }
-    }
-    if {$kind ne "BUF" && $kind ne "INV"} {
-      set leaf 1
-    }
-  }
-  if {!$leaf} {
-    lappend trunks $net
-  }
-}
+set trunks [clock_trunks $block]
 
 # A hardened block's M6 obstructions leave free only the tracks that it keeps for routes over
 # it. Each block gets its outline and its M6 obstructions as sorted intervals across the
@@ -174,8 +118,6 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
-  set trunk [expr {$net in $trunks}]
-  set pins [lmap iterm [$net getITerms] {$iterm getBBox}]
   foreach shape [net_shapes $net] {
     lassign $shape layer_name x_low y_low x_high y_high kind
     if {$layer_name eq "M6" && [llength $block_obstructions] && [off_block_tracks $x_low $y_low $x_high $y_high]} {
@@ -191,22 +133,23 @@ foreach net [$block getNets] {
         }
       }
     }
-    if {$trunk && $kind eq "wire" && [regexp {^M(\d+)$} $layer_name -> level] && $level < $lowest_clock_layer} {
-      set length [expr {max($x_high - $x_low, $y_high - $y_low) - min($x_high - $x_low, $y_high - $y_low)}]
-      set near 0
-      foreach pin $pins {
-        if {$x_low <= [$pin xMax] + $reach && $x_high >= [$pin xMin] - $reach &&
-            $y_low <= [$pin yMax] + $reach && $y_high >= [$pin yMin] - $reach} {
-          set near 1
-          break
-        }
-      }
-      if {$near} {
-        incr access_length $length
-      } else {
-        incr low_length $length
-        dict set low_trunks [$net getName] 1
-      }
+  }
+}
+set is_trunk {}
+foreach net $trunks {
+  dict set is_trunk $net 1
+}
+foreach net [$block getNets] {
+  if {![dict exists $is_trunk $net]} {
+    continue
+  }
+  foreach piece [low_trunk_wire $net $lowest_clock_layer $reach] {
+    lassign $piece near
+    if {$near} {
+      incr access_length [lindex $piece 5]
+    } else {
+      incr low_length [lindex $piece 5]
+      dict set low_trunks [$net getName] 1
     }
   }
 }
