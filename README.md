@@ -34,7 +34,9 @@ on M1 to M5.
 that the integration notes describe, the top's from the ECO's database. Every
 figure below comes from signoff-12 and its own checks unless the row names
 another run. Release 1.0 (commit 4decde1, tagged `v1.0`, signoff-10) stays
-buildable. The tools, their versions and which of them runs each step are
+buildable. The commits after v1.1 change records, documents and the sharing of
+script code only: the routing rules reports of all three layouts and the ECO's
+patched DEF were rebuilt with them and are byte for byte those of the release. The tools, their versions and which of them runs each step are
 listed in [tools/README.rst](tools/README.rst).
 
 | Target | Limit | Measured | Run |
