@@ -5,8 +5,8 @@ The block ``rtr_top`` receives request headers from the transaction layer on
 header in, returns header credits, and delivers each header on header out with
 the number of the function that it addresses. Flow-control events from the
 functions stop and restart each function's classes. An AXI4-Lite slave holds
-the BARs, VF ranges, caps and counters. Every port is registered inside the
-block, on inputs and on outputs.
+the BARs, VF ranges, function enables, caps and counters. Every port is
+registered inside the block, on inputs and on outputs.
 
 Ports
 -----
@@ -163,7 +163,7 @@ All registers are 32 bits wide. ``p`` is a PF (0 to 3), ``b`` a BAR of that PF
 Address                     Kind  Reset        Contents
 ==========================  ====  ===========  ======================================
 0x000 INFO                  RO    see text     15:0 function count, 19:16 tiles, 23:20
-                                               PFs
+                                               PFs, 27:24 revision
 0x004 BUS_BASE              RW    0            7:0 bus number of function 0
 0x040 RX_P                  RO    0            posted headers received
 0x044 RX_NP                 RO    0            non-posted headers received
@@ -183,7 +183,14 @@ BAR_SIZE                                       VF window, 0 for disabled
 0x160 + 0x80p VF_COUNT      RW    0            10:0 number of VFs of PF ``p``
 0x164 + 0x80p VF_OFFSET     RW    0            10:0 function number of VF 0 of PF
                                                ``p``
+0x168 + 0x80p               RW    0x7          0 MSE, 1 VF Enable, 2 VF MSE of PF
+FUNC_ENABLE                                    ``p`` (release 1.2)
 ==========================  ====  ===========  ======================================
+
+INFO reads 0x0148_0400 in release 1.2, whose revision is 1. Releases 1.0 and
+1.1 read revision 0 (0x0048_0400) and have no FUNC_ENABLE. In those releases
+0x168 + 0x80p is unmapped, so a write to it changes nothing and returns SLVERR,
+and a read returns 0 with SLVERR.
 
 The counters count in the ``core_clk`` domain, wrap at 32 bits, are cleared by
 ``core_rst_n`` alone and keep counting through ``ctl_rst_n``. TX counts include
@@ -198,7 +205,90 @@ A BAR write takes effect at the ``ctl_clk`` edge that ends the write handshake.
 A header whose classification (cycle 1 of the pipeline) comes after that edge
 sees the new value, and one before it the old value. A 64-bit base is written
 in two halves, so software disables a BAR (BAR_SIZE 0) before it moves the
-base. The same edge rule holds for VF_COUNT, VF_OFFSET and BUS_BASE.
+base. The same edge rule holds for VF_COUNT, VF_OFFSET, BUS_BASE and
+FUNC_ENABLE.
+
+Function enables
+----------------
+
+FUNC_ENABLE is new in release 1.2. Its three bits are the PF's Memory Space
+Enable (MSE) and the VF Enable and VF MSE of the PF's SR-IOV capability, which
+firmware copies from the PF's configuration space whenever the host changes
+them. The reset value 0x7 decodes exactly as releases 1.0 and 1.1 do, so
+firmware that never writes the register sees no change.
+
+A PF BAR of PF ``p`` is enabled when its BAR_SIZE is not 0 and MSE(p) is set.
+A VF BAR of PF ``p`` is enabled when its BAR_SIZE is not 0 and VF Enable(p) and
+VF MSE(p) are both set. A BAR that is not enabled does not hit. While VF
+Enable(p) is clear the block takes the VF count of PF ``p`` as 0, for its VF
+BARs and for routing by ID alike, and VF_COUNT still reads back the value
+written. For routing by ID, functions 0 to 3 always exist, and any other
+function exists when it lies in ``[VF_OFFSET, VF_OFFSET + VF_COUNT)`` of a PF
+whose VF Enable is set.
+
+The table gives the effect of each bit of PF ``p`` when it is clear. "BAR
+disabled" and "VF does not exist" make the request an Unsupported Request
+unless another enabled BAR hits it or another PF's VF range holds the function,
+as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 16 20 16
+
+   * - Request
+     - Routed to
+     - MSE(p) clear
+     - VF Enable(p) clear
+     - VF MSE(p) clear
+   * - memory request, AtomicOp or message routed by address
+     - a PF BAR of PF ``p``
+     - BAR disabled
+     - no effect
+     - no effect
+   * - memory request, AtomicOp or message routed by address
+     - a VF BAR of PF ``p``
+     - no effect
+     - BAR disabled
+     - BAR disabled
+   * - configuration request (type 0) or message routed by ID
+     - PF ``p`` (function ``p``)
+     - no effect
+     - no effect
+     - no effect
+   * - configuration request (type 0) or message routed by ID
+     - a VF of PF ``p``
+     - no effect
+     - VF does not exist
+     - no effect
+   * - broadcast or local message
+     - function 0
+     - no effect
+     - no effect
+     - no effect
+
+A disabled BAR takes no part in the choice among BARs. The request goes to the
+lowest-numbered enabled BAR that hits it (design specification, section
+"Classification"), and is an Unsupported Request when there is none. For
+example, when BAR 0 of PF 0 and BAR 0 of PF 1 both cover an address, a request
+to it goes to function 0 while MSE(0) is set, to function 1 while MSE(0) is
+clear and MSE(1) set, and becomes an Unsupported Request while both are clear.
+The register file does not refuse overlapping VF ranges, so a function in the
+range of a PF whose VF Enable is clear still exists while the range of another
+PF with VF Enable set holds it.
+
+A FUNC_ENABLE write takes effect at the same ``ctl_clk`` edge as a BAR write,
+the edge at which the later of the two write channels transfers. A header
+that is on header in during the ``core_clk`` cycle that ends at that edge, or
+during any later cycle, is judged by the new value. An earlier header is
+classified with the old value, keeps its function or its UR outcome, and is
+delivered. The register
+never flushes a queue, so headers already queued for a PF or VF whose enable is
+cleared still leave on header out, and flow-control events for those functions
+still apply.
+
+Only byte strobe 0 writes the field. A write to FUNC_ENABLE without strobe 0
+changes nothing and returns OKAY. Bits 31:3 of the write data are ignored, and
+bits 31:3 read 0.
 
 Resets
 ------
@@ -221,15 +311,31 @@ first AXI4-Lite transfer                    the edge that ends ``e + 1``
 
 ``core_rst_n`` alone empties every queue and buffer, clears the credit state,
 the occupancies and the counters, and marks every function and class as
-stopped. The register file keeps its contents. The caps and INIT_CREDITS that
-the register file holds at the end of the reset are the ones used after it.
+stopped. The register file keeps its contents, so FUNC_ENABLE and the BARs
+stay as programmed. The caps and INIT_CREDITS that the register file holds at
+the end of the reset are the ones used after it.
 
 ``ctl_rst_n`` alone returns the register file and the AXI4-Lite slave to their
 reset values. An address or data word presented in the first cycle after the
 reset is held by its valid and taken at the end of ``e + 1``. The datapath
-keeps running and sees the reset values. Every BAR is then disabled, so every
-request routed by address becomes an Unsupported Request. Queued headers,
-credits, caps and counters are not affected.
+keeps running and sees the reset values. FUNC_ENABLE is then 0x7 in every PF,
+and every BAR_SIZE and VF_COUNT is 0. Every BAR is therefore disabled and no VF
+exists, so every request routed by address, and every request routed by ID to a
+VF, becomes an Unsupported Request. Queued headers, credits, caps and counters
+are not affected.
+
+After ``ctl_rst_n`` alone, firmware restores the registers in this order:
+
+#. FUNC_ENABLE of every PF, from the PF's configuration space (release 1.2),
+#. BUS_BASE, VF_OFFSET, BAR_LO and BAR_HI,
+#. VF_COUNT, and BAR_SIZE of each BAR.
+
+FUNC_ENABLE must be written before any BAR_SIZE. A BAR is enabled by its size,
+and the reset value 0x7 sets every enable, so a BAR_SIZE written first lets a
+PF whose MSE is clear in its configuration space decode that BAR until
+FUNC_ENABLE is written. VF_COUNT written before FUNC_ENABLE likewise lets the
+VFs of a PF whose VF Enable is clear be reached by ID. BAR_SIZE comes after the
+base so that no BAR decodes with half of a new base.
 
 Requests that meet on one resource
 ----------------------------------
@@ -246,6 +352,12 @@ leaving in the same cycle                     becomes the head
 two headers of one queue in consecutive       both are kept in arrival order and
 cycles                                        may leave in consecutive cycles
 BAR write while a header is classified        edge rule above
+FUNC_ENABLE write while a header is           edge rule of section "Function
+classified                                    enables"
+FUNC_ENABLE bit cleared while headers of the  they are delivered with the
+PF or its VFs are queued                      function found at classification
+address that hits two BARs, the lower one     the lowest enabled BAR that hits
+disabled                                      wins
 TILE_CAP or INIT_CREDITS write under traffic  no effect until the next core
                                               reset
 ctl_rst_n under traffic                       headers already classified go on,
