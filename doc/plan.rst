@@ -157,6 +157,15 @@ Classification
 Each PF ``p`` has three 64-bit BARs and three VF BARs. A BAR is defined by its
 base address and its size as a power of two (``size_log2``, 0 for disabled).
 
+From release 1.2 each PF also has three enables in FUNC_ENABLE, its Memory
+Space Enable ``mse[p]``, its VF Enable ``vf_enable[p]`` and its VF MSE
+``vf_mse[p]``. A PF BAR is enabled when ``size_log2`` is not 0 and ``mse[p]``
+is set. A VF BAR is enabled when ``size_log2`` is not 0 and ``vf_mse[p]`` and
+``vf_enable[p]`` are set. While ``vf_enable[p]`` is clear the classifier takes
+the PF's VF count as 0, which removes its VF BAR hits and its VFs by ID
+together. Releases 1.0 and 1.1 have no enables and behave as with every
+enable set, which is also the reset value.
+
 A PF BAR hits when it is enabled and the address equals the base in every bit
 at or above ``size_log2``. The function is ``p``.
 
@@ -171,10 +180,13 @@ A request routed by ID addresses function ``((bus - bus_base) << 8) | fn``,
 where ``bus_base`` is a register. It hits when ``bus - bus_base`` is below
 ``FUNCS / 256`` and the function exists. Functions 0 to 3 always exist, and any
 other function exists when it lies in ``[vf_offset[p], vf_offset[p] +
-vf_count[p])`` for some PF ``p``.
+vf_count[p])`` for some PF ``p`` whose ``vf_enable[p]`` is set (release 1.2).
+The enables never affect routing by ID to functions 0 to 3 or the broadcast
+and local messages, which go to function 0.
 
 Where more than one BAR hits, the lowest index wins: PF 0 before PF 1, and
-within a PF the three PF BARs (0 to 2) before the three VF BARs (3 to 5). A
+within a PF the three PF BARs (0 to 2) before the three VF BARs (3 to 5). A BAR
+that is not enabled does not hit, so the lowest enabled BAR that hits wins. A
 request that hits nothing is an Unsupported Request (UR) and goes to the UR
 queue of its class.
 

@@ -78,11 +78,12 @@ Fmt[1] and Type in cycle 1. Fmt[2] is not decoded.
 
 ``rtr_classify`` stage A (cycle 1) computes for every BAR ``k`` of PF ``p``:
 
-* a PF BAR hit, from the masked compare of the address with the base,
+* a PF BAR hit, from the masked compare of the address with the base, the
+  size not 0 and ``mse[p]``,
 * for a VF BAR, the 64-bit difference ``d = address - base`` and its borrow,
   the VF index ``(d >> size_log2)`` in 11 bits, and an in-range bit that is
-  set when the BAR is enabled, ``d`` has no borrow and every bit of ``d`` at or
-  above ``size_log2 + 11`` is 0,
+  set when the size is not 0, ``vf_mse[p]`` is set, ``d`` has no borrow and
+  every bit of ``d`` at or above ``size_log2 + 11`` is 0,
 * for routing by ID, the function ``((bus - bus_base) << 8) | fn`` and its hit.
 
 Stage A registers these results with the header, the routing kind and the VF
@@ -92,6 +93,18 @@ refers to. Stage B (cycle 2) completes each VF BAR hit with ``index <
 vf_count[p]`` and ``vf_offset[p] + index < FUNCS``, takes the lowest hit index,
 and forms the function number. A request routed by address without a hit, by
 ID without a hit, or of another kind, is a UR.
+
+The enables of release 1.2 are read in cycle 1 like every other register value,
+so that one header never sees two register states. ``mse[p]`` is one more AND
+term of each of the PF's three hits before ``pf_hit_a``, and ``vf_mse[p]`` one
+more term of each of its three in-range bits before ``vf_in_range_a``.
+``vf_enable[p]`` gates the PF's VF count as cycle 1 reads it
+(``vf_count_enabled``, 0 while the bit is clear). The gated count feeds the
+existence test of routing by ID, as the bound of its compare with
+``id_function - vf_offset[p]`` ahead of ``id_hit_a``, and the stage-A copy
+``vf_count_a`` that stage B compares with each VF index. VF_COUNT itself and its read value
+are not gated. No ``core_clk`` flip-flop is added, and no enable lies on the
+path from the BAR base registers into ``vf_index_a``, the longest of cycle 1.
 
 ``rtr_dispatch`` registers the result at the end of cycle 2: one
 ``dsp_valid`` for each tile, decoded from the function number, a UR valid, and
@@ -308,6 +321,14 @@ clock gate, which opens for a write of its lane or while the registered
 The counters are read from the ``core_clk`` domain over a path of one
 ``core_clk`` period.
 
+FUNC_ENABLE (release 1.2) is word 2 of the VF slot of each PF's block, which
+was unmapped before. Each PF has one 3-bit field with its own clock gate on
+``ctl_clk``, written from bits 2:0 under byte strobe 0 and reset to 0x7, so the
+register adds 12 flip-flops and 4 clock gates. A write to it returns OKAY, and
+its read value is the field with bits 31:3 at 0. The flip-flops are scan
+flip-flops in the top's ``ctl_clk`` chain (36). INFO bits 27:24 hold the
+revision, 1 from release 1.2.
+
 Counters
 ~~~~~~~~
 
@@ -332,6 +353,8 @@ rtr_ur_queue        2 x 8 entries of 159 bits     2,544     16
 rtr_regs            BARs 24 x 70, VF counts and   1,938     269
                     offsets 4 x 22, caps 8 x 18,
                     INIT_CREDITS 18, BUS_BASE 8
+rtr_regs            FUNC_ENABLE 4 x 3, from       12        4
+                    release 1.2
 rtr_regs            read data and response        34        1
 rtr_credit          cap and limit copies          162       1
 rtr_hdr_in,         pipeline registers of cycles  818
