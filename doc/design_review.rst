@@ -4,8 +4,9 @@ Design review
 The plan was reviewed twice before design work, by reviewers who had no part in
 it and worked from the requirements and the plan alone. Each row gives the
 failing case that was shown, its severity, the fix in the design specification,
-and the test or run that covers it. Every testbench run named here passed in
-the sign-off runs signoff-10-tile and signoff-10-top of release 1.0.
+and the test or run that covers it. Every testbench run named in the first
+and second reviews passed in the sign-off runs signoff-10-tile and
+signoff-10-top of release 1.0.
 
 First review
 ------------
@@ -246,3 +247,85 @@ release 1.1 answers them.
        for the simulator's time limit. CI took 24.0 minutes on release 1.1, and the aim is not
        met.
      - runs mutants-2 and ci-5
+
+Review of release 1.2
+---------------------
+
+The change of release 1.2 (function enables, built as ECO 2 on the routed top of
+release 1.1) was reviewed before its design work by a reviewer with no part in
+it, who read the requirements, the plan with the change, the interface and
+design specifications, the classifier and register file RTL, ECO 1's sign-off
+configuration and the sign-off command's notes on frozen checks and ECOs. The
+tests and runs named below belong to release 1.2 and had not been run when
+this table was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-15
+     - BAR 0 of PF 0 at 0x8000_0000 (``size_log2`` 20) takes a posted write to
+       0x8000_1000 in every cycle while firmware writes 0x6 to FUNC_ENABLE of
+       PF 0. With MSE joined in classify B, a header whose cycle 1 lies before
+       the write's edge and cycle 2 after it leaves as an Unsupported Request,
+       against the edge rule, and whether it does depends on the ``ctl_clk``
+       phase.
+     - high
+     - Every enable is read in cycle 1. MSE and VF MSE are AND terms ahead of
+       ``pf_hit_a`` and ``vf_in_range_a``, and VF Enable gates the VF count as
+       cycle 1 reads it. No ``core_clk`` flip-flop is added.
+     - testbench run ``enable_edge`` of the ECO's bench, each bit written in
+       mid-traffic with headers in the cycles around the edge, at both
+       ``ctl_clk`` phases
+   * - DR-16
+     - Resynthesis renames gates, so copying the cones of ``pf_hit_a`` and
+       ``vf_in_range_a`` from a new netlist brings 12 masked 64-bit compares
+       and 12 64-bit subtractions, several thousand cells, into the fill gaps
+       beside near-critical endpoints.
+     - high
+     - A scripted patch at named pins of the routed netlist adds the enable
+       gates ahead of the stage-A registers, the new field, its write decode
+       and its read-data terms. The equivalence check against the resynthesized
+       RTL proves it.
+     - run record eco-2-top (cells added by kind), sign-off ``equiv`` and
+       ``frozen`` checks on ``rtr_top_eco2``
+   * - DR-17
+     - Each register field has its own clock gate, so FUNC_ENABLE brings up to
+       four clock gates onto ``ctl_clk`` leaf nets, and new cells in a filled
+       row take fill out. With only the new flip-flops excepted, the frozen
+       clock tree and placement fail and ``rtr_top_eco2`` cannot pass.
+     - high
+     - The new field's flip-flops and clock gates and the fill taken out are
+       frozen exceptions, each named with its reason. No other cell is removed.
+     - sign-off ``frozen`` check of ``rtr_top_eco2``, run record eco-2-top
+   * - DR-18
+     - The SoC may let ``ctl_clk`` lead ``core_clk`` by 33 ps, the hold slack of
+       the shortest ``ctl_clk`` to ``core_clk`` path (+33.7 ps at FF). A new
+       path from FUNC_ENABLE into ``pf_hit_a`` can be shorter and cut that
+       budget.
+     - medium
+     - Hold repair keeps the new paths at or above that slack, and the clock
+       pin skew is measured again on ECO 2.
+     - check-clock-pin-skew on the database of ECO 2
+   * - DR-19
+     - After ``ctl_rst_n`` alone every BAR_SIZE is 0 and FUNC_ENABLE is 0x7.
+       Firmware that restores a BAR_SIZE first lets a PF whose MSE is clear in
+       its configuration space decode that BAR until FUNC_ENABLE is written.
+     - medium
+     - Firmware writes FUNC_ENABLE before any BAR_SIZE after that reset, and
+       before any VF_COUNT, which opens the same window for routing by ID.
+     - interface specification, section "Resets", testbench run
+       ``enable_resets``
+   * - DR-20
+     - The reset check simulates the frozen RTL, the rules and scan checks read
+       ECO 1's database, and the bench's list of unmapped addresses still holds
+       0x168.
+     - medium
+     - For release 1.2 every own check and the testbench run on ECO 2's
+       patched RTL and database.
+     - the own checks of the release run
