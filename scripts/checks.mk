@@ -12,7 +12,7 @@ CHECK_RTL = $(RTL_SOURCES)
 .PHONY: own-checks own-faults check-reset check-scan-tile check-scan-top check-clocks-tile check-clocks-top
 .PHONY: check-vt check-vt-tile check-vt-top check-utilization check-utilization-tile check-utilization-top
 .PHONY: check-flat check-flat-func check-flat-shift check-rules check-rules-tile check-rules-top
-.PHONY: check-clock-pin-skew check-scan-enable
+.PHONY: check-clock-pin-skew check-scan-enable hold-trace
 
 own-checks: check-reset check-scan-tile check-scan-top check-clocks-tile check-clocks-top check-vt \
   check-utilization check-flat check-rules check-clock-pin-skew check-scan-enable check-keepout \
@@ -89,6 +89,12 @@ check-flat: check-flat-func check-flat-shift
 check-flat-func check-flat-shift: check-flat-%:
 	$(call check_script,rtr_top,scripts/flat_timing.tcl,flat_$*,\
 	  MODE=$* FINAL=$(abspath $(CHECK_TOP_FINAL)) TILE_FINAL=$(abspath $(CHECK_TILE_FINAL)) SDC=$(abspath $(CHECK_TOP_CONSTRAINTS)/rtr_top.$*.sdc))
+
+# worst hold paths of the flat top at both corners, with the clock paths to the worst endpoint
+# at SS or to those named in TRACE, and the nets named in NETS
+hold-trace:
+	$(call check_script,rtr_top,scripts/hold_trace.tcl,hold_trace_$(notdir $(patsubst %/final,%,$(CHECK_TOP_FINAL))),\
+	  FINAL=$(abspath $(CHECK_TOP_FINAL)) TILE_FINAL=$(abspath $(CHECK_TILE_FINAL)) SDC=$(abspath $(CHECK_TOP_CONSTRAINTS)/rtr_top.func.sdc))
 
 # how far ctl_clk may lag or lead core_clk at the top's pins
 check-clock-pin-skew:
