@@ -92,9 +92,11 @@ check-flat-func check-flat-shift: check-flat-%:
 
 # worst hold paths of the flat top at both corners, with the clock paths to the worst endpoint
 # at SS or to those named in TRACE, and the nets named in NETS
+TRACE_MODE = func
+
 hold-trace:
-	$(call check_script,rtr_top,scripts/hold_trace.tcl,hold_trace_$(notdir $(patsubst %/final,%,$(CHECK_TOP_FINAL))),\
-	  FINAL=$(abspath $(CHECK_TOP_FINAL)) TILE_FINAL=$(abspath $(CHECK_TILE_FINAL)) SDC=$(abspath $(CHECK_TOP_CONSTRAINTS)/rtr_top.func.sdc))
+	$(call check_script,rtr_top,scripts/hold_trace.tcl,hold_trace_$(TRACE_MODE)_$(notdir $(patsubst %/final,%,$(CHECK_TOP_FINAL))),\
+	  FINAL=$(abspath $(CHECK_TOP_FINAL)) TILE_FINAL=$(abspath $(CHECK_TILE_FINAL)) SDC=$(abspath $(CHECK_TOP_CONSTRAINTS)/rtr_top.$(TRACE_MODE).sdc))
 
 # how far ctl_clk may lag or lead core_clk at the top's pins
 check-clock-pin-skew:
