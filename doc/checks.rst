@@ -155,6 +155,14 @@ reads the top's SPEF and the tile's SPEF into each of ``u_tile0`` to ``u_tile7``
 total negative slack at the slow and fast corners. A negative slack fails, and the report also
 holds the five worst paths of setup at the slow corner and of hold at the fast corner.
 
+``make hold-trace`` (``hold_trace.tcl``) is no check but reads the same linked top. It lists
+the 20 worst hold endpoints at each corner and reports the worst path at SS, and the paths to
+the pins named in ``TRACE``, with the launch and capture clock paths expanded cell by cell.
+The nets named in ``NETS`` are reported with their pin and wire capacitance. Each database is
+named with ``CHECK_TOP_FINAL``, its constraints with ``CHECK_TOP_CONSTRAINTS`` and the mode with
+``TRACE_MODE`` (``func`` unless given). It stops with an error when an input is missing.
+``net_wire.tcl`` gives the wire length by layer and the vias of named nets in a routed DEF.
+
 Fault cases
 ~~~~~~~~~~~
 
