@@ -66,3 +66,4 @@ signoff-11-top,2026-12-21,rtr_top_eco1,ECO to GDS,,,,,,,,same make call; the ECO
 signoff-12-tile,2026-12-22,rtr_tile,whole sign-off,0.082,0.000,0.013,0,0,14818,32311,release run of 1.1: make signoff RELEASE=1 in a clean clone (c52fcda moved on to aaadb59 with records and documents only); SIGNOFF PASS with the release bars and the record compared; figures equal to signoff-10-tile
 signoff-12-top,2026-12-22,rtr_top_eco1,whole sign-off,0.075,0.000,0.018,0,0,163034,67255,same make call; the top through ECO 1; SIGNOFF PASS with the release bars and the record compared (16 of 16); frozen: 0 cells added removed resized or moved and 47 nets rerouted; own checks all pass with the four rule counts 0; make exits 0 after 103 minutes
 ci-5,2026-12-22,both,CI,,,,,,,,.ci/run from a clean clone of 7c75fa3 (v1.1 and its records) with an empty HOME and a bare environment on an otherwise idle machine; passed in 24.0 minutes (1441 s); the top's design check (11 threads) is the critical path at 1441 s against 1911 s in ci-4; the tile's steps in series took 729 s beside it
+hold-trace-1,2026-12-22,rtr_top_eco1,flat timing,0.034,0.000,0.024,,,,,trace of the flat SS hold that ECO 1 took from +34.1 to +24.2 ps: scan_in[33] to a merge flop of tile 7 whose capture clock arrives 9.9 ps later through the rerouted trunk _024106_; FF hold +13.2 ps on both tops
