@@ -11,13 +11,15 @@ signoff_cores = $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES))
 include tools/tools.mk
 include flow/flow.mk
 include eco/eco.mk
+include eco/eco2/eco2.mk
 include tb/sim.mk
 include model/model.mk
 include scripts/checks.mk
 include eco/keepout.mk
 
 # sign-off gates
-.PHONY: check-design check-design-tile check-design-top ci ci-steps signoff signoff-tile signoff-top signoff-top-eco1
+.PHONY: check-design check-design-tile check-design-top ci ci-steps signoff signoff-tile signoff-top signoff-top-eco1 \
+  signoff-top-eco2
 
 check-design: check-design-tile check-design-top
 
@@ -51,8 +53,9 @@ CI_STEPS = design-top place-tile equiv-tile check-floorplan early-tile views-til
 .PHONY: $(CI_STEPS:%=ci-%)
 ci-steps: $(CI_STEPS:%=ci-%)
 
+# the top's design check runs on release 1.2's RTL and bench, the patched copies that ECO 2 ships
 ci-design-top:
-	$(call ci_step,design-top,$(CI_TOP_CORES),check-design-top)
+	$(call ci_step,design-top,$(CI_TOP_CORES),check-design-top-eco2)
 
 ci-design-tile:
 	$(call ci_step,design-tile,$(CI_CORES),check-design-tile)
@@ -67,10 +70,10 @@ ci-equiv-tile ci-check-floorplan ci-early-tile ci-views-tile: ci-%: ci-place-til
 ci-early-top: ci-views-tile
 	$(call ci_step,early-top,$(CI_CORES),early-top)
 
-# every level from its sources to GDS, the top through its ECO, the sign-off command on the tile
-# and the ECO's top, then the project's own checks, which read the floorplans too; each own check
-# runs even where another fails
-signoff: signoff-top-eco1
+# every level from its sources to GDS, the top through ECO 1 and ECO 2, the sign-off command on the
+# tile and ECO 2's top, then the project's own checks, which read the floorplans too; each own
+# check runs even where another fails
+signoff: signoff-top-eco2
 	$(MAKE) floorplan-tile floorplan-top
 	$(MAKE) -k own-checks
 
@@ -90,6 +93,9 @@ signoff-top: signoff-tile final-top
 signoff-top-eco1: signoff-tile final-top-eco1
 	signoff run signoff/rtr_top_eco1.toml $(call signoff_flags,rtr_top_eco1)
 
+signoff-top-eco2: signoff-tile final-top-eco2
+	signoff run signoff/rtr_top_eco2.toml $(call signoff_flags,rtr_top_eco2)
+
 .PHONY: help
 help:
 	@echo "make ci              the landing checks"
@@ -98,4 +104,5 @@ help:
 	@echo "make place-tile      the tile through global placement"
 	@echo "make place-top       the top through global placement"
 	@echo "make final-top-eco1  the top's ECO 1 on the routed top, to GDS"
-	@echo "make signoff         both levels to GDS, the top's ECO, their sign-off and the own checks"
+	@echo "make final-top-eco2  the top's ECO 2 (FUNC_ENABLE) on ECO 1's routed top, to GDS"
+	@echo "make signoff         both levels to GDS, the top's ECOs, their sign-off and the own checks"

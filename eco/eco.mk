@@ -160,10 +160,3 @@ $(call handoff_sdc,rtr_top,$(ECO_TOP)) &: $(call stamp,$(ECO_RESULTS)/6_final.gd
 $(ECO_TOP)/abstract/rtr_top.constraints_check : $(call stamp,$(call handoff_sdc,rtr_top,$(ECO_TOP)) $(ECO_TOP)/final.v \
     flow/common/handoff_constraints_check.tcl flow/common/timing_summary.tcl)
 	$(call handoff_constraints_check,rtr_top,$(ECO_TOP),$@,$(TOP_TYPICAL_LIBS),$(ECO_WORK))
-
-# The top's hand-off comes from the ECO's database. Its manifest names the ECO as well.
-$(HANDOFF)/rtr_top/manifest.txt : $(call stamp,$(call handoff_files,rtr_top,$(ECO_TOP)) \
-    $(ECO_TOP)/abstract/rtr_top.constraints_check)
-	$(call handoff,rtr_top,$(ECO_TOP))
-	{ echo ""; echo "database: rtr_top_eco1, the metal-only ECO 1 on the routed top of release 1.0"; } \
-	  >> $(HANDOFF)/rtr_top/manifest.txt

@@ -15,7 +15,7 @@ endef
 
 # An abstract against the keep-out and the channel, read by OpenROAD with the PDK's technology
 # LEF. KEEPOUT_LEF names the abstract.
-KEEPOUT_LEF ?= $(ECO_TOP)/abstract/rtr_top.lef
+KEEPOUT_LEF ?= $(ECO2_TOP)/abstract/rtr_top.lef
 
 .PHONY: check-keepout
 check-keepout: $(KEEPOUT_LEF) eco/check_keepout.tcl

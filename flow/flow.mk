@@ -342,10 +342,10 @@ $(TOP)/final.scan_chains.txt : $(call stamp,$(TOP_RESULTS)/6_final.gds flow/comm
 	  $(call orfs_script,rtr_top,flow/common/scan_chains.tcl,scan_chains_final)
 	mv $@.partial $@
 
-# a picture of the routed top after its ECO (eco/eco.mk), drawn by OpenROAD from the DEF
+# a picture of the routed top after ECO 2 (eco/eco2/eco2.mk), drawn by OpenROAD from the DEF
 picture-top: doc/top_layout.png
 
-TOP_PICTURE_DEF = $(FLOW_BUILD)/rtr_top_eco1/final.def
+TOP_PICTURE_DEF = $(FLOW_BUILD)/rtr_top_eco2/final.def
 
 doc/top_layout.png : $(call stamp,$(TOP_PICTURE_DEF) flow/common/picture.tcl)
 	DEF=$(abspath $(TOP_PICTURE_DEF)) PICTURE=$(abspath $@) PICTURE_WIDTH=640 PICTURE_HIDDEN_LAYERS="M4 M5 M6 M7 M8 M9 V3 V4 V5 V6 V7 V8" QT_QPA_PLATFORM=offscreen \
@@ -482,7 +482,7 @@ $(HANDOFF)/rtr_tile/manifest.txt : $(call stamp,$(call handoff_files,rtr_tile,$(
     $(TILE)/abstract/rtr_tile.constraints_check)
 	$(call handoff,rtr_tile,$(TILE))
 
-# The top's hand-off comes from its ECO (eco/eco.mk).
+# The top's hand-off comes from ECO 2 (eco/eco2/eco2.mk).
 
 handoff: $(HANDOFF)/rtr_tile/manifest.txt $(HANDOFF)/rtr_top/manifest.txt
 

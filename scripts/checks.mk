@@ -1,13 +1,13 @@
 CHECKS = $(BUILD)/checks
 YOSYS ?= yosys
 
-# inputs: the routed views and floorplans of both levels, the top's from its ECO, and the RTL
+# inputs: the routed views and floorplans of both levels, the top's from ECO 2, and release 1.2's RTL
 CHECK_TILE_FINAL = $(FLOW_BUILD)/rtr_tile/final
-CHECK_TOP_FINAL = $(ECO_TOP)/final
+CHECK_TOP_FINAL = $(ECO2_TOP)/final
 CHECK_TILE_FLOORPLAN = $(FLOW_BUILD)/rtr_tile/floorplan.def
 CHECK_TOP_FLOORPLAN = $(FLOW_BUILD)/rtr_top/floorplan.def
 CHECK_TOP_CONSTRAINTS = $(ECO_CONSTRAINTS)
-CHECK_RTL = $(RTL_SOURCES)
+CHECK_RTL = $(ECO2_RTL_SOURCES)
 
 .PHONY: own-checks own-faults check-reset check-scan-tile check-scan-top check-clocks-tile check-clocks-top
 .PHONY: check-vt check-vt-tile check-vt-top check-utilization check-utilization-tile check-utilization-top
@@ -29,7 +29,7 @@ status=$$?; grep -E '^(PASS|FAIL)' $(1) > $(2); cat $(2); \
 endef
 
 # four-state reset of both levels' RTL
-check-reset:
+check-reset: $(ECO2_SOURCE)/patched
 	mkdir -p $(CHECKS)/reset
 	printf '%s\n' $(abspath $(CHECK_RTL) $(sort $(wildcard sim/*.sv)) tests/reset_xcheck_tb.sv) > $(CHECKS)/reset/files.f
 	$(call simulate_check,reset_xcheck_tb,$(CHECKS)/reset/files.f,$(CHECKS)/reset/sim.log,1); \
