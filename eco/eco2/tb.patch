@@ -1,6 +1,6 @@
 --- a/tb/rtr_enable_tests.svh
 +++ b/tb/rtr_enable_tests.svh
-@@ -0,0 +1,727 @@
+@@ -0,0 +1,743 @@
 +  // function enables
 +
 +  typedef enum int {
@@ -50,10 +50,10 @@
 +  endfunction
 +
 +  function automatic logic [63:0] low_bits(int size);
-+    return {random64() & ((64'h1 << size) - 64'h1)} & ~64'h3;
++    return random64() & ((64'h1 << size) - 64'h1) & ~64'h3;
 +  endfunction
 +
-+  // the table of function enables: does the enable state let the route reach its function
++  // whether the enables let a route reach its function, after the table of function enables
 +  function automatic bit enable_allows(enable_route_e route, int pf);
 +    case (route)
 +      ROUTE_PF_BAR: return enable_value[pf][ENABLE_MSE];
@@ -73,10 +73,15 @@
 +    return func;
 +  endfunction
 +
-+  function automatic logic [127:0] enable_header(enable_route_e route, int pf, int func, bit np);
++  // A variant of 0 or 1 picks a memory request or the other kind of its class (AtomicOp or message), -1 either.
++  // Random values are drawn one statement at a time, because simulators order function arguments differently.
++  function automatic logic [127:0] enable_header(enable_route_e route, int pf, int func, bit np, int variant = -1);
 +    logic [63:0] address;
 +    int bar;
 +    kind_e kind;
++    logic [15:0] rid;
++    bit ido;
++    bit ro;
 +    address = '0;
 +    case (route)
 +      ROUTE_PF_BAR, ROUTE_VF_BAR: begin
@@ -84,31 +89,33 @@
 +        address = standard_base(pf, bar) + low_bits(standard_size(bar));
 +        if (route == ROUTE_VF_BAR)
 +          address += 64'(func - standard_vf_offset(pf)) << standard_size(bar);
-+        if (np) begin
-+          case (random_below(3))
-+            0: kind = KIND_MRD_LOCKED;
-+            1: kind = KIND_ATOMIC;
-+            default: kind = KIND_MRD;
-+          endcase
-+        end else begin
-+          kind = chance(70) ? KIND_MWR : KIND_MSG_ADDR;
-+        end
++        if (variant < 0)
++          variant = random_below(2);
++        if (np && variant == 1)
++          kind = KIND_ATOMIC;
++        else if (np)
++          kind = chance(25) ? KIND_MRD_LOCKED : KIND_MRD;
++        else
++          kind = variant == 1 ? KIND_MSG_ADDR : KIND_MWR;
 +      end
 +      ROUTE_PF_ID, ROUTE_VF_ID:
 +        kind = np ? KIND_CFG0 : KIND_MSG_ID;
 +      default:
 +        kind = chance(50) ? KIND_BROADCAST : KIND_LOCAL;
 +    endcase
-+    return make_header(kind, address, target_id(func), pick_rid(), chance(20), chance(20));
++    rid = pick_rid();
++    ido = chance(20);
++    ro = chance(20);
++    return make_header(kind, address, target_id(func), rid, ido, ro);
 +  endfunction
 +
 +  // Queues one request after checking that the reference model gives the outcome of the table. The registers
 +  // must be settled, since the check reads them now.
-+  function automatic void enable_send(enable_route_e route, int pf, int func, bit np);
++  function automatic void enable_send(enable_route_e route, int pf, int func, bit np, int variant = -1);
 +    logic [127:0] header;
 +    route_t model_route;
 +    int dest;
-+    header = enable_header(route, pf, func, np);
++    header = enable_header(route, pf, func, np, variant);
 +    dest = enable_expected(route, pf, func);
 +    model_route = classify(model.regs, header);
 +    if ((model_route.ur ? DEST_UR : model_route.func) != dest || model_route.np != np)
@@ -118,14 +125,16 @@
 +    send_raw(header);
 +  endfunction
 +
-+  // every request kind of the table against every PF, in both classes
++  // every request kind of the table against every PF
 +  function automatic void enable_send_kinds();
 +    int vf;
 +    for (int p = 0; p < PFS; p++) begin
 +      for (int np = 0; np < 2; np++) begin
 +        vf = enable_vfs[p][random_below(enable_vfs[p].size())];
-+        enable_send(ROUTE_PF_BAR, p, p, np);
-+        enable_send(ROUTE_VF_BAR, p, vf, np);
++        for (int variant = 0; variant < 2; variant++) begin
++          enable_send(ROUTE_PF_BAR, p, p, np, variant);
++          enable_send(ROUTE_VF_BAR, p, vf, np, variant);
++        end
 +        enable_send(ROUTE_PF_ID, p, p, np);
 +        enable_send(ROUTE_VF_ID, p, vf, np);
 +      end
@@ -248,6 +257,8 @@
 +    int second_pf;
 +    logic [2:0] values [PFS];
 +    logic [127:0] header;
++    logic [63:0] request_address;
++    kind_e kind;
 +    int dest;
 +    route_t model_route;
 +    first_pf = candidates[0].pf;
@@ -265,11 +276,16 @@
 +        enable_set(values);
 +        dest = enable_winner(candidates);
 +        for (int np = 0; np < 2; np++) begin
-+          if (by_id)
++          if (by_id) begin
 +            header = make_header(np ? KIND_CFG0 : KIND_MSG_ID, '0, target_id(target), pick_rid(), 1'b0, 1'b0);
-+          else
-+            header = make_header(np ? (chance(50) ? KIND_ATOMIC : KIND_MRD) : (chance(50) ? KIND_MSG_ADDR : KIND_MWR),
-+                                 address | (random64() & 64'hFFC), '0, pick_rid(), 1'b0, 1'b0);
++          end else begin
++            if (np)
++              kind = chance(50) ? KIND_ATOMIC : KIND_MRD;
++            else
++              kind = chance(50) ? KIND_MSG_ADDR : KIND_MWR;
++            request_address = address | (random64() & 64'hFFC);
++            header = make_header(kind, request_address, '0, pick_rid(), 1'b0, 1'b0);
++          end
 +          model_route = classify(model.regs, header);
 +          if ((model_route.ur ? DEST_UR : model_route.func) != dest)
 +            fail($sformatf("bench: overlap at %h with enables %b %b: model gives %s %0d, table %0d", address,
