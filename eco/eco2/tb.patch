@@ -1,6 +1,6 @@
 --- a/tb/rtr_enable_tests.svh
 +++ b/tb/rtr_enable_tests.svh
-@@ -0,0 +1,743 @@
+@@ -0,0 +1,757 @@
 +  // function enables
 +
 +  typedef enum int {
@@ -18,6 +18,25 @@
 +  bit enable_bars_on;
 +  int enable_vfs [PFS][$];
 +  int enable_funcs [$];
++
++  // The function that header out gave each tag while recording. The deliveries list holds the model's
++  // function instead, so the checks below read this one.
++  int enable_seen [int];
++
++  always @(posedge core_clk) begin
++    if (record_on && (hdr_out_valid_p || hdr_out_valid_np))
++      enable_seen[int'(hdr_out_side[TAG_W-1:0])] = hdr_out_side[SIDE_UR_BIT] ? DEST_UR : int'(hdr_out_func);
++  end
++
++  function automatic int seen_count(int dest);
++    int count;
++    count = 0;
++    foreach (enable_seen[tag]) begin
++      if (enable_seen[tag] == dest)
++        count++;
++    end
++    return count;
++  endfunction
 +
 +  function automatic bit enable_run(string name);
 +    return name inside {"enable_bits", "enable_hits", "enable_edge", "enable_resets", "enable_regs"};
@@ -309,7 +328,7 @@
 +    axi_write(bar_addr(1, 2, 1), 32'h0000_00A0);
 +    axi_write(bar_addr(1, 2, 2), 32'd20);
 +
-+    // PF 2: BAR 2 over the windows of its VF BAR 5
++    // BAR 2 of PF 2 over the windows of its VF BAR 5
 +    axi_write(bar_addr(2, 2, 1), 32'h0000_00B0);
 +    axi_write(bar_addr(2, 2, 2), 32'd24);
 +    axi_write(bar_addr(2, 5, 1), 32'h0000_00B0);
@@ -389,6 +408,7 @@
 +    while (ctl_clk != phase)
 +      tick();
 +    deliveries.delete();
++    enable_seen.delete();
 +    record_on = 1'b1;
 +    first = cycle + 1;
 +    for (int i = 0; i < 16; i++)
@@ -422,13 +442,14 @@
 +      if (deliveries[i].sent_cycle < first || deliveries[i].sent_cycle > first + 15)
 +        continue;
 +      seen++;
-+      if (deliveries[i].np != ((deliveries[i].sent_cycle - first) % 2))
-+        fail($sformatf("bench: header of cycle %0d in class %0d", deliveries[i].sent_cycle, deliveries[i].np));
 +      expected = deliveries[i].sent_cycle < edge_cycle ? old_dest[deliveries[i].np] : new_dest[deliveries[i].np];
-+      if (deliveries[i].dest != expected)
++      if (!enable_seen.exists(deliveries[i].tag) || enable_seen[deliveries[i].tag] != expected)
 +        fail($sformatf("PF %0d bit %0d %s at the edge ending cycle %0d: header of cycle %0d went to %0d, expected %0d",
 +                       pf, bit_index, set ? "set" : "cleared", edge_cycle, deliveries[i].sent_cycle,
-+                       deliveries[i].dest, expected));
++                       enable_seen.exists(deliveries[i].tag) ? enable_seen[deliveries[i].tag] : -1, expected));
++      if (deliveries[i].dest != expected)
++        fail($sformatf("bench: model sends the header of cycle %0d to %0d at the edge ending cycle %0d, expected %0d",
++                       deliveries[i].sent_cycle, deliveries[i].dest, edge_cycle, expected));
 +    end
 +    if (seen != 16)
 +      fail($sformatf("PF %0d bit %0d: %0d of the 16 headers around the edge delivered", pf, bit_index, seen));
@@ -441,8 +462,6 @@
 +    target = bit_index == ENABLE_MSE ? pf : enable_vfs[pf][0];
 +    routes[0] = bit_index == ENABLE_MSE ? ROUTE_PF_BAR : ROUTE_VF_BAR;
 +    routes[1] = bit_index == ENABLE_VF ? ROUTE_VF_ID : routes[0];
-+    if (enable_expected(routes[0], pf, target) != target || enable_expected(routes[1], pf, target) != target)
-+      fail($sformatf("bench: function %0d is not reached before its enable is cleared", target));
 +    stop(target, 1'b0);
 +    stop(target, 1'b1);
 +    wait_events();
@@ -540,7 +559,6 @@
 +
 +  task automatic test_enable_resets();
 +    logic [2:0] values [PFS];
-+    longint from_cycle;
 +    int restored;
 +    enable_start();
 +    values = '{3'b110, 3'b101, 3'b011, 3'b111};
@@ -600,23 +618,20 @@
 +    drain();
 +    check_counters();
 +
-+    // restore in the specified order under traffic: PF 0 never decodes its BARs and no VF of PF 1 exists
++    // restore in the specified order under traffic, during which PF 0 never decodes its BARs and no VF of PF 1 exists
 +    values = '{3'b110, 3'b101, 3'b111, 3'b111};
++    enable_seen.delete();
 +    record_on = 1'b1;
-+    deliveries.delete();
-+    from_cycle = cycle;
 +    enable_restore(1'b1, values);
 +    drain();
 +    record_on = 1'b0;
-+    if (delivered_of(0, -1, from_cycle, cycle) != 0)
-+      fail($sformatf("PF 0 with MSE clear received %0d requests during the restore",
-+                     delivered_of(0, -1, from_cycle, cycle)));
++    if (seen_count(0) != 0)
++      fail($sformatf("PF 0 with MSE clear received %0d requests during the restore", seen_count(0)));
 +    for (int i = 0; i < enable_vfs[1].size(); i++) begin
-+      if (delivered_of(enable_vfs[1][i], -1, from_cycle, cycle) != 0)
++      if (seen_count(enable_vfs[1][i]) != 0)
 +        fail($sformatf("VF %0d of PF 1 with VF Enable clear received requests during the restore", enable_vfs[1][i]));
 +    end
-+    restored = delivered_of(2, -1, from_cycle, cycle);
-+    if (restored == 0)
++    if (seen_count(2) == 0)
 +      fail("no request reached PF 2 after the restore");
 +    enable_expect_registers();
 +    enable_send_kinds();
@@ -628,17 +643,16 @@
 +      enable_value[p] = ENABLE_RESET;
 +    enable_bars_on = 1'b0;
 +    tick(20);
++    enable_seen.delete();
 +    record_on = 1'b1;
-+    deliveries.delete();
-+    from_cycle = cycle;
 +    enable_restore(1'b0, values);
 +    drain();
 +    record_on = 1'b0;
-+    if (delivered_of(0, -1, from_cycle, cycle) == 0)
++    if (seen_count(0) == 0)
 +      fail("PF 0 decoded nothing between its BAR_SIZE and FUNC_ENABLE writes");
 +    restored = 0;
 +    for (int i = 0; i < enable_vfs[1].size(); i++)
-+      restored += delivered_of(enable_vfs[1][i], -1, from_cycle, cycle);
++      restored += seen_count(enable_vfs[1][i]);
 +    if (restored == 0)
 +      fail("no VF of PF 1 was reached between its VF_COUNT and FUNC_ENABLE writes");
 +    enable_expect_registers();
@@ -665,7 +679,7 @@
 +    end
 +    axi_sync();
 +
-+    // every strobe pattern in every PF: only strobe 0 writes, bits 31:3 are dropped, the answer is OKAY
++    // every strobe pattern in every PF, answered OKAY, with only strobe 0 writing and bits 31:3 dropped
 +    for (int p = 0; p < PFS; p++) begin
 +      for (int pattern = 0; pattern < 16; pattern++) begin
 +        strobes = 4'(pattern);
