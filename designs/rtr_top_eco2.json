@@ -57,7 +57,9 @@
       "build/flow/rtr_top_eco2/src/tb/rtr_ref_pkg.sv",
       "build/flow/rtr_top_eco2/src/tb/rtr_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "build/flow/rtr_top_eco2/src/tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [
@@ -71,7 +73,7 @@
       "+test=bank_fill",
       "+test=slot_reuse",
       "+test=ordering",
-      "+test=ur_axi",
+      "+test=ur_axi_enable",
       "+test=stop_go"
     ]
   },

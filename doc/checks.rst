@@ -192,6 +192,8 @@ eco_dips_left              the top's ECO        no round of reroute allowed, so 
                                                 released top's dips are left
 eco_layout_open            the ECO's database   one M6 wire of a rerouted trunk taken out of
                            check                the ECO's DEF
+eco2_cells_shut_in         ECO 2's rounds       one round only, so that new cells that the held
+                                                wiring shuts in are left so
 =========================  ===================  ================================================
 
 Results

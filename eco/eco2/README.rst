@@ -37,9 +37,17 @@ Patch
 
 No cone is copied from the new synthesis and no start cell is removed. Each new cell starts at
 the middle of the pins that it joins, or at the register or loads that it serves, and the
-placer legalizes it into free sites with every other cell locked. The fill is taken out for
-that, and put back with its own names wherever no new cell stands; new fill (``ECO2_FILL_*``)
-takes the gaps that are left. The nets whose pins changed lose their wiring.
+placer legalizes it into free sites with every other cell locked, keeping a free site on
+either side of it for the padding rule. A band of 4 um along the tiles' edges that face the
+spine is closed to the new cells, because the wiring that leaves the tiles' pins fills M2
+there and the router could not reach or join new pins in it without violations. The fill is
+taken out for the placement, and put back with its own names wherever no new cell stands; new
+fill (``ECO2_FILL_*``) takes the gaps that are left.
+
+The new nets are then repaired, buffered and sized with every other cell and net untouchable,
+on placement parasitics, and the buffers join the new cells. A net that only gained pins keeps
+its wiring, and the router joins the new pins to it. A net that lost a pin (a cut D input, a
+VF count bit whose classify loads moved, the end of chain 36) loses its wiring.
 
 Route
 -----

@@ -4,7 +4,7 @@
 ECO2_TOP = $(FLOW_BUILD)/rtr_top_eco2
 ECO2_WORK = $(ECO2_TOP)/orfs
 ECO2_RESULTS = $(ECO2_TOP)/$(ORFS_RESULTS)/rtr_top/base
-ECO2_PATCHES = eco/eco2/rtl.patch
+ECO2_PATCHES = eco/eco2/rtl.patch eco/eco2/tb.patch
 ECO2_SOURCE = $(ECO2_TOP)/src
 ECO2_RTL_SOURCES = $(patsubst %,$(ECO2_SOURCE)/%,$(RTL_SOURCES))
 
@@ -64,6 +64,7 @@ $(ECO2_OUTPUTS) &: $(call stamp,$(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_f
 	    ECO_VERILOG=$(abspath $(ECO2_TOP))/patched.v ECO_AVOID=$(abspath $(ECO2_TOP))/closed_sites.txt); \
 	  if ECO_PATCHED_DEF=$(abspath $(ECO2_TOP))/patched.def ECO_START_SDC=$(abspath $(ECO_RESULTS))/6_1_fill.sdc \
 	      ECO_NETS=$(abspath $(ECO2_TOP))/routed.nets ECO_DRC=$(abspath $(ECO2_TOP))/route.drc \
+	      ECO_CELLS=$(abspath $(ECO2_TOP))/cells.tsv \
 	      ECO_ROUTED_DEF=$(abspath $(ECO2_TOP))/routed.def ROUTER_ECO_TCL=$(abspath $(ROUTER_ECO)) \
 	      $(call orfs_script,rtr_top,eco/eco2/route.tcl,route_$$round,$(ECO2_WORK)) > $(ECO2_TOP)/route_$$round.log 2>&1; then \
 	    grep '^ECO:' $(ECO2_TOP)/route_$$round.log; \

@@ -20,6 +20,7 @@ set pfs 4
 set changed [dict create]
 set cut [dict create]
 set added {}
+set new_nets {}
 set kinds [dict create]
 
 # names as the database holds them, with escaped brackets
@@ -106,6 +107,8 @@ proc gate {master name inputs {output Y}} {
     return $inst
   }
   set out [odb::dbNet_create $block [escaped ${name}_y]]
+  global new_nets
+  lappend new_nets $out
   [$inst findITerm $output] connect $out
   touch $out
   return $out
@@ -233,12 +236,14 @@ for {set p 0} {$p < $pfs} {incr p} {
   set icg [gate $cell_icg $icg_name [list CLK $leaf ENA $ena SE $gate_scan_enable] ""]
   set gclk [odb::dbNet_create $block [escaped "eco2_enable_clock$p"]]
   [$icg findITerm GCLK] connect $gclk
+  lappend new_nets $gclk
   touch $gclk
   for {set bit 0} {$bit < 3} {incr bit} {
     set flop_name "u_regs.g_pf\[$p\].u_enable.value\[$bit\]\$_DFF_P_"
     set flop [gate $cell_flop $flop_name [list CLK $gclk D [lindex $field_d $bit] SE $scan_enable] ""]
     set qn [odb::dbNet_create $block [escaped "eco2_enable_n$p.$bit"]]
     [$flop findITerm QN] connect $qn
+    lappend new_nets $qn
     touch $qn
     lappend new_flops $flop
     dict set enable_low $p,$bit $qn
@@ -498,16 +503,53 @@ foreach inst [$block getInsts] {
     lappend closed [odb::dbBlockage_create $block [$box xMin] [expr {[$box yMin] - $band}] [$box xMax] [$box yMin]]
   }
 }
-detailed_placement -max_displacement {40 20}
+# The padding rule wants a free site beside every cell of five or more signal pins, so each new
+# cell keeps one on either side.
+proc legalize {} {
+  global added
+  set_placement_padding -instances [get_cells [lmap inst $added {$inst getName}]] -left 1 -right 1
+  detailed_placement -max_displacement {40 20}
+}
+legalize
+
+# Repair of the new nets alone: every other cell and net is untouchable, and the buffers and
+# sizes that the repair gives join the new cells.
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+set new_names [lmap inst $added {$inst getName}]
+set_dont_touch [get_cells *]
+set_dont_touch [get_nets *]
+unset_dont_touch [get_cells $new_names]
+unset_dont_touch [get_nets [lmap net $new_nets {$net getName}]]
+repair_design
+repair_timing -setup -skip_pin_swap
+unset_dont_touch [get_cells *]
+unset_dont_touch [get_nets *]
+set repairs 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend added $inst
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+        touch [$iterm getNet]
+      }
+    }
+    regexp {^([A-Z]+[0-9]*)} [[$inst getMaster] getName] -> kind
+    dict incr kinds $kind
+    incr repairs
+  }
+}
+puts "ECO: $repairs buffers from the repair of the new nets"
+legalize
+
 foreach blockage $closed {
   odb::dbBlockage_destroy $blockage
 }
 check_placement
-
-set moves {}
-foreach inst $added {
-  lappend moves [$inst getName]
-}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -546,6 +588,7 @@ foreach entry $fill {
 filler_placement -prefix ECO2_FILL_ $::env(FILL_CELLS)
 global_connect
 puts "ECO: $restored fill cells put back, [llength $removed] taken out under new cells"
+puts "ECO: [llength $added] cells in all: [lsort -stride 2 -index 0 $kinds]"
 
 # nets that lost a pin lose their wiring
 set rewired 0

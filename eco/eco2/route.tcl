@@ -62,15 +62,20 @@ route_unheld -output_drc $::env(ECO_DRC) -bottom_routing_layer $::env(MIN_ROUTIN
   -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
 write_def $::env(ECO_ROUTED_DEF)
 
-# Held wiring that the router meets is reported against it as well. Only violations of the
-# routed nets count here; the layout as a whole is checked once it is read back.
+# Held wiring that the router meets is reported against it as well. Violations of the routed
+# nets and of the new cells count here; the layout as a whole is checked once it is read back.
 set report [open $::env(ECO_DRC)]
 set own 0
-set routed_names [lmap net $routed {$net getName}]
+set names [lmap net $routed {$net getName}]
+set cells [open $::env(ECO_CELLS)]
+foreach line [split [string trim [read $cells]] "\n"] {
+  lappend names "inst:[lindex [split $line "\t"] 0]"
+}
+close $cells
 foreach line [split [read $report] "\n"] {
   if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-    foreach source [regexp -all -inline {net:\S+} $sources] {
-      if {[string range $source 4 end] in $routed_names} {
+    foreach source [regexp -all -inline {(?:net|inst):\S+} $sources] {
+      if {[string range $source 4 end] in $names || $source in $names} {
         incr own
         break
       }
@@ -78,7 +83,7 @@ foreach line [split [read $report] "\n"] {
   }
 }
 close $report
-puts "ECO: $own routing violations of the routed nets"
+puts "ECO: $own routing violations of the routed nets and new cells"
 if {$own > 0} {
-  error "$own routing violations of the routed nets, see $::env(ECO_DRC)"
+  error "$own routing violations of the routed nets and new cells, see $::env(ECO_DRC)"
 }

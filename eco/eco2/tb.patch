@@ -1,6 +1,7 @@
+diff -uN a/tb/rtr_enable_tests.svh b/tb/rtr_enable_tests.svh
 --- a/tb/rtr_enable_tests.svh
 +++ b/tb/rtr_enable_tests.svh
-@@ -0,0 +1,757 @@
+@@ -0,0 +1,766 @@
 +  // function enables
 +
 +  typedef enum int {
@@ -39,7 +40,7 @@
 +  endfunction
 +
 +  function automatic bit enable_run(string name);
-+    return name inside {"enable_bits", "enable_hits", "enable_edge", "enable_resets", "enable_regs"};
++    return name inside {"ur_axi_enable", "enable_bits", "enable_hits", "enable_edge", "enable_resets", "enable_regs"};
 +  endfunction
 +
 +  function automatic int standard_vf_offset(int pf);
@@ -747,17 +748,27 @@
 +  initial begin
 +    wait (running);
 +    if (enable_run(test_name)) begin
-+      watchdog_cycles = test_name == "enable_regs" ? 3000 : 6000;
 +      case (test_name)
 +        "enable_bits": test_enable_bits();
 +        "enable_hits": test_enable_hits();
 +        "enable_edge": test_enable_edge();
 +        "enable_resets": test_enable_resets();
-+        default: test_enable_regs();
++        "enable_regs": test_enable_regs();
++        // The sign-off bench takes twelve runs, so there the register file's run of release 1.1
++        // and the five enable runs go in turn in one, each from its own reset.
++        default: begin
++          test_ur_axi();
++          test_enable_bits();
++          test_enable_hits();
++          test_enable_edge();
++          test_enable_resets();
++          test_enable_regs();
++        end
 +      endcase
 +      finish_run();
 +    end
 +  end
+diff -uN a/tb/rtr_ref_pkg.sv b/tb/rtr_ref_pkg.sv
 --- a/tb/rtr_ref_pkg.sv
 +++ b/tb/rtr_ref_pkg.sv
 @@ -28,6 +28,7 @@
@@ -914,31 +925,45 @@
        return -1;
      if (int'(regs.vf_offset[pf]) + int'(index) >= FUNCS)
        return -1;
+diff -uN a/tb/rtr_tb.sv b/tb/rtr_tb.sv
 --- a/tb/rtr_tb.sv
 +++ b/tb/rtr_tb.sv
-@@ -1292,2 +1292,4 @@
+@@ -1290,6 +1290,8 @@
+     tick(GO_DELAY);
+   endtask
  
 +  `include "rtr_enable_tests.svh"
 +
    // runs
-@@ -2027,3 +2029,3 @@
+ 
+   task automatic test_workload();
+@@ -2025,7 +2027,7 @@
+     axi_write(ADDR_INIT_CREDITS, 32'hFFFF_FFFF, 4'b1010);
+     axi_write(ADDR_BUS_BASE, 32'hFFFF_FF5A, 4'b1110);
      axi_write(ADDR_BUS_BASE, 32'hFFFF_FF5A, 4'b0001);
 -    unmapped = '{12'h008, 12'h03C, 12'h058, 12'h084, 12'h0BC, 12'h0E0, 12'h10C, 12'h15C, 12'h168, 12'h17C,
 +    unmapped = '{12'h008, 12'h03C, 12'h058, 12'h084, 12'h0BC, 12'h0E0, 12'h10C, 12'h15C, 12'h16C, 12'h17C,
                   12'h300, 12'h7FC, 12'hFFC};
-@@ -2343,3 +2345,4 @@
+     foreach (unmapped[i]) begin
+       axi_expect(unmapped[i], 32'h0, RESP_SLVERR);
+@@ -2341,7 +2343,8 @@
+     $display("test %s", test_name);
+     @(posedge core_clk);
      running = 1'b1;
 -    if (!(test_name inside {"workload", "latency", "backlog", "np_hold", "one_tile", "resets", "caps",
 +    if (!enable_run(test_name) &&
 +        !(test_name inside {"workload", "latency", "backlog", "np_hold", "one_tile", "resets", "caps",
                              "bank_fill", "slot_reuse", "ordering", "ur_axi", "stop_go"})) begin
+       fail($sformatf("unknown test %s", test_name));
+       finish_bench();
+diff -uN a/tb/sim.mk b/tb/sim.mk
 --- a/tb/sim.mk
 +++ b/tb/sim.mk
 @@ -2,11 +2,13 @@
  BENCH_PERIOD_NS := 1.176
  
  rtr_tb_RUNS := workload latency backlog np_hold one_tile resets caps bank_fill slot_reuse ordering ur_axi stop_go
-+rtr_tb_RUNS += enable_bits enable_hits enable_edge enable_resets enable_regs
++rtr_tb_RUNS += enable_bits enable_hits enable_edge enable_resets enable_regs ur_axi_enable
  rtr_tile_tb_RUNS := b2b stream bank_fill slot_reuse stop_go np_pass credits reset
  
  # package first, then the RTL, the macro and cell models, and the bench
