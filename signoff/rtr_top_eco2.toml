@@ -109,8 +109,8 @@ load_ff = 4
 start = "build/flow/rtr_top_eco1/final.def"
 keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["M8", "M9", "V7", "V8"]
-except = [
-  "FILLER_*",  # fill taken out where the new cells stand
-  "u_regs.g_pf*.u_enable.*",  # FUNC_ENABLE's flops and clock gates, new sinks and gates of the ctl_clk tree
-]
-reason = "the patch's cells take the place of fill, and FUNC_ENABLE's flops and clock gates join the ctl_clk tree"
+# The fill that the new cells take the place of is not counted as a placement change (an
+# exception for it matched nothing in a trial run, eco2-try1), so only the new sinks and gates
+# of the ctl_clk tree are listed.
+except = ["u_regs.g_pf*.u_enable.*"]
+reason = "FUNC_ENABLE's twelve flops and four clock gates join the ctl_clk tree as new sinks and gates"

@@ -45,8 +45,8 @@ endef
 # The patch places the new cells with the changed nets' wiring taken out, and a scratch session
 # routes the new and changed nets with every other net held; their wiring goes into the patched
 # DEF. Where held wiring shuts a new cell's pin in, or the router leaves a violation beside a new
-# cell, that cell's site is closed and the round repeats, at most eight times.
-ECO2_ROUNDS = 8
+# cell, that cell's site is closed and the round repeats, at most twelve times.
+ECO2_ROUNDS = 12
 ECO2_OUTPUTS = $(ECO2_TOP)/spliced.def $(ECO2_TOP)/patched.v $(ECO2_TOP)/routed.nets $(ECO2_TOP)/cells.tsv \
   $(ECO2_TOP)/removed_fill.txt $(ECO2_TOP)/closed_sites.txt
 
@@ -104,7 +104,7 @@ $(ECO2_RESULTS)/6_final.gds : $(call stamp,$(ECO2_RESULTS)/6_1_fill.odb $(TILE)/
 # ECO 1's final DEF is the start that the ECO's sign-off holds it to.
 final-top-eco2: $(ECO2_TOP)/final.def $(ECO2_TOP)/final.gds $(ECO2_TOP)/final.v $(ECO2_TOP)/final.slow.spef \
     $(ECO2_TOP)/final.fast.spef $(ECO2_TOP)/final.timing.rpt $(ECO2_TOP)/final.scan_chains.txt \
-    $(ECO2_TOP)/final.rules.report $(ECO2_TOP)/synth/rtr_top.v $(ECO_TOP)/final.def
+    $(ECO2_TOP)/final.rules.report $(ECO2_TOP)/new_paths.rpt $(ECO2_TOP)/synth/rtr_top.v $(ECO_TOP)/final.def
 
 $(ECO2_TOP)/final.def $(ECO2_TOP)/final.gds $(ECO2_TOP)/final.v $(ECO2_TOP)/final.slow.spef $(ECO2_TOP)/final.fast.spef &: \
     $(call stamp,$(ECO2_RESULTS)/6_final.gds)
@@ -117,6 +117,12 @@ $(ECO2_TOP)/final.def $(ECO2_TOP)/final.gds $(ECO2_TOP)/final.v $(ECO2_TOP)/fina
 $(ECO2_TOP)/final.timing.rpt : $(call stamp,$(ECO2_TOP)/final.slow.spef $(ECO2_TOP)/final.fast.spef flow/common/export.tcl)
 	STAGE=6_final WRITE_LAYOUT=0 REPORT_TIMING=1 PARASITICS=$(abspath $(ECO2_TOP))/final EXPORT=$(abspath $(ECO2_TOP))/final \
 	  $(call orfs_script,rtr_top,flow/common/export.tcl,export_final,$(ECO2_WORK))
+
+# the timing of the paths from FUNC_ENABLE's flops, into core_clk for the clock pin skew budget
+$(ECO2_TOP)/new_paths.rpt : $(call stamp,$(ECO2_TOP)/final.slow.spef eco/eco2/new_paths.tcl)
+	SPEF=$(abspath $(ECO2_TOP))/final.slow.spef REPORT=$(abspath $@).partial \
+	  $(call orfs_script,rtr_top,eco/eco2/new_paths.tcl,new_paths,$(ECO2_WORK))
+	mv $@.partial $@
 
 $(ECO2_TOP)/final.rules.report : $(call stamp,$(ECO2_RESULTS)/6_final.gds flow/common/route_rules.tcl \
     flow/common/padding_rule.tcl)

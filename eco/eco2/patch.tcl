@@ -526,7 +526,9 @@ set_dont_touch [get_nets *]
 unset_dont_touch [get_cells $new_names]
 unset_dont_touch [get_nets [lmap net $new_nets {$net getName}]]
 repair_design
-repair_timing -setup -skip_pin_swap
+# The margin also speeds the new gates on ctl_clk to core_clk paths that still pass, since their
+# setup slack is the lag that the SoC may put between the clock pins.
+repair_timing -setup -setup_margin 80 -skip_pin_swap
 unset_dont_touch [get_cells *]
 unset_dont_touch [get_nets *]
 set repairs 0
