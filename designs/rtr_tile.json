@@ -43,6 +43,7 @@
       "+test=slot_reuse",
       "+test=stop_go",
       "+test=np_pass",
+      "+test=rid_hash",
       "+test=credits",
       "+test=reset"
     ]

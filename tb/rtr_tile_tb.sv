@@ -773,6 +773,114 @@ module rtr_tile_tb;
     wait_empty();
   endtask
 
+  // Each bit of the requester hash, held at 0 and then at 1 in the first posted requester. Every function
+  // keeps its posted headers stopped and holds non-posted IDO headers that may pass them ahead of one that
+  // may not. In the second round each function's headers arrive back to back, so that the tail field
+  // comes from the enqueue bypass instead of the tail table.
+  task automatic test_rid_hash();
+    start();
+    for (int round = 0; round < 2; round++) begin
+      for (int value = 0; value < 2; value++)
+        hash_cases(1'(value), round == 1);
+    end
+  endtask
+
+  task automatic hash_cases(bit value, bit together);
+    logic [15:0] p_rid [FUNCS_PER_TILE][2];
+    logic [15:0] np_rid [FUNCS_PER_TILE][2];
+    int p_count [FUNCS_PER_TILE];
+    int np_count [FUNCS_PER_TILE];
+    int hash_bit [FUNCS_PER_TILE];
+    int funcs [$];
+    int func;
+    int wrong;
+    func = 0;
+    for (int k = 0; k < RID_HASH_W; k++) begin
+      logic [15:0] rid;
+      logic [15:0] flip;
+      rid = 16'(random.next());
+      rid[k] = value ^ (k < 3 ? rid[k + 13] : 1'b0);
+      flip = 16'(1) << k;
+
+      // one posted requester, then two headers of it
+      for (int depth = 1; depth <= 2; depth++) begin
+        p_rid[func] = '{rid, rid};
+        p_count[func] = depth;
+        np_rid[func] = '{rid ^ flip, rid};
+        np_count[func] = 2;
+        hash_bit[func] = k;
+        funcs.push_back(func++);
+      end
+
+      // two posted requesters whose hashes differ only in bit k
+      p_rid[func] = '{rid, rid ^ flip};
+      p_count[func] = 2;
+      np_rid[func] = '{rid ^ (16'(1) << (k + 5) % RID_HASH_W), 16'h0};
+      np_count[func] = 1;
+      hash_bit[func] = k;
+      funcs.push_back(func++);
+
+      // the upper requester bits fold into hash bits 0 to 2
+      if (k < 3) begin
+        p_rid[func] = '{rid, rid};
+        p_count[func] = 1;
+        np_rid[func] = '{rid ^ (16'(1) << (k + 13)), rid ^ flip ^ (16'(1) << (k + 13))};
+        np_count[func] = 2;
+        hash_bit[func] = k;
+        funcs.push_back(func++);
+      end
+    end
+
+    foreach (funcs[i]) begin
+      stop(funcs[i], 1'b0);
+      stop(funcs[i], 1'b1);
+    end
+    wait_events();
+    tick(2);
+    if (together) begin
+      foreach (funcs[i]) begin
+        for (int n = 0; n < p_count[funcs[i]]; n++)
+          send(funcs[i], 1'b0, p_rid[funcs[i]][n]);
+        for (int n = 0; n < np_count[funcs[i]]; n++)
+          send(funcs[i], 1'b1, np_rid[funcs[i]][n], 1'b1);
+      end
+    end else begin
+      for (int n = 0; n < 2; n++) begin
+        foreach (funcs[i])
+          if (p_count[funcs[i]] > n)
+            send(funcs[i], 1'b0, p_rid[funcs[i]][n]);
+      end
+      for (int n = 0; n < 2; n++) begin
+        foreach (funcs[i])
+          if (np_count[funcs[i]] > n)
+            send(funcs[i], 1'b1, np_rid[funcs[i]][n], 1'b1);
+      end
+    end
+    wait_sent();
+    tick(4);
+
+    // only the last non-posted header of each function may not pass
+    foreach (funcs[i])
+      go(funcs[i], 1'b1);
+    wait_events();
+    tick(40);
+    wrong = 0;
+    foreach (funcs[i]) begin
+      if (queued(funcs[i], 1'b1) != 1 || queued(funcs[i], 1'b0) != p_count[funcs[i]]) begin
+        if (wrong == 0)
+          fail($sformatf("hash bit %0d at %0d, function %0d: %0d posted and %0d non-posted left, expected %0d and 1",
+                         hash_bit[funcs[i]], value, funcs[i], queued(funcs[i], 1'b0), queued(funcs[i], 1'b1),
+                         p_count[funcs[i]]));
+        wrong++;
+      end
+    end
+    if (wrong != 0)
+      fail($sformatf("%0d of %0d functions hold other headers than expected", wrong, funcs.size()));
+    foreach (funcs[i])
+      go(funcs[i], 1'b0);
+    wait_empty();
+  endtask
+
   // merge credits withheld, trickled and returned one a cycle
   task automatic test_credits();
     int funcs [$];
@@ -1023,8 +1131,8 @@ module rtr_tile_tb;
     $display("test %s", test_name);
     @(posedge core_clk);
     running = 1'b1;
-    if (!(test_name inside {"b2b", "stream", "bank_fill", "slot_reuse", "stop_go", "np_pass", "credits",
-                            "reset"})) begin
+    if (!(test_name inside {"b2b", "stream", "bank_fill", "slot_reuse", "stop_go", "np_pass", "rid_hash",
+                            "credits", "reset"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_bench();
     end
@@ -1075,6 +1183,14 @@ module rtr_tile_tb;
     wait (running);
     if (test_name == "np_pass") begin
       test_np_pass();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (running);
+    if (test_name == "rid_hash") begin
+      test_rid_hash();
       finish_bench();
     end
   end

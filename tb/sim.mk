@@ -2,7 +2,7 @@ BENCH_BUILD := $(BUILD)/bench
 BENCH_PERIOD_NS := 1.176
 
 rtr_tb_RUNS := workload latency backlog np_hold one_tile resets caps bank_fill slot_reuse ordering ur_axi stop_go
-rtr_tile_tb_RUNS := b2b stream bank_fill slot_reuse stop_go np_pass credits reset
+rtr_tile_tb_RUNS := b2b stream bank_fill slot_reuse stop_go np_pass rid_hash credits reset
 
 # package first, then the RTL, the macro and cell models, and the bench
 BENCH_RTL := rtl/rtr_pkg.sv $(filter-out rtl/rtr_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard sim/*.sv))
