@@ -842,6 +842,8 @@ package rtr_ref_pkg;
       else
         in_tile[tile_of(entry.dest)][c]++;
       received[c]++;
+      if (entry.dest == DEST_UR)
+        unsupported[c]++;
       update_counters();
       return tag;
     endfunction
@@ -919,8 +921,6 @@ package rtr_ref_pkg;
       else
         in_tile[tile_of(entry.dest)][c]--;
       delivered[c]++;
-      if (dest == DEST_UR)
-        unsupported[c]++;
       update_counters();
       last = entry;
       last_dest = dest;
