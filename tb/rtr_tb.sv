@@ -141,7 +141,7 @@ module rtr_tb;
       "bank_fill": return 3000;
       "caps", "slot_reuse": return 4000;
       "workload", "resets": return 5000;
-      "backlog": return 7000;
+      "backlog": return 15000;
       "ur_axi": return 11000;
       "one_tile": return 13000;
       "ordering", "stop_go": return 18000;
@@ -1189,6 +1189,99 @@ module rtr_tb;
     drain();
   endtask
 
+  // Pairs of neighbouring functions of the class in every tile, each pair below the one before, with
+  // even lower functions for the posted class and odd ones for the non-posted class. One queue of a
+  // pair is stopped with a header, and its go event follows a header into the other by one cycle, so
+  // that both are first eligible in the same pick. The lower must leave first, and every pick of a
+  // lower queue wraps past the previous pair. Non-posted pairs from function 7 on span two groups of
+  // the picker at every eighth function. The stopped queue alternates between the two, so that a
+  // pair that meets the pick a cycle apart leaves in the wrong order.
+  task automatic pick_pairs_falling(bit np);
+    int order [TILES][$];
+    int expected [$];
+    int wrong;
+    record_on = 1'b1;
+    deliveries.delete();
+    for (int k = FUNCS_PER_TILE - 2 - int'(np); k >= 0; k -= 2) begin
+      for (int t = 0; t < TILES; t++) begin
+        if (model.stopped[func_of(t, pair_free(k))][np])
+          go(func_of(t, pair_free(k)), np);
+      end
+    end
+    wait_events();
+    for (int k = FUNCS_PER_TILE - 2 - int'(np); k >= 0; k -= 2) begin
+      for (int t = 0; t < TILES; t++) begin
+        stop(func_of(t, pair_stopped(k)), np);
+        send(func_of(t, pair_stopped(k)), np);
+      end
+    end
+    wait_sent();
+    wait_events();
+
+    // header out carries one header a cycle for all the tiles, so each pair waits until the earlier
+    // ones have nearly left and every tile has merge credits for both of its picks
+    for (int k = FUNCS_PER_TILE - 2 - int'(np); k >= 0; k -= 2) begin
+      for (int waited = 0; model.pending() > TILES * (k / 2 + 1) + 4; waited++) begin
+        tick();
+        if (waited > 200) begin
+          fail($sformatf("falling pairs: %0d headers not delivered", model.pending() - TILES * (k / 2 + 1)));
+          dump_pending();
+          return;
+        end
+      end
+      for (int t = 0; t <= TILES; t++) begin
+        if (t < TILES)
+          send(func_of(t, pair_free(k)), np);
+        if (t > 0) begin
+          direct_event_valid = 1'b1;
+          direct_event = flow(func_of(t - 1, pair_stopped(k)), np, 1'b0);
+        end
+        tick();
+        if (inject.size() != 0) begin
+          fail($sformatf("falling pairs: no class %0d credit for function %0d", np,
+                         func_of(t, pair_free(k))));
+          return;
+        end
+      end
+      expected.push_back(k);
+      expected.push_back(k + 1);
+    end
+    for (int waited = 0; model.pending() != 0; waited++) begin
+      tick();
+      if (waited > 400) begin
+        fail($sformatf("falling pairs: %0d headers not delivered", model.pending()));
+        dump_pending();
+        return;
+      end
+    end
+
+    foreach (deliveries[i]) begin
+      if (deliveries[i].np == np)
+        order[model.tile_of(deliveries[i].dest)].push_back(deliveries[i].dest % FUNCS_PER_TILE);
+    end
+    for (int t = 0; t < TILES; t++) begin
+      wrong = -1;
+      foreach (expected[i]) begin
+        if (wrong < 0 && (i >= order[t].size() || order[t][i] != expected[i]))
+          wrong = i;
+      end
+      if (wrong >= 0 || order[t].size() != expected.size())
+        fail($sformatf("tile %0d class %0d: falling pairs, header %0d from function %0d, expected %0d", t, np,
+                       wrong, wrong >= 0 && wrong < order[t].size() ? func_of(t, order[t][wrong]) : -1,
+                       func_of(t, expected[wrong < 0 ? 0 : wrong])));
+    end
+    record_on = 1'b0;
+  endtask
+
+  // the stopped and the free queue of the pair of functions k and k + 1
+  function automatic int pair_stopped(int k);
+    return (k / 2) % 2 == 0 ? k + 1 : k;
+  endfunction
+
+  function automatic int pair_free(int k);
+    return (k / 2) % 2 == 0 ? k : k + 1;
+  endfunction
+
   // Every queue of the class in every tile holds one header, and some hold two. The class is held
   // at header out while the headers arrive, so that each tile picks the first header of each of
   // functions 0 to 5, spends its merge credits and stalls. From then on each tile must serve its
@@ -1421,6 +1514,51 @@ module rtr_tb;
     drain();
   endtask
 
+  // Stopped functions in every tile hold headers of both classes, and Unsupported Requests wait in
+  // their queues while header out is not ready. The counters are read with nothing moving, and
+  // again once every header has left.
+  task automatic read_backlog();
+    int funcs [$];
+    int backlog [2];
+    spread(2, funcs);
+    foreach (funcs[i]) begin
+      stop(funcs[i], 1'b0);
+      stop(funcs[i], 1'b1);
+    end
+    wait_events();
+    foreach (funcs[i]) begin
+      for (int k = 0; k < 3; k++) begin
+        send(funcs[i], 1'b0, 16'h0100 + 16'(k));
+        send(funcs[i], 1'b1, 16'h0100 + 16'(k));
+      end
+    end
+    wait_sent();
+    tick(20);
+    ready_mode[0] = 1;
+    ready_mode[1] = 1;
+    for (int k = 0; k < 5; k++) begin
+      send_raw(ur_header(1'b0, pick_rid()));
+      send_raw(ur_header(1'b1, pick_rid()));
+    end
+    wait_sent();
+    tick(30);
+
+    for (int c = 0; c < 2; c++) begin
+      backlog[c] = int'(model.received[c] - model.delivered[c]);
+      if (backlog[c] != 3 * funcs.size() + 5)
+        fail($sformatf("class %0d: %0d headers held in the backlog, expected %0d", c, backlog[c],
+                       3 * funcs.size() + 5));
+    end
+    check_counters();
+
+    foreach (funcs[i]) begin
+      go(funcs[i], 1'b0);
+      go(funcs[i], 1'b1);
+    end
+    drain();
+    check_counters();
+  endtask
+
   task automatic test_backlog();
     int others [$];
     int func;
@@ -1443,6 +1581,12 @@ module rtr_tb;
     pick_from_below(1'b0);
     pick_from_below(1'b1);
     check_counters();
+
+    // pairs falling through the pick numbers, each class in every tile
+    pick_pairs_falling(1'b0);
+    pick_pairs_falling(1'b1);
+
+    read_backlog();
   endtask
 
   task automatic test_np_hold();
