@@ -928,7 +928,7 @@ diff -uN a/tb/rtr_ref_pkg.sv b/tb/rtr_ref_pkg.sv
 diff -uN a/tb/rtr_tb.sv b/tb/rtr_tb.sv
 --- a/tb/rtr_tb.sv
 +++ b/tb/rtr_tb.sv
-@@ -1290,6 +1290,8 @@
+@@ -1383,6 +1383,8 @@
      tick(GO_DELAY);
    endtask
  
@@ -937,7 +937,7 @@ diff -uN a/tb/rtr_tb.sv b/tb/rtr_tb.sv
    // runs
  
    task automatic test_workload();
-@@ -2025,7 +2027,7 @@
+@@ -2169,7 +2171,7 @@
      axi_write(ADDR_INIT_CREDITS, 32'hFFFF_FFFF, 4'b1010);
      axi_write(ADDR_BUS_BASE, 32'hFFFF_FF5A, 4'b1110);
      axi_write(ADDR_BUS_BASE, 32'hFFFF_FF5A, 4'b0001);
@@ -946,7 +946,7 @@ diff -uN a/tb/rtr_tb.sv b/tb/rtr_tb.sv
                   12'h300, 12'h7FC, 12'hFFC};
      foreach (unmapped[i]) begin
        axi_expect(unmapped[i], 32'h0, RESP_SLVERR);
-@@ -2341,7 +2343,8 @@
+@@ -2485,7 +2487,8 @@
      $display("test %s", test_name);
      @(posedge core_clk);
      running = 1'b1;
@@ -956,43 +956,3 @@ diff -uN a/tb/rtr_tb.sv b/tb/rtr_tb.sv
                              "bank_fill", "slot_reuse", "ordering", "ur_axi", "stop_go"})) begin
        fail($sformatf("unknown test %s", test_name));
        finish_bench();
-diff -uN a/tb/sim.mk b/tb/sim.mk
---- a/tb/sim.mk
-+++ b/tb/sim.mk
-@@ -2,11 +2,13 @@
- BENCH_PERIOD_NS := 1.176
- 
- rtr_tb_RUNS := workload latency backlog np_hold one_tile resets caps bank_fill slot_reuse ordering ur_axi stop_go
-+rtr_tb_RUNS += enable_bits enable_hits enable_edge enable_resets enable_regs ur_axi_enable
- rtr_tile_tb_RUNS := b2b stream bank_fill slot_reuse stop_go np_pass credits reset
- 
- # package first, then the RTL, the macro and cell models, and the bench
- BENCH_RTL := rtl/rtr_pkg.sv $(filter-out rtl/rtr_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard sim/*.sv))
- rtr_tb_SOURCES := $(BENCH_RTL) tb/rtr_ref_pkg.sv tb/rtr_tb.sv
-+rtr_tb_INCLUDES := tb/rtr_enable_tests.svh
- rtr_tile_tb_SOURCES := $(BENCH_RTL) tb/rtr_ref_pkg.sv tb/rtr_tile_tb.sv
- 
- # a run passes when its last line, Verilator's own summary aside, is BENCH PASS
-@@ -19,7 +21,7 @@
- sim-verilator: $(foreach bench,rtr_tb rtr_tile_tb,$($(bench)_RUNS:%=$(BENCH_BUILD)/verilator/$(bench)/%.log))
- 
- define bench_rules
--$(BENCH_BUILD)/sim/$(1)/%.f: $$(call stamp,$$($(1)_SOURCES))
-+$(BENCH_BUILD)/sim/$(1)/%.f: $$(call stamp,$$($(1)_SOURCES) $$($(1)_INCLUDES))
- 	mkdir -p $$(@D)
- 	printf '%s\n' $$(abspath $$($(1)_SOURCES)) +test=$$* +period_ns=$(BENCH_PERIOD_NS) > $$@
- 
-@@ -29,10 +31,12 @@
- 	@$$(call bench_verdict,$$@.out)
- 	mv $$@.out $$@
- 
--$(BENCH_BUILD)/verilator/$(1)/$(1): $$(call stamp,$$($(1)_SOURCES))
-+# Verilator finds an included file on its include path only, not beside the file that includes it.
-+$(BENCH_BUILD)/verilator/$(1)/$(1): $$(call stamp,$$($(1)_SOURCES) $$($(1)_INCLUDES))
- 	rm -rf $$(@D)
- 	mkdir -p $$(@D)
- 	verilator --binary --timing -Wno-fatal -j $(NUM_CORES) --top-module $(1) --Mdir $$(@D) -o $(1) \
-+	  $$(addprefix -I,$$(sort $$(dir $$($(1)_SOURCES)))) \
- 	  $$($(1)_SOURCES) > $$(@D)/build.log 2>&1 || { tail -n 20 $$(@D)/build.log; exit 1; }
- 
- $(BENCH_BUILD)/verilator/$(1)/%.log: $(BENCH_BUILD)/verilator/$(1)/$(1)
