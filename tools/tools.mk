@@ -91,3 +91,7 @@ comma := ,
 define simulate_check
 $(SIM) sim -f $(2) --top $(1) --seed 1 --threads $(4) > $(3) 2>&1
 endef
+
+# the router's message for a pin that it cannot reach, as a regular expression whose group is
+# the instance (ECO 2's rounds close the sites of such new cells)
+ROUTER_NO_ACCESS = No access point for ([^/ ]+)/[^ ]+ \(
