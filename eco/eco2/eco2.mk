@@ -76,7 +76,8 @@ $(ECO2_OUTPUTS) &: $(call stamp,$(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_f
 	  fi; \
 	  grep '^ECO:' $(ECO2_TOP)/route_$$round.log; \
 	  python3 eco/eco2/shut_sites.py $(ECO2_TOP)/route_$$round.log $(ECO2_TOP)/cells.tsv $(ECO2_TOP)/route.drc \
-	    $(ECO2_TOP)/routed.nets $(ECO2_TOP)/closed_sites.txt || { tail -20 $(ECO2_TOP)/route_$$round.log; exit 1; }; \
+	    $(ECO2_TOP)/routed.nets $(ECO2_TOP)/closed_sites.txt --no-access '$(ROUTER_NO_ACCESS)' \
+	    || { tail -20 $(ECO2_TOP)/route_$$round.log; exit 1; }; \
 	done; \
 	echo "new cells are still shut in after $(ECO2_ROUNDS) rounds"; exit 1
 

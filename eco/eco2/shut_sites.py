@@ -20,7 +20,10 @@ parser.add_argument("cells", help="the new cells and their boxes")
 parser.add_argument("drc", help="the router's violations")
 parser.add_argument("nets", help="the routed nets")
 parser.add_argument("closed", help="closed sites, appended to")
+parser.add_argument("--no-access", required=True,
+                    help="regular expression of the router's message for a pin it cannot reach, the instance as group 1")
 arguments = parser.parse_args()
+no_access = re.compile(arguments.no_access)
 
 boxes = {}
 for line in open(arguments.cells):
@@ -32,7 +35,7 @@ routed = {line.strip().replace("\\", "") for line in open(arguments.nets) if lin
 
 shut = set()
 for line in open(arguments.log):
-    match = re.search(r"No access point for (\S+)/\S+ \(", line)
+    match = no_access.search(line)
     if match:
         name = match.group(1).replace("\\", "")
         if name not in boxes:
