@@ -56,7 +56,7 @@ Route
 as special wiring, and routes the new and changed nets. ``eco/splice_nets.py`` puts their wiring
 into the patched DEF. Where the held wiring shuts a new cell's pin in, or the router leaves a
 violation of the routed nets, ``shut_sites.py`` closes the sites of the new cells there and the
-patch runs again, for at most twelve rounds. ``eco/db_from_def.tcl`` then reads the database
+patch runs again, for at most twenty rounds. ``eco/db_from_def.tcl`` then reads the database
 and checks it whole for opens and spacing, and the flow's final report, extraction and GDS merge
 run on it in ``build/flow/rtr_top_eco2/``.
 

@@ -45,8 +45,8 @@ endef
 # The patch places the new cells with the changed nets' wiring taken out, and a scratch session
 # routes the new and changed nets with every other net held; their wiring goes into the patched
 # DEF. Where held wiring shuts a new cell's pin in, or the router leaves a violation beside a new
-# cell, that cell's site is closed and the round repeats, at most twelve times.
-ECO2_ROUNDS = 12
+# cell, that cell's site is closed and the round repeats, at most twenty times.
+ECO2_ROUNDS = 20
 ECO2_OUTPUTS = $(ECO2_TOP)/spliced.def $(ECO2_TOP)/patched.v $(ECO2_TOP)/routed.nets $(ECO2_TOP)/cells.tsv \
   $(ECO2_TOP)/removed_fill.txt $(ECO2_TOP)/closed_sites.txt
 

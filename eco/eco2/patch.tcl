@@ -76,10 +76,10 @@ proc port_net {name} {
   if {[llength $loads] == 1} {
     set inst [[lindex $loads 0] getInst]
     if {[string match BUF* [[$inst getMaster] getName]]} {
-      return [[$inst findITerm Y] getNet]
+      return [tap [[$inst findITerm Y] getNet] [string map {[ _ ] {}} $name]]
     }
   }
-  return $net
+  error "port $name has no input buffer to tap"
 }
 
 # one new cell on named nets, giving its output net
@@ -114,6 +114,28 @@ proc gate {master name inputs {output Y}} {
   return $out
 }
 
+# An existing net that the patch reads is tapped by a new buffer beside its driver, so that the
+# net gains one short branch and the new loads hang on a net that the repair may buffer.
+proc tap {net name} {
+  global taps anchors added
+  if {[info exists taps([$net getName])]} {
+    return $taps([$net getName])
+  }
+  set location {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set location [[$iterm getInst] getLocation]
+    }
+  }
+  if {$location eq ""} {
+    error "net [$net getName] has no driving cell to tap beside"
+  }
+  set tapped [gate BUFx2_ASAP7_75t_R tap_$name [list A $net]]
+  dict set anchors [lindex $added end] $location
+  set taps([$net getName]) $tapped
+  return $tapped
+}
+
 set cell_and2 AND2x2_ASAP7_75t_R
 set cell_and3 AND3x1_ASAP7_75t_R
 set cell_and4 AND4x1_ASAP7_75t_R
@@ -146,7 +168,7 @@ proc cut_d {flop master name extra} {
 # the true value of a flop whose scan cell gives only QN
 proc true_of {flop name} {
   global cell_inv
-  return [gate $cell_inv $name [list A [net_of $flop QN]]]
+  return [gate $cell_inv $name [list A [tap [net_of $flop QN] ${name}_n]]]
 }
 
 # literal of one address bit: 1 when the bit equals value
@@ -187,11 +209,11 @@ proc enable_selects {bits inverted prefix} {
 }
 
 # register file: write side
-set reset_low [net_of ctl_rst_q\$_DFF_P_ QN]
+set reset_low [tap [net_of ctl_rst_q\$_DFF_P_ QN] reset_low]
 set aw_held [true_of u_regs.aw_held\$_DFF_P_ aw_held]
-set aw_held_low [net_of u_regs.aw_held\$_DFF_P_ QN]
+set aw_held_low [tap [net_of u_regs.aw_held\$_DFF_P_ QN] aw_held_n]
 set w_held [true_of u_regs.w_held\$_DFF_P_ w_held]
-set w_held_low [net_of u_regs.w_held\$_DFF_P_ QN]
+set w_held_low [tap [net_of u_regs.w_held\$_DFF_P_ QN] w_held_n]
 set aw_ready [true_of u_regs.axil_awready\$_SDFF_PP0_ aw_ready]
 set w_ready [true_of u_regs.axil_wready\$_SDFF_PP0_ w_ready]
 set aw_any [gate $cell_ao21 aw_any [list A1 [port_net axil_awvalid] A2 $aw_ready B $aw_held]]
@@ -201,7 +223,7 @@ set write_fire [gate $cell_and2 write_fire [list A $aw_any B $w_any]]
 set held_word {}
 set port_word {}
 for {set bit 0} {$bit < 10} {incr bit} {
-  lappend held_word [net_of "u_regs.aw_word\[$bit\]\$_DFFE_PP_" QN]
+  lappend held_word [tap [net_of "u_regs.aw_word\[$bit\]\$_DFFE_PP_" QN] aw_word_n$bit]
   lappend port_word [port_net "axil_awaddr\[[expr {$bit + 2}]\]"]
 }
 set held_selects [enable_selects $held_word 1 write_held]
@@ -224,8 +246,8 @@ for {set bit 0} {$bit < 3} {incr bit} {
 }
 
 # the new field: a clock gate and three scan flops a PF, on the ctl_clk leaf of the PF's VF count
-set scan_enable [net_of "u_regs.g_pf\[0\].u_count_low.value\[0\]\$_DFF_P_" SE]
-set gate_scan_enable [net_of "u_regs.g_pf\[0\].u_count_low.u_gate.u_icg" SE]
+set scan_enable [tap [net_of "u_regs.g_pf\[0\].u_count_low.value\[0\]\$_DFF_P_" SE] scan_enable]
+set gate_scan_enable [tap [net_of "u_regs.g_pf\[0\].u_count_low.u_gate.u_icg" SE] gate_scan_enable]
 set new_flops {}
 set enable_true [dict create]
 set enable_low [dict create]
@@ -634,4 +656,4 @@ estimate_parasitics -placement
 read_spef $::env(ECO_START_SPEF)
 report_checks -path_delay min -corner fast -from [get_cells {u_regs.g_pf*.u_enable.value*}] -to [get_clocks core_clk] -group_path_count 5 -digits 1
 report_checks -path_delay max -corner slow -to [get_pins {u_classify.pf_hit_a*/D u_classify.vf_in_range_a*/D u_classify.vf_count_a*/D u_classify.id_hit_a*/D}] -group_path_count 5 -digits 1
-
+report_check_types -max_slew -violators

@@ -4,14 +4,14 @@
 A new cell is closed out when a pin of it had no access under the held wiring, or when it
 stands within a micron of a routing violation of the routed nets. A pin shut in on one site
 mostly is on the next ones along the row too, under the same M2 wire, so the closed box reaches
-two microns either side, and a row above and below.
+three microns either side, and two rows above and below.
 """
 import argparse
 import re
 import sys
 
-MARGIN_X = 2000
-MARGIN_Y = 270
+MARGIN_X = 3000
+MARGIN_Y = 540
 REACH = 1000
 
 parser = argparse.ArgumentParser()
