@@ -610,7 +610,23 @@ foreach entry $fill {
   incr restored
 }
 filler_placement -prefix ECO2_FILL_ $::env(FILL_CELLS)
+
+# The database from DEF holds no global connections, and the fill put back and the new cells
+# come without supply pins joined.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
+set floating 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr floating
+    }
+  }
+}
+if {$floating > 0} {
+  error "$floating supply pins are on no net"
+}
 puts "ECO: $restored fill cells put back, [llength $removed] taken out under new cells"
 puts "ECO: [llength $added] cells in all: [lsort -stride 2 -index 0 $kinds]"
 
