@@ -39,3 +39,17 @@ rtr_top_eco1,setup_slack_ns,0.074719
 rtr_top_eco1,synth_cells,49859
 rtr_top_eco1,timed_endpoints,118342
 rtr_top_eco1,wire_length_um,1.22416e+06
+rtr_top_eco2,bench_idle_latency_cycles,10
+rtr_top_eco2,bench_throughput_mrps,850
+rtr_top_eco2,cell_area_um2,13281.4
+rtr_top_eco2,core_area_um2,162338
+rtr_top_eco2,die_area_um2,163034
+rtr_top_eco2,excepted_endpoints,0
+rtr_top_eco2,exceptions,1
+rtr_top_eco2,hold_slack_ns,0.017914
+rtr_top_eco2,period_ns,1.176
+rtr_top_eco2,power_mw,15.2137
+rtr_top_eco2,setup_slack_ns,0.070357
+rtr_top_eco2,synth_cells,48656
+rtr_top_eco2,timed_endpoints,118414
+rtr_top_eco2,wire_length_um,1.23161e+06
