@@ -81,6 +81,11 @@ $(ECO2_OUTPUTS) &: $(call stamp,$(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_f
 	done; \
 	echo "new cells are still shut in after $(ECO2_ROUNDS) rounds"; exit 1
 
+# ECO 1's constraints, copied by the rule of its database; named here as its outputs, so that a
+# parallel make waits for that rule instead of finding no rule for them
+$(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc : $(ECO_RESULTS)/6_1_fill.odb
+	test -s $@
+
 # the database read from that DEF, checked whole for opens and spacing
 $(ECO2_RESULTS)/6_1_fill.odb : NUM_CORES = $(rtr_top_CORES)
 $(ECO2_RESULTS)/6_1_fill.odb : $(call stamp,$(ECO2_TOP)/spliced.def eco/db_from_def.tcl $(ROUTER_ECO) \
