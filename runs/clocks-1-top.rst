@@ -1,8 +1,8 @@
 Clock pin skew, scan enable and output budgets of the top
 =========================================================
 
-Every run read the routed top of signoff-10 (commit 4decde1, tagged ``v1.0``) with the tile's
-Liberty views. A later rebuild of v1.0 gave the same DEF, netlist, extraction and tile views,
+Every run read the routed top of signoff-10 (commit 4decde1, release 1.0) with the tile's
+Liberty views. A later rebuild of release 1.0 gave the same DEF, netlist, extraction and tile views,
 byte for byte, and the two own checks below gave the same lines on it.
 
 Scan enable

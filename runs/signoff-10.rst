@@ -1,7 +1,7 @@
 Release run of 1.0
 ==================
 
-``make signoff`` ran in one call in a clean clone of commit 4decde1, which is tagged ``v1.0``,
+``make signoff`` ran in one call in a clean clone of commit 4decde1, release 1.0,
 with an empty build folder of its own. It is signoff-9's run on the commit with the mended rules
 target, without ``--record``, so that the record check compared both levels with the figures
 that signoff-9 had written. The call took 115 minutes, and ``make handoff HANDOFF_RUN=signoff-10``

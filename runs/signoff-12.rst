@@ -71,7 +71,7 @@ took 3,066 s, against 4,547 s in signoff-10, with the testbench that stops at it
 Hand-off
 --------
 
-The manifest of each level names commit aaadb59 (tagged ``v1.1``) and run signoff-12, and the
+The manifest of each level names commit aaadb59 (release 1.1) and run signoff-12, and the
 top's manifest names ECO 1 as its database. The top's views:
 
 =============================  ===========  =====================================================
