@@ -67,3 +67,9 @@ signoff-12-tile,2026-12-22,rtr_tile,whole sign-off,0.082,0.000,0.013,0,0,14818,3
 signoff-12-top,2026-12-22,rtr_top_eco1,whole sign-off,0.075,0.000,0.018,0,0,163034,67255,same make call; the top through ECO 1; SIGNOFF PASS with the release bars and the record compared (16 of 16); frozen: 0 cells added removed resized or moved and 47 nets rerouted; own checks all pass with the four rule counts 0; make exits 0 after 103 minutes
 ci-5,2026-12-22,both,CI,,,,,,,,.ci/run from a clean clone of 7c75fa3 (v1.1 and its records) with an empty HOME and a bare environment on an otherwise idle machine; passed in 24.0 minutes (1441 s); the top's design check (11 threads) is the critical path at 1441 s against 1911 s in ci-4; the tile's steps in series took 729 s beside it
 hold-trace-1,2026-12-22,rtr_top_eco1,flat timing,0.034,0.000,0.024,,,,,trace of the flat SS hold that ECO 1 took from +34.1 to +24.2 ps: scan_in[33] to a merge flop of tile 7 whose capture clock arrives 9.9 ps later through the rerouted trunk _024106_; FF hold +13.2 ps on both tops
+eco-2-top,2026-12-22,rtr_top_eco2,ECO on the routed top,0.057,0.000,0.018,0,0,163034,67544,functional ECO 2 (FUNC_ENABLE) patched at named pins of ECO 1's routed top: 289 cells added (12 scan flops and 4 clock gates among them); 0 removed resized or moved; 448 nets routed with every other net held; routed in round 8 of 20; four rule counts 0; slacks are the flow's (setup SS; hold FF); new paths into core_clk: setup +210.5 ps at SS and hold +58.0 ps at FF
+eco-2-record,2026-12-22,rtr_top_eco2,sign-off figures,0.070,0.000,0.018,0,0,163034,67544,signoff run --only size,placement,routing,bench,timing,frozen,power --record on the working build of ECO 2; every check passed; frozen 289 cells added and 448 nets rerouted; its power (15.2 mW) was Liberty's alone because the working build held no whole run of the tile
+signoff-13-tile,2026-12-22,rtr_tile,whole sign-off,0.082,0.000,0.013,0,0,14818,32311,make signoff RELEASE=1 in a clean clone of 4b3e63e; SIGNOFF PASS with the release bars; figures equal to signoff-12-tile
+signoff-13-top,2026-12-22,rtr_top_eco2,sign-off (stopped),,,,,,,,same make call; grid FAIL: 335760 supply pins on no net (the fill put back and the new cells had no global connections); mended in 22d94f6 and the call stopped
+signoff-14-tile,2026-12-22,rtr_tile,whole sign-off,0.082,0.000,0.013,0,0,14818,32311,make signoff RELEASE=1 in a clean clone of 22d94f6; SIGNOFF PASS with the release bars; the top's sign-off was cut off with the machine's shutdown and left no record
+eco-2-power,2026-12-22,rtr_top_eco2,power,,,,,,,,signoff run --only power --record on a new build of the same commit with a whole run of the tile beside it (SIGNOFF PASS); power 410.54 mW written over eco-2-record's 15.2 mW; the rebuilt ECO 1 DEF has signoff-12's checksum and ECO 2's final.v that of eco-2-record

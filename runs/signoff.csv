@@ -48,7 +48,7 @@ rtr_top_eco2,excepted_endpoints,0
 rtr_top_eco2,exceptions,1
 rtr_top_eco2,hold_slack_ns,0.017914
 rtr_top_eco2,period_ns,1.176
-rtr_top_eco2,power_mw,15.2137
+rtr_top_eco2,power_mw,410.542
 rtr_top_eco2,setup_slack_ns,0.070357
 rtr_top_eco2,synth_cells,48656
 rtr_top_eco2,timed_endpoints,118414
