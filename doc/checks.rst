@@ -199,9 +199,9 @@ eco2_cells_shut_in         ECO 2's rounds       one round only, so that new cell
 Results
 ~~~~~~~
 
-Every check ran in the build of signoff-12, a clean ``make signoff RELEASE=1`` of release 1.1,
-on the routed tile and the top after ECO 1 of that build (the layouts of route-4-tile and of
-route-17-top after the ECO), the utilization and channel checks on the floorplans of the same
+Every check ran in the build of signoff-15, a clean ``make signoff RELEASE=1`` of release 1.2,
+on the routed tile and the top after ECO 1 and ECO 2 of that build (the layouts of route-4-tile
+and of route-17-top after the ECOs), the utilization and channel checks on the floorplans of the same
 build. The memories' timing views are typical only, and the clock figures that include them are
 estimates.
 
@@ -211,7 +211,7 @@ Check                    Figure                                                 
 scan shift, tile         4 chains of 1,616 to 1,618 flops, no mismatch in 1,682     pass
                          shift cycles
 scan shift, top          37 chains, the tiles' 32 and the top's 5 (5,178 to 5,180   pass
-                         flops on core_clk, 2,028 on ctl_clk), 22,743 top flops,
+                         flops on core_clk, 2,040 on ctl_clk), 22,755 top flops,
                          no mismatch in 5,244 shift cycles
 reset                    every control output of both levels known from cycle 8     pass
                          of reset on
@@ -219,23 +219,23 @@ clocks, tile, SS         insertion 285.2 ps, skew 57.4 ps over 6,476 sinks (flop
                          227.8 to 245.2 ps, memories 239.3 to 285.2 ps)
 clocks, tile, FF         insertion 149.9 ps, skew 30.6 ps                           pass
 clocks, top, SS          both clocks over the tiles and the top, insertion          pass
-                         589.0 ps and skew 81.2 ps over 74,551 sinks (core_clk
-                         flops 507.8 to 589.0 ps, memories 521.2 to 582.5 ps,
-                         ctl_clk flops 543.6 to 568.5 ps)
+                         589.0 ps and skew 80.6 ps over 74,563 sinks (core_clk
+                         flops 508.4 to 589.0 ps, memories 521.8 to 582.6 ps,
+                         ctl_clk flops 545.9 to 577.2 ps)
 clocks, top, FF          insertion 339.7 ps, skew 54.8 ps                           pass
-clock pin skew           ``ctl_clk`` may lag ``core_clk`` by 63.8 ps and lead it    pass
-                         by 38.4 ps, each limit timed again at zero slack
+clock pin skew           ``ctl_clk`` may lag ``core_clk`` by 56.8 ps and lead it    pass
+                         by 39.2 ps, each limit timed again at zero slack
 scan enable              setup +2,728.6 ps at SS and hold +17.6 ps at FF, to the    pass
                          scan flops, 385 clock gates and 8 tiles
 SLVT share, tile         0.3% of 32,311 cells                                       pass
-SLVT share, top          11.0% of 67,255 cells                                      pass
+SLVT share, top          11.0% of 67,544 cells                                      pass
 utilization              51.9% of the tile's free core at the floorplan (4,475.4    pass
                          of 8,616.5 um2)
 channels                 12.000 um for each of the six channels                     pass
-flat, func               setup +34.2 ps at SS and +294.6 ps at FF, hold +24.2 ps    pass
+flat, func               setup +34.2 ps at SS and +294.9 ps at FF, hold +24.1 ps    pass
                          at SS and +13.2 ps at FF
-flat, shift              setup +2,726.1 ps at SS and +3,870.5 ps at FF, on paths    pass
-                         from ``scan_en``, hold +24.2 ps at SS and +13.2 ps at FF
+flat, shift              setup +2,725.5 ps at SS and +3,870.1 ps at FF, on paths    pass
+                         from ``scan_en``, hold +24.1 ps at SS and +13.2 ps at FF
 rules, tile              clock layers 0 of 27 trunk nets, padding 0, M6 tracks 0    pass
 rules, top               clock layers 0 of 539 trunk nets, padding 0, M6 over the   pass
                          tiles 0, M7 tracks 0
@@ -256,7 +256,7 @@ The clock-layer rule failed on release 1.0 with 47 trunk nets, each a short run 
 detailed router on M4 and M5 where another clock net or a supply via stood on the trunk's M6
 track. ECO 1 joins those trunks again on M6 and M7 (eco-1-top), and the rule passes.
 
-Each of the ten fault cases was refused by its check in signoff-12 (``make own-faults``). The
+Each of the eleven fault cases was refused by its check in signoff-15 (``make own-faults``). The
 rules report has no fault case of its own. It was seen to fail on route-5-top's routed top, with
 408 M6 shapes over the tiles off their reserved tracks, and on release 1.0's top with its 47
 clock nets (signoff-10). In signoff-9 the target that turns the report into a verdict read the

@@ -281,7 +281,7 @@ this table was written.
        cycle 1 reads it. No ``core_clk`` flip-flop is added.
      - testbench run ``enable_edge`` of the ECO's bench, each bit written in
        mid-traffic with headers in the cycles around the edge, at both
-       ``ctl_clk`` phases
+       ``ctl_clk`` phases; the sign-off bench runs it within ``ur_axi_enable``
    * - DR-16
      - Resynthesis renames gates, so copying the cones of ``pf_hit_a`` and
        ``vf_in_range_a`` from a new netlist brings 12 masked 64-bit compares
@@ -300,8 +300,10 @@ this table was written.
        row take fill out. With only the new flip-flops excepted, the frozen
        clock tree and placement fail and ``rtr_top_eco2`` cannot pass.
      - high
-     - The new field's flip-flops and clock gates and the fill taken out are
-       frozen exceptions, each named with its reason. No other cell is removed.
+     - The new field's flip-flops and clock gates are frozen exceptions, named
+       with their reason. No other cell is removed. The fill taken out under
+       the new cells is no placement change to the sign-off command, which
+       refuses an exception that matches nothing, so the fill is not listed.
      - sign-off ``frozen`` check of ``rtr_top_eco2``, run record eco-2-top
    * - DR-18
      - The SoC may let ``ctl_clk`` lead ``core_clk`` by 33 ps, the hold slack of
@@ -311,7 +313,8 @@ this table was written.
      - medium
      - Hold repair keeps the new paths at or above that slack, and the clock
        pin skew is measured again on ECO 2.
-     - check-clock-pin-skew on the database of ECO 2
+     - check-clock-pin-skew on the database of ECO 2, and the report of the
+       paths from FUNC_ENABLE's flops (run record eco-2-top)
    * - DR-19
      - After ``ctl_rst_n`` alone every BAR_SIZE is 0 and FUNC_ENABLE is 0x7.
        Firmware that restores a BAR_SIZE first lets a PF whose MSE is clear in
@@ -329,3 +332,61 @@ this table was written.
      - For release 1.2 every own check and the testbench run on ECO 2's
        patched RTL and database.
      - the own checks of the release run
+
+Findings on release 1.1
+-----------------------
+
+These findings concern release 1.1 (signoff-12) and its records, and release 1.2 answers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - RF-8
+     - The README named tags v1.0 and v1.1, but the repository holds no tag.
+     - low
+     - The README names each release by its commit and release run, says how an
+       earlier release is rebuilt from its commit, and claims no tag.
+     - README, section "Releases"
+   * - RF-9
+     - The flat hold at SS fell from +34.1 to +24.2 ps in ECO 1, which moved only
+       47 clock trunks, and the path was not traced.
+     - medium
+     - Traced: the capture clock of the first flop of scan chain 33, in the merge
+       buffers of tile 7, arrives 9.9 ps later through the trunk ``_024106_``,
+       which the first round routed anew with 12 um more M7 and 36 more M6 to
+       M7 vias. The same path loses 8.0 ps at FF, where the worst hold stays
+       +13.2 ps on other paths.
+     - run hold-trace-1, ``make hold-trace``
+   * - RF-10
+     - Bit 4 of the tile's posted requester hash survived a mutant draw, and no
+       test distinguished most bits of the hash.
+     - medium
+     - The tile bench's run ``rid_hash`` sets every bit of the hash to 0 and 1
+       with requesters whose hashes differ in that bit.
+     - tile testbench run ``rid_hash``, run mutants-3
+   * - RF-11
+     - A falling pick order and a read of the counters during a backlog were not
+       tested at the top.
+     - medium
+     - The top bench's run ``backlog`` adds pairs of queues in every tile that
+       fall through the pick numbers, and reads the counters while stopped
+       functions and UR queues hold a backlog. The reference model counts a UR
+       when it is classified, as the design does. The top mutants 25, 106 and
+       109 were already caught by the runs of release 1.1, so the scores did
+       not move.
+     - top testbench run ``backlog``, run mutants-3
+   * - RF-12
+     - Tests of the unchanged design must go into the benches of ``tb/``, and the
+       figures that they move be recorded again.
+     - low
+     - The tests of RF-10 and RF-11 are in ``tb/``. They move no recorded figure
+       (throughput and latency are unchanged), and ECO 2's bench patch applies
+       on top of them.
+     - release run signoff-15
+

@@ -33,10 +33,53 @@ of its own. Output paths can time worse with them than with the project's constr
 clock reconvergence credit that a number cannot carry. The tile's hand-off in
 ``build/handoff/rtr_tile/`` has the same files.
 
-The figures below name the run that made them. The layouts of release 1.1 are route-4-tile
-and the top of route-17-top after its metal-only ECO 1, built again from a clean checkout by
-signoff-12, whose sign-off runs are signoff-12-tile and signoff-12-top and whose own checks ran
-in the same make call. Release 1.0 (signoff-10) is the same but for the points below.
+The figures below name the run that made them. The layouts of release 1.2 are route-4-tile
+and the top of route-17-top after the metal-only ECO 1 and the functional ECO 2, built again
+from a clean checkout by signoff-15, whose sign-off runs are signoff-15-tile and
+signoff-15-top and whose own checks ran in the same make call. Releases 1.0 (signoff-10) and
+1.1 (signoff-12) are the same but for the points below.
+
+Changes from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============================  ===================================================================
+Item                           Release 1.2
+=============================  ===================================================================
+FUNC_ENABLE                    a new register of each PF at 0x168 + 0x80p, reset 0x7, and INFO's
+                               revision 1 (interface specification, sections "Registers" and
+                               "Function enables"; see Firmware below)
+Cells                          289 cells added in free sites of the routed top, among them 12
+                               scan flops and 4 clock gates on ``ctl_clk``; no cell removed,
+                               resized or moved (ECO 2, run eco-2-top)
+Scan chain 36                  2,040 flops, the twelve new ones at its end (see Scan)
+Clock pins                     ``ctl_clk`` may lag ``core_clk`` by 56 ps, down from 63 ps, and
+                               lead it by 34 ps (see Skew between the clock pins)
+Views                          the timing views, abstract and netlist come from ECO 2's
+                               database; pins, pin order, outline, port budgets and the M8 and
+                               M9 mesh are unchanged
+=============================  ===================================================================
+
+The views and constraints of 1.2 replace those of 1.1. The new ``ctl_clk`` sinks and the
+rerouted nets moved clock arrivals and slacks by a few picoseconds.
+
+Firmware
+~~~~~~~~
+
+The reset value of FUNC_ENABLE decodes as releases 1.0 and 1.1 do, so firmware that never
+writes it sees no change. Firmware that copies the PFs' Memory Space Enable, VF Enable and VF
+MSE into FUNC_ENABLE must keep one order after ``ctl_rst_n`` alone: it writes FUNC_ENABLE of
+every PF before it restores any BAR_SIZE or VF_COUNT, because every BAR_SIZE is then 0 and
+FUNC_ENABLE is 0x7, and a BAR restored first would decode for a PF whose MSE is clear
+(interface specification, section "Resets").
+
+Functional changes on the routed block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block holds no spare cells. ECO 2 placed its cells in sites that fill had held, and so
+changed the base layers, which a metal-only change cannot. A later change of function on this
+layout needs new cells in the base layers again, in free sites near the pins that it serves,
+and the spine's rows near the tiles' edges are too crowded with the tiles' pin wiring to take
+them (run eco-2-top). Fixes that only reroute, as ECO 1 did, stay metal-only.
 
 Changes from release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -253,8 +296,8 @@ cells. Each level's sign-off holds its own share. The percentages are of 0.7 V a
 =====  =====  ==========================================  ==============  ==============
 Level  Share  Fed at                                      Measured        Run
 =====  =====  ==========================================  ==============  ==============
-top    1.5%   the bump pads on M9                         0.39% (2.8 mV)  signoff-12-top
-tile   1.0%   the top's 3,264 VDD and 3,264 VSS via       0.44% (3.1 mV)  signoff-12-tile
+top    1.5%   the bump pads on M9                         0.39% (2.8 mV)  signoff-15-top
+tile   1.0%   the top's 3,264 VDD and 3,264 VSS via       0.44% (3.1 mV)  signoff-15-tile
               stacks on the M6 pins of ``u_tile0``
 block  2.5%                                               0.83% or less   the sum
 =====  =====  ==========================================  ==============  ==============
@@ -270,10 +313,10 @@ states for it, added to the power of its Liberty view.
 ===========================  ==========  ==================================================
 Part                         Power (mW)  Basis
 ===========================  ==========  ==================================================
-block                        410.5       signoff-12-top
-eight tiles                  395.3       49.4 each (signoff-12-tile)
+block                        410.5       signoff-15-top
+eight tiles                  395.3       49.4 each (signoff-15-tile)
 top's own cells              15.2        block less tiles
-48 macros, within the tiles  345.6       43.2 a tile (signoff-12-tile), of which 24.0 are the
+48 macros, within the tiles  345.6       43.2 a tile (signoff-15-tile), of which 24.0 are the
                                          stated 6.0 each 256x128, 3.5 each 256x64 and 2.5
                                          each 128x64, and 19.2 their Liberty views
 ===========================  ==========  ==================================================
@@ -312,19 +355,19 @@ arrival, counted from the clock pin. The sinks are every flop and every memory c
 ======  ========  ================================  ============  ============
 Corner  Clock     Sinks                             Arrival (ps)  Run
 ======  ========  ================================  ============  ============
-SS      core_clk  flops of the top and the tiles    507.8-589.0   signoff-12
-SS      core_clk  memory clock pins                 521.2-582.5   signoff-12
-SS      ctl_clk   flops                             543.6-568.5   signoff-12
-FF      core_clk  flops of the top and the tiles    284.9-339.7   signoff-12
-FF      core_clk  memory clock pins                 292.3-324.7   signoff-12
-FF      ctl_clk   flops                             307.6-329.5   signoff-12
+SS      core_clk  flops of the top and the tiles    508.4-589.0   signoff-15
+SS      core_clk  memory clock pins                 521.8-582.6   signoff-15
+SS      ctl_clk   flops                             545.9-577.2   signoff-15
+FF      core_clk  flops of the top and the tiles    284.9-339.7   signoff-15
+FF      core_clk  memory clock pins                 292.3-324.7   signoff-15
+FF      ctl_clk   flops                             308.8-335.0   signoff-15
 ======  ========  ================================  ============  ============
 
 ======  ===================================  ==============  =========  ============
 Corner  Sinks                                Insertion (ps)  Skew (ps)  Run
 ======  ===================================  ==============  =========  ============
-SS      both clocks, every sink              589.0           81.2       signoff-12
-FF      both clocks, every sink              339.7           54.8       signoff-12
+SS      both clocks, every sink              589.0           80.6       signoff-15
+FF      both clocks, every sink              339.7           54.8       signoff-15
 ======  ===================================  ==============  =========  ============
 
 The port budgets below count from the clock arrival at a reference register, the top's own
@@ -336,11 +379,11 @@ The mean arrivals of the top's own registers, as the sign-off command reads them
 ======  ==============  ==============  ==============
 Clock   SS (ps)         TT (ps)         FF (ps)
 ======  ==============  ==============  ==============
-core    551.2           398.2           312.0
-ctl     554.2           405.8           319.9
+core    551.4           398.4           312.1
+ctl     556.9           407.7           321.3
 ======  ==============  ==============  ==============
 
-These come from signoff-12-top.
+These come from signoff-15-top.
 
 Skew between the clock pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -349,28 +392,31 @@ The paths between the two domains are timed with both clocks at their pins at th
 any skew between the pins comes straight off their slack. A ``ctl_clk`` that lags ``core_clk``
 takes its lag from the setup slack of the paths that it launches and from the hold slack of the
 paths that it captures, and one that leads does the reverse. The worst slack of each kind was
-measured on the routed top with the functional constraints, each tile by its Liberty view, once
-with the extraction that the hand-off carries and once with the sign-off command's own (run
-clocks-1-top). The uncertainties of 35 ps for setup and 8 ps for hold are inside these slacks.
+measured on the routed top of release 1.2 with the functional constraints, each tile by its
+Liberty view, once with the extraction that the hand-off carries and once with the sign-off
+command's own (the extraction of eco-2-record). The uncertainties of 35 ps for setup and 8 ps
+for hold are inside these slacks.
 
 =====================  =====  ======  ===================  ===================
 Launch to capture      Check  Corner  Hand-off extraction  Sign-off extraction
 =====================  =====  ======  ===================  ===================
-``ctl_clk`` to core    setup  SS      +63.8 ps             +73.8 ps
-``ctl_clk`` to core    setup  FF      +541.0 ps            +547.6 ps
-``ctl_clk`` to core    hold   SS      +92.6 ps             +86.3 ps
-``ctl_clk`` to core    hold   FF      +38.4 ps             +33.7 ps
-``core_clk`` to ctl    setup  SS      +618.2 ps            +620.6 ps
-``core_clk`` to ctl    setup  FF      +871.6 ps            +871.5 ps
-``core_clk`` to ctl    hold   SS      +145.6 ps            +145.8 ps
-``core_clk`` to ctl    hold   FF      +63.8 ps             +63.1 ps
+``ctl_clk`` to core    setup  SS      +56.8 ps             +70.0 ps
+``ctl_clk`` to core    setup  FF      +540.1 ps            +546.9 ps
+``ctl_clk`` to core    hold   SS      +93.9 ps             +87.3 ps
+``ctl_clk`` to core    hold   FF      +39.2 ps             +34.2 ps
+``core_clk`` to ctl    setup  SS      +599.5 ps            +602.6 ps
+``core_clk`` to ctl    setup  FF      +861.7 ps            +862.6 ps
+``core_clk`` to ctl    hold   SS      +136.7 ps            +136.2 ps
+``core_clk`` to ctl    hold   FF      +58.5 ps             +56.4 ps
 =====================  =====  ======  ===================  ===================
 
-At its pin ``ctl_clk`` may therefore lag ``core_clk`` by at most 63 ps and lead it by at most
-33 ps, at every corner. The lag is bound by the hold of the counters of ``u_counters`` into
-``u_regs.axil_rdata`` at FF, and with the hand-off's extraction equally by the setup of the BAR
-base registers of ``u_regs`` into ``u_classify.vf_index_a`` at SS. The lead is bound by the hold
-of ``u_regs.g_bar[23].u_size`` into ``u_classify.vf_index_a[121]`` at FF. With ``ctl_clk`` moved
+At its pin ``ctl_clk`` may therefore lag ``core_clk`` by at most 56 ps and lead it by at most
+34 ps, at every corner. Release 1.1 allowed 63 and 33 ps. The lag is bound by the hold of the
+counters of ``u_counters`` into ``u_regs.axil_rdata`` at FF, and with the hand-off's extraction
+equally by the setup of the BAR base registers of ``u_regs`` into
+``u_classify.vf_in_range_a`` at SS, through the VF MSE gate that release 1.2 added. The lead is
+bound by the hold of ``u_regs.g_bar[23].u_size`` into ``u_classify.vf_index_a[121]`` at FF. The
+new paths from FUNC_ENABLE into ``core_clk`` hold +58.0 ps at FF, above that (run eco-2-top). With ``ctl_clk`` moved
 by either limit, the worst path between the domains was timed again at zero slack.
 ``scripts/clock_pin_skew.tcl`` makes these measurements. The limits are slacks of this layout,
 so they must be measured again on any layout that changes.
@@ -459,8 +505,8 @@ spine's edge right under its pin, about 111 um of M7 away. The Liberty views giv
 capacitance of each pin and each arc.
 
 At sign-off the block met every budget in both modes at the SS, TT and FF corners. The worst
-functional slacks are +74.7 ps of setup at SS and +17.9 ps of hold at FF, and the worst
-shift-mode setup slack is +2,768.6 ps at SS, that of ``scan_en`` (signoff-12-top). These are the
+functional slacks are +70.4 ps of setup at SS and +17.9 ps of hold at FF, and the worst
+shift-mode setup slack is +2,766.4 ps at SS, that of ``scan_en`` (signoff-15-top). These are the
 worst paths of the whole block, not of the ports alone.
 
 Reading the views
@@ -471,21 +517,21 @@ the PDK's cell LEF and Liberty of one corner, ``rtr_top.lef``, the block's Liber
 corner, a netlist that holds one instance of the block with every port brought out, and the
 hand-off constraints of the functional mode at that corner. The timer found no unconstrained
 port and no unclocked register. The worst slacks at the ports, read on the hand-off of
-signoff-12, were:
+signoff-15, were:
 
 ======  ==============  ==============  ==============  ==============
 Corner  Input setup     Output setup    Input hold      Output hold
 ======  ==============  ==============  ==============  ==============
-SS      +100.1 ps       +78.9 ps        +48.0 ps        +44.6 ps
-TT      +279.9 ps       +212.8 ps       +39.1 ps        +25.9 ps
-FF      +336.5 ps       +291.0 ps       +22.6 ps        +15.6 ps
+SS      +84.8 ps        +80.2 ps        +48.7 ps        +45.7 ps
+TT      +280.2 ps       +213.4 ps       +39.7 ps        +26.2 ps
+FF      +337.0 ps       +291.6 ps       +23.2 ps        +16.1 ps
 ======  ==============  ==============  ==============  ==============
 
 The worst output setup path is ``hdr_out_data[57]`` at SS and the worst hold path
 ``hdr_out_data[81]`` at FF. The output hold slack at FF equals that of the routed netlist timed
-with the same constraints (``rtr_top.constraints_check``, +16.2 ps). With the project's own
-constraints the sign-off command reads +60.7 ps of output hold at FF and +156.5 ps of output
-setup at SS (``hdr_out_data[56]``, and +158.4 ps at ``hdr_out_data[57]``). The setup path of
+with the same constraints (``rtr_top.constraints_check``, +16.1 ps). With the project's own
+constraints the sign-off command reads +60.5 ps of output hold at FF and +158.0 ps of output
+setup at SS (``hdr_out_data[56]``, signoff-15-top). The setup path of
 ``hdr_out_data[57]`` at SS was timed step by step from the one figure to the other, on the
 routed netlist of signoff-10 (run clocks-1-top):
 
@@ -644,26 +690,26 @@ tied to ``scan_en``. Each chain passes its input to its output without inversion
      - ``scan_in[31:0]``, ``scan_out[31:0]``
      - core_clk
      - 1,616 to 1,618
-     - signoff-12
+     - signoff-15
    * - 32 to 35, the top's registers
      - ``scan_in[35:32]``, ``scan_out[35:32]``
      - core_clk
      - 5,178 to 5,180
-     - signoff-12
-   * - 36, the top's registers
+     - signoff-15
+   * - 36, the top's registers, FUNC_ENABLE's twelve flops last (release 1.2)
      - ``scan_in[36]``, ``scan_out[36]``
      - ctl_clk
-     - 2,028
-     - signoff-12
+     - 2,040
+     - signoff-15
 
 In the shift mode ``scan_en`` is 1 and both clock pins take the same 100 MHz clock,
 edge-aligned, with ``ctl_clk`` not divided. Loading the longest chain takes 5,180 cycles
 (51.8 us). The project's scan check shifted a pattern through all 37 chains of the routed
-netlist without a mismatch (signoff-12). The hand-off's chain file (``rtr_top.scan_chains``)
+netlist without a mismatch (signoff-15). The hand-off's chain file (``rtr_top.scan_chains``)
 lists the flops of every chain in order, a flop inside a tile as ``u_tileN/NAME``.
 
-In the shift mode the flat check of the block, with ``scan_en`` timed, gives +2,726.1 ps of
-setup slack at SS, on a path from ``scan_en``, and +13.2 ps of hold slack at FF (signoff-12).
+In the shift mode the flat check of the block, with ``scan_en`` timed, gives +2,725.5 ps of
+setup slack at SS, on a path from ``scan_en``, and +13.2 ps of hold slack at FF (signoff-15).
 
 Scan enable
 ~~~~~~~~~~~
@@ -740,7 +786,7 @@ Open items
    * - Item
      - State
    * - design rule check of the top
-     - It ran on the sign-off command's default draw of windows (signoff-12), not on the
+     - It ran on the sign-off command's default draw of windows (signoff-15), not on the
        whole layout.
    * - process monitor
      - The abstract of release 1.1 opens the keep-out and the channel below it (see Keep-out).

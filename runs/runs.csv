@@ -73,3 +73,6 @@ signoff-13-tile,2026-12-22,rtr_tile,whole sign-off,0.082,0.000,0.013,0,0,14818,3
 signoff-13-top,2026-12-22,rtr_top_eco2,sign-off (stopped),,,,,,,,same make call; grid FAIL: 335760 supply pins on no net (the fill put back and the new cells had no global connections); mended in 22d94f6 and the call stopped
 signoff-14-tile,2026-12-22,rtr_tile,whole sign-off,0.082,0.000,0.013,0,0,14818,32311,make signoff RELEASE=1 in a clean clone of 22d94f6; SIGNOFF PASS with the release bars; the top's sign-off was cut off with the machine's shutdown and left no record
 eco-2-power,2026-12-22,rtr_top_eco2,power,,,,,,,,signoff run --only power --record on a new build of the same commit with a whole run of the tile beside it (SIGNOFF PASS); power 410.54 mW written over eco-2-record's 15.2 mW; the rebuilt ECO 1 DEF has signoff-12's checksum and ECO 2's final.v that of eco-2-record
+signoff-15-tile,2026-12-22,rtr_tile,whole sign-off,0.082,0.000,0.013,0,0,14818,32311,release run of 1.2: make signoff RELEASE=1 in a clean clone of a21bfce; SIGNOFF PASS with the release bars and the record compared; figures equal to signoff-12-tile
+signoff-15-top,2026-12-22,rtr_top_eco2,whole sign-off,0.070,0.000,0.018,0,0,163034,67544,same make call; the top through ECO 1 (DEF 925892bf as in signoff-12) and ECO 2 (final.def 66c21f7c; final.v ba1d4279); SIGNOFF PASS with the release bars and the record compared (16 of 16); frozen 289 added 0 removed resized or moved 448 nets; own checks all pass and 11 fault cases refused; make exits 0 after 81 minutes
+ci-6,2026-12-22,both,CI,,,,,,,,.ci/run from a clean clone of a21bfce with an empty HOME and a bare environment on an otherwise idle machine (not ci-5's); passed in 26.8 minutes (1606 s) against ci-5's 24.0; the top's design check on release 1.2's RTL and bench (11 threads) is the critical path; its mutant check took 1604 s; the tile's steps took 387 s beside it
