@@ -30,7 +30,8 @@ clone (signoff-15, recorded in runs/) rebuilt both levels from their RTL to GDS,
 the top through ECO 1 and ECO 2, ran the sign-off command with its release bars
 on the tile and on ECO 2's top, then the own checks on ECO 2's database.
 The sign-off command gave SIGNOFF PASS with the release bars on both levels (`rtr_tile` 29 checks passed, `rtr_top_eco2` 31). The record check compared both levels with `runs/signoff.csv`,
-whose rows of `rtr_top_eco2` a run of their own wrote first (eco-2-record).
+whose rows of `rtr_top_eco2` runs of their own wrote first (eco-2-record, and
+eco-2-power for the power). Release 1.2 is **signed off**.
 Every own check passed, and each of the eleven fault cases was refused by its check. `signoff/pending` is empty. `make handoff` on the same build wrote
 the views that the integration notes describe, the top's from ECO 2's database,
 with scan chain 36 at 2,040 flops. Every figure below comes from signoff-15 and
