@@ -16,6 +16,7 @@ include tb/sim.mk
 include model/model.mk
 include scripts/checks.mk
 include eco/keepout.mk
+include derivative/derivative.mk
 
 # sign-off gates
 .PHONY: check-design check-design-tile check-design-top ci ci-steps signoff signoff-tile signoff-top signoff-top-eco1 \

@@ -4,6 +4,8 @@ ORFS_RESULTS = orfs/results/asap7
 # Threads of each level's stages. A stage repeats exactly only at the same count.
 rtr_tile_CORES = 4
 rtr_top_CORES = 8
+rtr_tile_f256_CORES = 8
+rtr_top_f256_CORES = 8
 
 # A stage is redone when the content of an input changes, not its date. Each rule reads its
 # inputs through stamps, files that hold an input's checksum and are rewritten only when it
