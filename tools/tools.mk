@@ -19,6 +19,9 @@ $(SYNTH) tools/synth.tcl $(1) $(2) $(3) "$(4)" $(5) > $(2)/synth.log 2>&1 || { t
 grep -E 'FLOW-040|PROOF-001' $(2)/synth.log
 endef
 
+# a level's functional constraints: constraints/LEVEL.func.sdc, or the file that LEVEL_SDC names
+level_sdc = $(or $($(1)_SDC),constraints/$(1).func.sdc)
+
 # one stage of the ORFS flow, placed and routed by the router: $(call orfs,level,targets)
 # A level's stages take $(level_CORES) threads where that is set, else NUM_CORES.
 # The synthesized netlist and constraints are copied in and named with -o, so that make runs
@@ -29,9 +32,9 @@ define orfs
 mkdir -p $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base
 cd $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base && \
   cmp -s $(abspath $(FLOW_BUILD)/$(1)/synth/$(1).v) 1_2_yosys.v || cp -p $(abspath $(FLOW_BUILD)/$(1)/synth/$(1).v) 1_2_yosys.v; \
-  cmp -s $(abspath constraints/$(1).func.sdc) 1_2_yosys.sdc || cp -p $(abspath constraints/$(1).func.sdc) 1_2_yosys.sdc; \
+  cmp -s $(abspath $(call level_sdc,$(1))) 1_2_yosys.sdc || cp -p $(abspath $(call level_sdc,$(1))) 1_2_yosys.sdc; \
   if [ 1_2_yosys.v -nt 1_synth.odb ] || [ 1_2_yosys.sdc -nt 1_synth.odb ]; then rm -f 1_synth.odb 1_synth.sdc; fi
-$(if $(filter rtr_top,$(1)),ROUTER_SETTINGS_TCL=$(abspath $(ROUTER_SETTINGS))) \
+$(if $(filter rtr_top rtr_top_f256,$(1)),ROUTER_SETTINGS_TCL=$(abspath $(ROUTER_SETTINGS))) \
 $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(abspath $(FLOW_BUILD)/$(1)/orfs) \
   OPENROAD_EXE=$(shell command -v $(PNR)) NUM_CORES=$(or $($(1)_CORES),$(NUM_CORES)) \
