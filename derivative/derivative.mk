@@ -37,3 +37,268 @@ $(F256_TILE)/synth/rtr_tile_f256.v : $(call stamp,$(F256_SOURCE)/tile_rtl.md5 co
 $(F256_TOP)/synth/rtr_top_f256.v : NUM_CORES = $(rtr_top_f256_CORES)
 $(F256_TOP)/synth/rtr_top_f256.v : $(call stamp,$(F256_SOURCE)/rtl.md5 constraints/rtr_top.func.sdc tools/synth.tcl)
 	$(call synthesize,rtr_top_f256,$(F256_TOP)/synth,constraints/rtr_top.func.sdc,rtr_tile_f256,$(F256_RTL_SOURCES))
+
+# The derivative's levels read the product's constraints, which name ports only.
+rtr_tile_f256_SDC = constraints/rtr_tile.func.sdc
+rtr_top_f256_SDC = constraints/rtr_top.func.sdc
+
+F256_TILE_RESULTS = $(F256_TILE)/$(ORFS_RESULTS)/rtr_tile_f256/base
+F256_TOP_RESULTS = $(F256_TOP)/$(ORFS_RESULTS)/rtr_top_f256/base
+F256_TILE_CONFIG = flow/rtr_tile_f256/config.mk flow/rtr_tile/config.mk
+
+.PHONY: floorplan-tile-f256 place-tile-f256 scan-tile-f256 cts-tile-f256 route-tile-f256 final-tile-f256
+.PHONY: views-tile-f256 picture-tile-f256 equiv-tile-f256
+
+# tile floorplan and placement
+floorplan-tile-f256: $(F256_TILE)/floorplan.def
+place-tile-f256: $(F256_TILE)/placed.def $(F256_TILE)/flow_checks.log
+
+$(F256_TILE_RESULTS)/2_floorplan.odb : $(call stamp,$(F256_TILE)/synth/rtr_tile_f256.v constraints/rtr_tile.func.sdc \
+    $(F256_TILE_CONFIG) flow/rtr_tile/footprint.tcl flow/rtr_tile/pdn.tcl flow/rtr_tile/pdn_groups.tcl \
+    flow/rtr_tile/fastroute.tcl $(COMMON_SCRIPTS))
+	$(call orfs,rtr_tile_f256,clean_floorplan floorplan)
+
+$(F256_TILE)/floorplan.def : $(call stamp,$(F256_TILE_RESULTS)/2_floorplan.odb flow/common/export.tcl)
+	STAGE=2_floorplan EXPORT=$(abspath $(F256_TILE))/floorplan $(call orfs_script,rtr_tile_f256,flow/common/export.tcl,export_floorplan)
+
+$(F256_TILE_RESULTS)/3_place.odb : $(call stamp,$(F256_TILE_RESULTS)/2_floorplan.odb flow/common/padding.tcl \
+    flow/common/scan_stitch.tcl $(F256_TILE_CONFIG))
+	$(call orfs,rtr_tile_f256,clean_place place)
+
+$(F256_TILE)/placed.def : $(call stamp,$(F256_TILE_RESULTS)/3_place.odb flow/common/export.tcl)
+	STAGE=3_place REPORT_TIMING=1 EXPORT=$(abspath $(F256_TILE))/placed $(call orfs_script,rtr_tile_f256,flow/common/export.tcl,export_place)
+
+$(F256_TILE)/flow_checks.log : $(call stamp,$(F256_TILE)/placed.def flow/common/flow_checks.tcl \
+    constraints/rtr_tile.func.sdc constraints/rtr_tile.shift.sdc)
+	$(call flow_checks,rtr_tile_f256,$(F256_TILE)/placed.def,$(abspath constraints),$@)
+
+# tile scan chains, traced on the placed tile
+scan-tile-f256: $(F256_TILE)/scan_chains.txt
+
+$(F256_TILE)/scan_chains.txt : $(call stamp,$(F256_TILE_RESULTS)/3_place.odb flow/common/scan_chains.tcl)
+	STAGE=3_place CHAINS=$(abspath $@).partial $(call orfs_script,rtr_tile_f256,flow/common/scan_chains.tcl,scan_chains_place)
+	mv $@.partial $@
+
+# tile clock tree and the repair after it
+cts-tile-f256: $(F256_TILE)/cts.timing.rpt
+
+$(F256_TILE_RESULTS)/4_cts.odb : $(call stamp,$(F256_TILE_RESULTS)/3_place.odb flow/common/cts_pre.tcl \
+    flow/common/cts_post.tcl flow/common/padding.tcl $(F256_TILE_CONFIG))
+	$(call orfs,rtr_tile_f256,clean_cts cts)
+
+$(F256_TILE)/cts.timing.rpt : $(call stamp,$(F256_TILE_RESULTS)/4_cts.odb flow/common/export.tcl)
+	STAGE=4_cts REPORT_TIMING=1 EXPORT=$(abspath $(F256_TILE))/cts $(call orfs_script,rtr_tile_f256,flow/common/export.tcl,export_cts)
+
+# Tile routing. Detailed routing starts only from a global route without overflow, which the
+# router refuses to end with, and with setup and hold within these slacks (ps) on its wires.
+F256_TILE_GLOBAL_ROUTE_SETUP_FLOOR = -20
+F256_TILE_GLOBAL_ROUTE_HOLD_FLOOR = 0
+
+route-tile-f256: $(F256_TILE_RESULTS)/5_route.odb
+
+$(F256_TILE_RESULTS)/5_1_grt.odb : $(call stamp,$(F256_TILE_RESULTS)/4_cts.odb flow/common/padding.tcl \
+    $(F256_TILE_CONFIG))
+	$(call orfs,rtr_tile_f256,clean_route grt)
+
+$(F256_TILE)/grt.floors : $(call stamp,$(F256_TILE_RESULTS)/5_1_grt.odb flow/common/export.tcl)
+	STAGE=5_1_grt REPORT_TIMING=1 PARASITICS=global_routing EXPORT=$(abspath $(F256_TILE))/grt \
+	  SETUP_FLOOR=$(F256_TILE_GLOBAL_ROUTE_SETUP_FLOOR) HOLD_FLOOR=$(F256_TILE_GLOBAL_ROUTE_HOLD_FLOOR) \
+	  $(call orfs_script,rtr_tile_f256,flow/common/export.tcl,export_grt)
+	touch $@
+
+$(F256_TILE_RESULTS)/5_route.odb : $(call stamp,$(F256_TILE_RESULTS)/5_1_grt.odb $(F256_TILE)/grt.floors \
+    $(F256_TILE_CONFIG))
+	rm -f $(F256_TILE_RESULTS)/5_2_route*.odb $(F256_TILE_RESULTS)/5_route.odb
+	$(call orfs,rtr_tile_f256,route)
+
+# the routed tile for sign-off: DEF, GDS, netlist, SPEF of each corner, its report and scan chains
+final-tile-f256: $(F256_TILE)/final.def $(F256_TILE)/final.gds $(F256_TILE)/final.v $(F256_TILE)/final.slow.spef $(F256_TILE)/final.fast.spef \
+    $(F256_TILE)/final.timing.rpt $(F256_TILE)/final.scan_chains.txt
+
+$(F256_TILE_RESULTS)/6_final.gds : $(call stamp,$(F256_TILE_RESULTS)/5_route.odb $(F256_TILE_CONFIG))
+	$(call orfs,rtr_tile_f256,clean_finish finish)
+
+# The platform has one set of extraction rules, so both corners take the same extraction.
+$(F256_TILE)/final.def $(F256_TILE)/final.gds $(F256_TILE)/final.v $(F256_TILE)/final.slow.spef $(F256_TILE)/final.fast.spef &: \
+    $(call stamp,$(F256_TILE_RESULTS)/6_final.gds)
+	cp $(F256_TILE_RESULTS)/6_final.def $(F256_TILE)/final.def
+	cp $(F256_TILE_RESULTS)/6_final.gds $(F256_TILE)/final.gds
+	cp $(F256_TILE_RESULTS)/6_final.v $(F256_TILE)/final.v
+	cp $(F256_TILE_RESULTS)/6_final.spef $(F256_TILE)/final.slow.spef
+	cp $(F256_TILE_RESULTS)/6_final.spef $(F256_TILE)/final.fast.spef
+
+$(F256_TILE)/final.timing.rpt : $(call stamp,$(F256_TILE)/final.slow.spef $(F256_TILE)/final.fast.spef \
+    flow/common/export.tcl)
+	STAGE=6_final WRITE_LAYOUT=0 REPORT_TIMING=1 PARASITICS=$(abspath $(F256_TILE))/final EXPORT=$(abspath $(F256_TILE))/final \
+	  $(call orfs_script,rtr_tile_f256,flow/common/export.tcl,export_final)
+
+$(F256_TILE)/final.rules.report : $(call stamp,$(F256_TILE_RESULTS)/6_final.gds flow/common/route_rules.tcl \
+    flow/common/padding_rule.tcl)
+	$(call rules_report,rtr_tile_f256,$@)
+
+$(F256_TILE)/final.rules : $(call stamp,$(F256_TILE)/final.rules.report)
+	if grep '^FAIL' $(F256_TILE)/final.rules.report; then exit 1; fi
+	cp $(F256_TILE)/final.rules.report $@
+
+$(F256_TILE)/final.scan_chains.txt : $(call stamp,$(F256_TILE_RESULTS)/6_final.gds flow/common/scan_chains.tcl)
+	STAGE=6_final CHAINS=$(abspath $@).partial $(call orfs_script,rtr_tile_f256,flow/common/scan_chains.tcl,scan_chains_final)
+	mv $@.partial $@
+
+# the routed tile's views for the top: abstract, Liberty of each corner, pin order
+views-tile-f256: $(F256_TILE)/abstract/rtr_tile_f256.lef $(F256_TILE)/abstract/rtr_tile_f256.slow.lib $(F256_TILE)/abstract/rtr_tile_f256.fast.lib \
+    $(F256_TILE)/abstract/rtr_tile_f256.typical.lib $(F256_TILE)/abstract/rtr_tile_f256.pins
+
+abstract-tile-f256: views-tile-f256
+
+# The typical view reads the slow corner's extraction, because the platform has one rule set.
+$(F256_TILE)/abstract/rtr_tile_f256.slow.lib $(F256_TILE)/abstract/rtr_tile_f256.fast.lib $(F256_TILE)/abstract/rtr_tile_f256.typical.lib \
+    &: $(call stamp,$(F256_TILE)/final.slow.spef $(F256_TILE)/final.fast.spef flow/common/timing_model.tcl \
+    constraints/rtr_tile.func.sdc)
+	mkdir -p $(F256_TILE)/abstract
+	for corner in slow fast typical; do \
+	  spef=$$corner; [ $$corner = typical ] && spef=slow; \
+	  VIEW_CORNER=$$corner STAGE=6_final SPEF=$(abspath $(F256_TILE))/final.$$spef.spef VIEWS=$(abspath $(F256_TILE))/abstract \
+	    $(call orfs_script,rtr_tile_f256,flow/common/timing_model.tcl,timing_model_$$corner) || exit 1; \
+	done
+
+$(F256_TILE)/abstract/rtr_tile_f256.lef $(F256_TILE)/abstract/rtr_tile_f256.pins &: $(call stamp,$(F256_TILE)/final.def \
+    flow/common/abstract.tcl)
+	mkdir -p $(F256_TILE)/abstract
+	ABSTRACT_OPEN_LAYER=M6 STAGE=6_final VIEWS=$(abspath $(F256_TILE))/abstract \
+	  $(call orfs_script,rtr_tile_f256,flow/common/abstract.tcl,abstract)
+
+# a picture of the routed tile, drawn by OpenROAD from the DEF
+picture-tile-f256: doc/tile_f256_layout.png
+
+doc/tile_f256_layout.png : $(call stamp,$(F256_TILE)/final.def flow/common/picture.tcl)
+	DEF=$(abspath $(F256_TILE)/final.def) PICTURE=$(abspath $@) PICTURE_WIDTH=480 PICTURE_HIDDEN_LAYERS="M8 M9 V7 V8" QT_QPA_PLATFORM=offscreen \
+	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/rtr_tile_f256/config.mk) \
+	  WORK_HOME=$(abspath $(F256_TILE))/orfs OPENROAD_EXE=$(shell command -v $(OPENROAD)) NUM_CORES=$(NUM_CORES) \
+	  RUN_SCRIPT=$(abspath flow/common/picture.tcl) RUN_LOG_NAME_STEM=picture run
+
+
+# the derivative's own checks, by the product's scripts
+.PHONY: check-utilization-tile-f256 check-utilization-top-f256
+
+check-utilization-tile-f256: $(F256_TILE)/floorplan.def
+	$(call check_script,rtr_tile_f256,scripts/utilization.tcl,utilization_rtr_tile_f256,DEF=$(abspath $(F256_TILE)/floorplan.def))
+
+check-utilization-top-f256: $(F256_TOP)/floorplan.def
+	$(call check_script,rtr_top_f256,scripts/utilization.tcl,utilization_rtr_top_f256,DEF=$(abspath $(F256_TOP)/floorplan.def))
+
+# the derivative's top on the routed tile's views
+F256_TOP_CONFIG = flow/rtr_top_f256/config.mk flow/rtr_top/config.mk
+
+.PHONY: floorplan-top-f256 place-top-f256 scan-top-f256 cts-top-f256 route-top-f256 final-top-f256
+
+# top floorplan and placement on the tile's abstract
+floorplan-top-f256: $(F256_TOP)/floorplan.def
+place-top-f256: $(F256_TOP)/placed.def $(F256_TOP)/flow_checks.log
+
+$(F256_TOP_RESULTS)/2_floorplan.odb : $(call stamp,$(F256_TOP)/synth/rtr_top_f256.v constraints/rtr_top.func.sdc \
+    $(F256_TOP_CONFIG) flow/rtr_top/footprint.tcl flow/rtr_top/pdn.tcl flow/rtr_top/pdn_groups.tcl \
+    flow/rtr_top/fastroute.tcl $(ROUTER_SETTINGS) \
+    $(COMMON_SCRIPTS) $(F256_TILE)/abstract/rtr_tile_f256.lef $(F256_TILE)/abstract/rtr_tile_f256.slow.lib \
+    $(F256_TILE)/abstract/rtr_tile_f256.fast.lib)
+	$(call orfs,rtr_top_f256,clean_floorplan floorplan)
+
+$(F256_TOP)/floorplan.def : $(call stamp,$(F256_TOP_RESULTS)/2_floorplan.odb flow/common/export.tcl)
+	STAGE=2_floorplan EXPORT=$(abspath $(F256_TOP))/floorplan $(call orfs_script,rtr_top_f256,flow/common/export.tcl,export_floorplan)
+
+$(F256_TOP_RESULTS)/3_place.odb : $(call stamp,$(F256_TOP_RESULTS)/2_floorplan.odb flow/common/padding.tcl \
+    flow/common/scan_stitch.tcl flow/rtr_top/global_place_post.tcl flow/rtr_top/port_buffers.tcl \
+    $(F256_TOP_CONFIG))
+	$(call orfs,rtr_top_f256,clean_place place)
+
+$(F256_TOP)/placed.def : $(call stamp,$(F256_TOP_RESULTS)/3_place.odb flow/common/export.tcl)
+	STAGE=3_place REPORT_TIMING=1 EXPORT=$(abspath $(F256_TOP))/placed $(call orfs_script,rtr_top_f256,flow/common/export.tcl,export_place)
+
+$(F256_TOP)/flow_checks.log : $(call stamp,$(F256_TOP)/placed.def flow/common/flow_checks.tcl \
+    constraints/rtr_top.func.sdc constraints/rtr_top.shift.sdc)
+	$(call flow_checks,rtr_top_f256,$(F256_TOP)/placed.def,$(abspath constraints),$@)
+
+# top scan chains, traced on the placed top and through the tiles' own chains
+scan-top-f256: $(F256_TOP)/scan_chains.txt
+
+$(F256_TOP)/scan_chains.txt : $(call stamp,$(F256_TOP_RESULTS)/3_place.odb flow/common/scan_chains.tcl \
+    $(F256_TILE)/final.scan_chains.txt)
+	STAGE=3_place CHAINS=$(abspath $@).partial BLOCK_CHAINS=$(abspath $(F256_TILE))/final.scan_chains.txt \
+	  $(call orfs_script,rtr_top_f256,flow/common/scan_chains.tcl,scan_chains_place)
+	mv $@.partial $@
+
+# top clock tree, ctl_clk balanced to core_clk, and the repair after it
+cts-top-f256: $(F256_TOP)/cts.timing.rpt
+
+$(F256_TOP_RESULTS)/4_cts.odb : $(call stamp,$(F256_TOP_RESULTS)/3_place.odb flow/rtr_top/cts_pre.tcl \
+    flow/rtr_top/cts_post.tcl flow/common/padding.tcl $(F256_TOP_CONFIG))
+	$(call orfs,rtr_top_f256,clean_cts cts)
+
+$(F256_TOP)/cts.timing.rpt : $(call stamp,$(F256_TOP_RESULTS)/4_cts.odb flow/common/export.tcl)
+	STAGE=4_cts REPORT_TIMING=1 EXPORT=$(abspath $(F256_TOP))/cts $(call orfs_script,rtr_top_f256,flow/common/export.tcl,export_cts)
+
+# Top routing, held to floors of its own before detailed routing. The register file's AXI paths
+# on ctl_clk miss by 133 to 228 ps on global routes and by 24 to 65 ps on extracted wires, which
+# the ECO after detailed routing closes (runs route-5-top-f256 and route-6-top-f256). The setup floor lets
+# that miss through to detailed routing and no more. On global routes one ctl_clk branch, from a
+# leaf buffer of the tree to a buffer of the next level, takes 97 to 153 ps at the fast corner,
+# which missed hold at the register file's AXI inputs by up to 13.4 ps (route-12-top-f256); extracted,
+# ctl_clk's flops lie within 11 ps of each other (route-11-top-f256), and the ECO repairs hold to
+# 15 ps. The hold floor lets such a miss through.
+F256_TOP_GLOBAL_ROUTE_SETUP_FLOOR = -250
+F256_TOP_GLOBAL_ROUTE_HOLD_FLOOR = -30
+
+route-top-f256: $(F256_TOP_RESULTS)/5_route.odb
+
+$(F256_TOP_RESULTS)/5_1_grt.odb : $(call stamp,$(F256_TOP_RESULTS)/4_cts.odb flow/common/padding.tcl \
+    flow/rtr_top/fastroute.tcl $(F256_TOP_CONFIG))
+	$(call orfs,rtr_top_f256,clean_route grt)
+
+$(F256_TOP)/grt.floors : $(call stamp,$(F256_TOP_RESULTS)/5_1_grt.odb flow/common/export.tcl)
+	STAGE=5_1_grt REPORT_TIMING=1 PARASITICS=global_routing EXPORT=$(abspath $(F256_TOP))/grt \
+	  SETUP_FLOOR=$(F256_TOP_GLOBAL_ROUTE_SETUP_FLOOR) HOLD_FLOOR=$(F256_TOP_GLOBAL_ROUTE_HOLD_FLOOR) \
+	  $(call orfs_script,rtr_top_f256,flow/common/export.tcl,export_grt)
+	touch $@
+
+# The ECO after detailed routing aims at these slacks (ps); the flow drops the other stages'
+# margins at that step.
+$(F256_TOP_RESULTS)/5_route.odb : export ECO_SETUP_MARGIN = 10
+$(F256_TOP_RESULTS)/5_route.odb : export ECO_HOLD_MARGIN = 15
+$(F256_TOP_RESULTS)/5_route.odb : $(call stamp,$(F256_TOP_RESULTS)/5_1_grt.odb $(F256_TOP)/grt.floors \
+    flow/common/eco.tcl flow/common/padding.tcl $(F256_TOP_CONFIG))
+	rm -f $(F256_TOP_RESULTS)/5_2_route*.odb $(F256_TOP_RESULTS)/5_route.odb
+	$(call orfs,rtr_top_f256,route)
+
+# the routed top for sign-off, its GDS merged with the tile's
+final-top-f256: $(F256_TOP)/final.def $(F256_TOP)/final.gds $(F256_TOP)/final.v $(F256_TOP)/final.slow.spef $(F256_TOP)/final.fast.spef \
+    $(F256_TOP)/final.timing.rpt $(F256_TOP)/final.scan_chains.txt
+
+$(F256_TOP_RESULTS)/6_final.gds : $(call stamp,$(F256_TOP_RESULTS)/5_route.odb $(F256_TILE)/final.gds \
+    flow/rtr_top/final_rc.tcl $(F256_TOP_CONFIG))
+	$(call orfs,rtr_top_f256,clean_finish finish)
+
+$(F256_TOP)/final.def $(F256_TOP)/final.gds $(F256_TOP)/final.v $(F256_TOP)/final.slow.spef $(F256_TOP)/final.fast.spef &: \
+    $(call stamp,$(F256_TOP_RESULTS)/6_final.gds)
+	cp $(F256_TOP_RESULTS)/6_final.def $(F256_TOP)/final.def
+	cp $(F256_TOP_RESULTS)/6_final.gds $(F256_TOP)/final.gds
+	cp $(F256_TOP_RESULTS)/6_final.v $(F256_TOP)/final.v
+	cp $(F256_TOP_RESULTS)/6_final.spef $(F256_TOP)/final.slow.spef
+	cp $(F256_TOP_RESULTS)/6_final.spef $(F256_TOP)/final.fast.spef
+
+$(F256_TOP)/final.timing.rpt : $(call stamp,$(F256_TOP)/final.slow.spef $(F256_TOP)/final.fast.spef flow/common/export.tcl)
+	STAGE=6_final WRITE_LAYOUT=0 REPORT_TIMING=1 PARASITICS=$(abspath $(F256_TOP))/final EXPORT=$(abspath $(F256_TOP))/final \
+	  $(call orfs_script,rtr_top_f256,flow/common/export.tcl,export_final)
+
+$(F256_TOP)/final.rules.report : $(call stamp,$(F256_TOP_RESULTS)/6_final.gds flow/common/route_rules.tcl \
+    flow/common/padding_rule.tcl)
+	$(call rules_report,rtr_top_f256,$@)
+
+$(F256_TOP)/final.rules : $(call stamp,$(F256_TOP)/final.rules.report)
+	if grep '^FAIL' $(F256_TOP)/final.rules.report; then exit 1; fi
+	cp $(F256_TOP)/final.rules.report $@
+
+$(F256_TOP)/final.scan_chains.txt : $(call stamp,$(F256_TOP_RESULTS)/6_final.gds flow/common/scan_chains.tcl \
+    $(F256_TILE)/final.scan_chains.txt)
+	STAGE=6_final CHAINS=$(abspath $@).partial BLOCK_CHAINS=$(abspath $(F256_TILE))/final.scan_chains.txt \
+	  $(call orfs_script,rtr_top_f256,flow/common/scan_chains.tcl,scan_chains_final)
+	mv $@.partial $@
+

@@ -40,7 +40,7 @@ foreach inst [$block getInsts] {
 }
 
 # routing layers and reserved tracks
-if {$level eq "rtr_tile"} {
+if {[string match rtr_tile* $level]} {
   set top_layer M6
   set reserved_layer M6
   set reserved_period 5
@@ -111,7 +111,7 @@ proc edge_of {bpin} {
   return inside
 }
 
-if {$level eq "rtr_tile"} {
+if {[string match rtr_tile* $level]} {
   # six memories in columns, pins facing standard-cell columns
   rule macro_count [expr {[llength $macros] == 6}] "[llength $macros] macros"
   set center [expr {([$die xMin] + [$die xMax]) / 2}]

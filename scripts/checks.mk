@@ -8,6 +8,9 @@ CHECK_TILE_FLOORPLAN = $(FLOW_BUILD)/rtr_tile/floorplan.def
 CHECK_TOP_FLOORPLAN = $(FLOW_BUILD)/rtr_top/floorplan.def
 CHECK_TOP_CONSTRAINTS = $(ECO_CONSTRAINTS)
 CHECK_RTL = $(ECO2_RTL_SOURCES)
+CHECK_TILE_LEVEL = rtr_tile
+CHECK_TOP_LEVEL = rtr_top
+CHECK_TILE_RULES = $(FLOW_BUILD)/rtr_tile/final.rules
 
 .PHONY: own-checks own-faults check-reset check-scan-tile check-scan-top check-clocks-tile check-clocks-top
 .PHONY: check-vt check-vt-tile check-vt-top check-utilization check-utilization-tile check-utilization-top
@@ -56,10 +59,10 @@ $(call simulate_check,scan_shift_tb,$(CHECKS)/scan/$(1)/files.f,$(CHECKS)/scan/$
 endef
 
 check-scan-tile: $(SCAN_CELLS)
-	$(call scan_shift,rtr_tile,$(CHECK_TILE_FINAL).scan_chains.txt,$(CHECK_TILE_FINAL).v)
+	$(call scan_shift,$(CHECK_TILE_LEVEL),$(CHECK_TILE_FINAL).scan_chains.txt,$(CHECK_TILE_FINAL).v)
 
 check-scan-top: $(SCAN_CELLS)
-	$(call scan_shift,rtr_top,$(CHECK_TOP_FINAL).scan_chains.txt,$(CHECK_TILE_FINAL).v $(CHECK_TOP_FINAL).v)
+	$(call scan_shift,$(CHECK_TOP_LEVEL),$(CHECK_TOP_FINAL).scan_chains.txt,$(CHECK_TILE_FINAL).v $(CHECK_TOP_FINAL).v)
 
 # A script of OpenROAD commands in a level's flow setting, with the flow's own files kept under
 # the checks' folder. It writes its report and fails on a miss; where it stopped before writing
@@ -76,18 +79,18 @@ endef
 
 # skew and insertion of each clock, flat at the top
 check-clocks-tile:
-	$(call check_script,rtr_tile,scripts/clock_report.tcl,clocks_rtr_tile,\
+	$(call check_script,$(CHECK_TILE_LEVEL),scripts/clock_report.tcl,clocks_$(CHECK_TILE_LEVEL),\
 	  FINAL=$(abspath $(CHECK_TILE_FINAL)) SDC=$(abspath constraints/rtr_tile.func.sdc))
 
 check-clocks-top:
-	$(call check_script,rtr_top,scripts/clock_report.tcl,clocks_rtr_top,\
+	$(call check_script,$(CHECK_TOP_LEVEL),scripts/clock_report.tcl,clocks_$(CHECK_TOP_LEVEL),\
 	  FINAL=$(abspath $(CHECK_TOP_FINAL)) TILE_FINAL=$(abspath $(CHECK_TILE_FINAL)) SDC=$(abspath $(CHECK_TOP_CONSTRAINTS)/rtr_top.func.sdc))
 
 # setup and hold of the top linked with the routed tiles, in each mode
 check-flat: check-flat-func check-flat-shift
 
 check-flat-func check-flat-shift: check-flat-%:
-	$(call check_script,rtr_top,scripts/flat_timing.tcl,flat_$*,\
+	$(call check_script,$(CHECK_TOP_LEVEL),scripts/flat_timing.tcl,flat_$*,\
 	  MODE=$* FINAL=$(abspath $(CHECK_TOP_FINAL)) TILE_FINAL=$(abspath $(CHECK_TILE_FINAL)) SDC=$(abspath $(CHECK_TOP_CONSTRAINTS)/rtr_top.$*.sdc))
 
 # worst hold paths of the flat top at both corners, with the clock paths to the worst endpoint
@@ -95,17 +98,17 @@ check-flat-func check-flat-shift: check-flat-%:
 TRACE_MODE = func
 
 hold-trace:
-	$(call check_script,rtr_top,scripts/hold_trace.tcl,hold_trace_$(TRACE_MODE)_$(notdir $(patsubst %/final,%,$(CHECK_TOP_FINAL))),\
+	$(call check_script,$(CHECK_TOP_LEVEL),scripts/hold_trace.tcl,hold_trace_$(TRACE_MODE)_$(notdir $(patsubst %/final,%,$(CHECK_TOP_FINAL))),\
 	  FINAL=$(abspath $(CHECK_TOP_FINAL)) TILE_FINAL=$(abspath $(CHECK_TILE_FINAL)) SDC=$(abspath $(CHECK_TOP_CONSTRAINTS)/rtr_top.$(TRACE_MODE).sdc))
 
 # how far ctl_clk may lag or lead core_clk at the top's pins
 check-clock-pin-skew:
-	$(call check_script,rtr_top,scripts/clock_pin_skew.tcl,clock_pin_skew_rtr_top,\
+	$(call check_script,$(CHECK_TOP_LEVEL),scripts/clock_pin_skew.tcl,clock_pin_skew_$(CHECK_TOP_LEVEL),\
 	  FINAL=$(abspath $(CHECK_TOP_FINAL)) SDC=$(abspath $(CHECK_TOP_CONSTRAINTS)/rtr_top.func.sdc))
 
 # scan_en's own paths in the top's shift mode
 check-scan-enable:
-	$(call check_script,rtr_top,scripts/scan_enable_timing.tcl,scan_enable_rtr_top,\
+	$(call check_script,$(CHECK_TOP_LEVEL),scripts/scan_enable_timing.tcl,scan_enable_$(CHECK_TOP_LEVEL),\
 	  FINAL=$(abspath $(CHECK_TOP_FINAL)) SDC=$(abspath $(CHECK_TOP_CONSTRAINTS)/rtr_top.shift.sdc))
 
 # SLVT share of the routed netlist of each level
@@ -113,26 +116,26 @@ check-vt: check-vt-tile check-vt-top
 
 check-vt-tile:
 	mkdir -p $(CHECKS)
-	tclsh scripts/vt_share.tcl rtr_tile $(CHECK_TILE_FINAL).v $(CHECKS)/vt_rtr_tile.rpt
+	tclsh scripts/vt_share.tcl $(CHECK_TILE_LEVEL) $(CHECK_TILE_FINAL).v $(CHECKS)/vt_$(CHECK_TILE_LEVEL).rpt
 
 check-vt-top:
 	mkdir -p $(CHECKS)
-	tclsh scripts/vt_share.tcl rtr_top $(CHECK_TOP_FINAL).v $(CHECKS)/vt_rtr_top.rpt
+	tclsh scripts/vt_share.tcl $(CHECK_TOP_LEVEL) $(CHECK_TOP_FINAL).v $(CHECKS)/vt_$(CHECK_TOP_LEVEL).rpt
 
 # tile utilization at the floorplan, and the channels between the top's tiles
 check-utilization: check-utilization-tile check-utilization-top
 
 check-utilization-tile:
-	$(call check_script,rtr_tile,scripts/utilization.tcl,utilization_rtr_tile,DEF=$(abspath $(CHECK_TILE_FLOORPLAN)))
+	$(call check_script,$(CHECK_TILE_LEVEL),scripts/utilization.tcl,utilization_$(CHECK_TILE_LEVEL),DEF=$(abspath $(CHECK_TILE_FLOORPLAN)))
 
 check-utilization-top:
-	$(call check_script,rtr_top,scripts/utilization.tcl,utilization_rtr_top,DEF=$(abspath $(CHECK_TOP_FLOORPLAN)))
+	$(call check_script,$(CHECK_TOP_LEVEL),scripts/utilization.tcl,utilization_$(CHECK_TOP_LEVEL),DEF=$(abspath $(CHECK_TOP_FLOORPLAN)))
 
 # the four manufacturability rules on each level's routed database: clock layers, padding, the
 # tile's M6 reservation and the top's M7 reservation, each with its count
 check-rules: check-rules-tile check-rules-top
 
-check-rules-tile: $(FLOW_BUILD)/rtr_tile/final.rules
+check-rules-tile: $(CHECK_TILE_RULES)
 	cat $<
 
 check-rules-top: $(CHECK_TOP_FINAL).rules

@@ -1,6 +1,6 @@
 set level $::env(DESIGN_NAME)
 set final $::env(FINAL)
-if {$level eq "rtr_tile"} {
+if {[string match rtr_tile* $level]} {
   set skew_limit 80.0
   set insertion_limit 350.0
   set inputs [list $final.v $final.slow.spef $final.fast.spef]
@@ -20,11 +20,11 @@ source [file join [file dirname [info script]] read_cells.tcl]
 
 # the level flat, each tile copy with the tile's own parasitics
 set tiles {}
-if {$level ne "rtr_tile"} {
+if {![string match rtr_tile* $level]} {
   read_verilog $tile.v
   set netlist [open $final.v]
   foreach line [split [read $netlist] "\n"] {
-    if {[regexp {^\s*rtr_tile\s+(\S+)\s*\(} $line -> instance]} {
+    if {[regexp {^\s*rtr_tile\w*\s+(\S+)\s*\(} $line -> instance]} {
       lappend tiles $instance
     }
   }

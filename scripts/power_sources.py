@@ -103,6 +103,8 @@ def main():
         sys.exit(f"{def_path}: no instance {tile_name}")
     master, origin_x, origin_y, orient = components[tile_name]
 
+    with open(def_path) as handle:
+        design = re.search(r"^DESIGN (\S+) ;", handle.read(), re.M).group(1)
     with open(lef_path) as handle:
         size = re.search(r"^\s*SIZE ([\d.]+) BY ([\d.]+) ;", handle.read(), re.M)
     if not size:
@@ -144,12 +146,12 @@ def main():
 
     with open(top_out, "w") as handle:
         handle.write(fragment(
-            f"Supply feed points of rtr_top: {PAD:g} um bump pads, each rail's {BUMP_PITCH:g} um apart, "
+            f"Supply feed points of {design}: {PAD:g} um bump pads, each rail's {BUMP_PITCH:g} um apart, "
             f"on the M9 straps under them ({len(top_sources['VDD'])} VDD, {len(top_sources['VSS'])} VSS points).",
             top_sources))
     with open(tile_out, "w") as handle:
         handle.write(fragment(
-            f"Supply feed points of rtr_tile: the top's via stacks on the M6 pins of {tile_name} "
+            f"Supply feed points of {master}: the top's via stacks on the M6 pins of {tile_name} "
             f"({len(tile_sources['VDD'])} VDD, {len(tile_sources['VSS'])} VSS).", tile_sources))
     print(f"top: {len(top_sources['VDD'])} VDD and {len(top_sources['VSS'])} VSS points under bumps; "
           f"{tile_name}: {len(tile_sources['VDD'])} VDD and {len(tile_sources['VSS'])} VSS via stacks")

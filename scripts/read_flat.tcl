@@ -12,7 +12,7 @@ source [file join [file dirname [info script]] read_cells.tcl]
 set tiles {}
 set netlist [open $final.v]
 foreach line [split [read $netlist] "\n"] {
-  if {[regexp {^\s*rtr_tile\s+(\S+)\s*\(} $line -> instance]} {
+  if {[regexp {^\s*rtr_tile\w*\s+(\S+)\s*\(} $line -> instance]} {
     lappend tiles $instance
   }
 }
@@ -22,7 +22,7 @@ if {[llength $tiles] != 8} {
 }
 read_verilog $tile.v
 read_verilog $final.v
-link_design -hier rtr_top
+link_design -hier $::env(DESIGN_NAME)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]

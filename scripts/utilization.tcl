@@ -29,7 +29,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-if {$level eq "rtr_tile"} {
+if {[string match rtr_tile* $level]} {
   # Standard-cell area over the free core, which is the core less each macro and its halo on
   # every side.
   set limit 52.0
@@ -48,20 +48,20 @@ if {$level eq "rtr_tile"} {
   }
   set utilization [expr {100.0 * $area / $free}]
   rule [expr {[llength $macros] == 6 && $utilization <= $limit}] \
-    [format "rtr_tile utilization %.1f%% of the free core (at most %.0f%%): %d cells, %.1f of %.1f um2, %d macros" \
+    [format "$level utilization %.1f%% of the free core (at most %.0f%%): %d cells, %.1f of %.1f um2, %d macros" \
       $utilization $limit [llength $cells] [expr {$area / $units / $units}] [expr {$free / $units / $units}] [llength $macros]]
 } else {
   # channels between neighbouring tiles of each row
   set limit 12.0
   set rows [dict create]
   foreach inst $macros {
-    if {[[$inst getMaster] getName] eq "rtr_tile"} {
+    if {[string match rtr_tile* [[$inst getMaster] getName]]} {
       set box [$inst getBBox]
       dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
     }
   }
   set tiles [llength [concat {*}[dict values $rows]]]
-  rule [expr {$tiles == 8 && [dict size $rows] == 2}] "rtr_top holds $tiles tiles in [dict size $rows] rows"
+  rule [expr {$tiles == 8 && [dict size $rows] == 2}] "$level holds $tiles tiles in [dict size $rows] rows"
   dict for {y row} $rows {
     set row [lsort -integer -index 0 $row]
     for {set index 1} {$index < [llength $row]} {incr index} {
@@ -69,7 +69,7 @@ if {$level eq "rtr_tile"} {
       lassign [lindex $row $index] right_min right_max right
       set channel [expr {($right_min - $left_max) / $units}]
       rule [expr {$channel >= 0 && $channel <= $limit}] \
-        [format "rtr_top channel %-8s to %-8s %6.3f um (at most %.0f)" $left $right $channel $limit]
+        [format "$level channel %-8s to %-8s %6.3f um (at most %.0f)" $left $right $channel $limit]
     }
   }
 }

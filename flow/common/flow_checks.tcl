@@ -10,8 +10,9 @@ set failures {}
 
 # The functional mode is read first and checked for gaps before the shift mode is read, since
 # a port delay of one mode would fill a gap of the other.
+set constraints_level [expr {[info exists ::env(CONSTRAINTS_LEVEL)] ? $::env(CONSTRAINTS_LEVEL) : $::env(DESIGN_NAME)}]
 foreach mode {func shift} {
-  set sdc $::env(CONSTRAINTS_DIR)/$::env(DESIGN_NAME).$mode.sdc
+  set sdc $::env(CONSTRAINTS_DIR)/$constraints_level.$mode.sdc
   with_output_to_variable messages { read_sdc $sdc }
   foreach line [split $messages "\n"] {
     if {[regexp {not found|does nothing|matches nothing|no .* match} $line]} {

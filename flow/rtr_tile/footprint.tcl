@@ -49,6 +49,9 @@ set core_top [expr {[$core yMax] / $units}]
 set channel 16.2
 set gap 2.16
 set stacked [expr {$core_top - $core_bottom >= $bank_height + $gap + $attribute_height}]
+if {[info exists ::env(TILE_MACROS_STACKED)]} {
+  set stacked $::env(TILE_MACROS_STACKED)
+}
 set inner_west [snap [expr {$core_left + $bank_width + $channel}] $core_left $site_width]
 set inner_east [snap [expr {$core_right - $bank_width - $channel - $table_width}] $core_left $site_width]
 set bank_east_left [snap [expr {$core_right - $bank_width}] $core_left $site_width]

@@ -60,7 +60,7 @@ proc pin_arrival {pin_name} {
 
 # a clock tree path of the tile's slow timing view at a 40 ps edge, rising
 proc clock_tree_path {kind} {
-  set path [lsearch -inline -glob $::env(SLOW_LIB_FILES) *rtr_tile.slow.lib]
+  set path [lsearch -inline -glob $::env(SLOW_LIB_FILES) *rtr_tile*.slow.lib]
   set view [open $path]
   set lines [split [read $view] "\n"]
   close $view

@@ -14,12 +14,12 @@ set die_height [expr {[$die yMax] / $units}]
 # first four in the lower row.
 set tiles {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "rtr_tile"} {
+  if {[string match rtr_tile* [[$inst getMaster] getName]]} {
     lappend tiles [$inst getName]
   }
 }
 set tiles [lsort -dictionary $tiles]
-set tile_master [[ord::get_db] findMaster rtr_tile]
+set tile_master [[$block findInst [lindex $tiles 0]] getMaster]
 set tile_width [expr {[$tile_master getWidth] / $units}]
 set tile_height [expr {[$tile_master getHeight] / $units}]
 set channel [expr {($die_width - 4 * $tile_width) / 3}]
