@@ -61,5 +61,8 @@ and checks it whole for opens and spacing, and the flow's final report, extracti
 run on it in ``build/flow/rtr_top_eco2/``.
 
 The sign-off configuration ``signoff/rtr_top_eco2.toml`` holds placement, pins, pin order,
-outline and the clock tree to ECO 1's final DEF, and the M8, M9, V7 and V8 layers. Its
-exceptions are the fill taken out under the new cells and FUNC_ENABLE's flops and clock gates.
+outline and the clock tree to ECO 1's final DEF, and the M8, M9, V7 and V8 layers. Its only
+exceptions are FUNC_ENABLE's twelve flops and four clock gates (``u_regs.g_pf*.u_enable.*``),
+which join the ``ctl_clk`` tree as new sinks and gates. The fill taken out under the new cells
+is not listed, because the sign-off command's frozen check does not count it as a placement
+change, and an exception for it matched nothing in the trial run eco2-try1.
