@@ -60,7 +60,22 @@ Views                          the timing views, abstract and netlist come from 
 =============================  ===================================================================
 
 The views and constraints of 1.2 replace those of 1.1. The new ``ctl_clk`` sinks and the
-rerouted nets moved clock arrivals and slacks by a few picoseconds.
+rerouted nets moved clock arrivals and slacks, among them those below. The input setup is
+read from the hand-off views with ``make handoff-read`` (see "Reading the views"), and the lag
+is the smaller of its measurements with the two extractions (see "Skew between the clock
+pins").
+
+==================================  =========================  =========================  ========
+Figure                              Release 1.1                Release 1.2                Change
+==================================  =========================  =========================  ========
+Worst input setup at SS, hand-off   +100.1 ps (hand-off of     +84.8 ps (hand-off of      -15.3 ps
+                                    signoff-12)                signoff-15)
+Lag of ``ctl_clk`` behind           63 ps (signoff-12, and     56 ps (signoff-15, and     -7 ps
+``core_clk`` at the pins            clocks-1-top with the      eco-2-top with the
+                                    sign-off extraction)       sign-off extraction)
+Worst functional setup at SS,       +74.7 ps (signoff-12-top)  +70.4 ps (signoff-15-top)  -4.3 ps
+sign-off command
+==================================  =========================  =========================  ========
 
 Firmware
 ~~~~~~~~
