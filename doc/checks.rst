@@ -15,8 +15,8 @@ Each check is a make target that writes its report to ``build/checks/`` and fail
 figure misses its limit, when an input is missing or when a tool stops. A report holds one
 ``PASS`` or ``FAIL`` line for each figure. ``make own-checks`` runs every check and then the
 fault cases. The checks read the routed views that ``make final-tile views-tile`` writes, and
-the top's after its ECO (``make final-top-eco1``), with the ECO's constraints. They never build
-those views, which must therefore be current.
+the top's after ECO 2 (``make final-top-eco2``), with ECO 1's constraints, which ECO 2 keeps.
+They never build those views, which must therefore be current.
 
 ==========================  ============================  =============================  ===================
 Target                      Script                        Measures                       Limit
@@ -84,7 +84,8 @@ Control outputs after reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The testbench ``tests/reset_xcheck_tb.sv`` holds ``rtr_top`` and a separate ``rtr_tile``, both
-from their RTL with the memories' simulation models, in the simulator's four-state mode.
+from release 1.2's RTL (the patched copy of ``make eco2-sources``) with the memories' simulation
+models, in the simulator's four-state mode.
 ``core_rst_n`` and ``ctl_rst_n`` are asserted together for 8 cycles and held for 8 more, then
 released together on a ``ctl_clk`` edge, and the outputs are checked for 32 cycles more. The
 clocks are edge-aligned at 1.176 ns and 2.352 ns. Every other input, ``scan_en`` included, is 0
@@ -224,9 +225,11 @@ clocks, top, SS          both clocks over the tiles and the top, insertion      
                          ctl_clk flops 545.9 to 577.2 ps)
 clocks, top, FF          insertion 339.7 ps, skew 54.8 ps                           pass
 clock pin skew           ``ctl_clk`` may lag ``core_clk`` by 56.8 ps and lead it    pass
-                         by 39.2 ps, each limit timed again at zero slack
-scan enable              setup +2,728.6 ps at SS and hold +17.6 ps at FF, to the    pass
-                         scan flops, 385 clock gates and 8 tiles
+                         by 39.2 ps with the hand-off's extraction, each limit
+                         timed again at zero slack
+scan enable              setup +2,728.6 ps at SS (signoff-15) to 22,755 scan        pass
+                         flops, 389 clock gates and 8 tiles. The run's record
+                         gives no hold figure.
 SLVT share, tile         0.3% of 32,311 cells                                       pass
 SLVT share, top          11.0% of 67,544 cells                                      pass
 utilization              51.9% of the tile's free core at the floorplan (4,475.4    pass

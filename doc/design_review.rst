@@ -256,8 +256,9 @@ release 1.1) was reviewed before its design work by a reviewer with no part in
 it, who read the requirements, the plan with the change, the interface and
 design specifications, the classifier and register file RTL, ECO 1's sign-off
 configuration and the sign-off command's notes on frozen checks and ECOs. The
-tests and runs named below belong to release 1.2 and had not been run when
-this table was written.
+tests and checks named below were set for release 1.2 before it was built.
+Each of them passed in the release run signoff-15, and the ECO's own figures
+are those of its record eco-2-top.
 
 .. list-table::
    :header-rows: 1

@@ -181,7 +181,7 @@ The reserved M7 tracks stand at x = 0.208 + 0.256 k um (k = 0 to 2,225) and run 
 of the die. They are tracks of the PDK's M7 grid (offset 0.016 um, pitch 0.064 um) counted from
 the block's origin, so the block's x position must be a multiple of 0.064 um on the SoC's own
 M7 grid for them to fall on the SoC's tracks. No signal or clock shape of the block lies on them
-(M7 track rule, signoff-12).
+(M7 track rule, signoff-15).
 
 Keep-out
 ~~~~~~~~
@@ -426,13 +426,14 @@ Launch to capture      Check  Corner  Hand-off extraction  Sign-off extraction
 =====================  =====  ======  ===================  ===================
 
 At its pin ``ctl_clk`` may therefore lag ``core_clk`` by at most 56 ps and lead it by at most
-34 ps, at every corner. Release 1.1 allowed 63 and 33 ps. The lag is bound by the hold of the
-counters of ``u_counters`` into ``u_regs.axil_rdata`` at FF, and with the hand-off's extraction
-equally by the setup of the BAR base registers of ``u_regs`` into
-``u_classify.vf_in_range_a`` at SS, through the VF MSE gate that release 1.2 added. The lead is
-bound by the hold of ``u_regs.g_bar[23].u_size`` into ``u_classify.vf_index_a[121]`` at FF. The
-new paths from FUNC_ENABLE into ``core_clk`` hold +58.0 ps at FF, above that (run eco-2-top). With ``ctl_clk`` moved
-by either limit, the worst path between the domains was timed again at zero slack.
+34 ps, at every corner. Release 1.1 allowed 63 and 33 ps. With the sign-off command's
+extraction the lag is bound by the hold of the counters of ``u_counters`` into
+``u_regs.axil_rdata`` at FF, and with the hand-off's extraction by the setup of the BAR base
+registers of ``u_regs`` into ``u_classify.vf_in_range_a`` at SS, through the VF MSE gate that
+release 1.2 added. The lead is bound by the hold of ``u_regs.g_bar[23].u_size`` into
+``u_classify.vf_index_a[121]`` at FF. The new paths from FUNC_ENABLE into ``core_clk`` hold
++58.0 ps at FF, above that (run eco-2-top). With ``ctl_clk`` moved by either limit, the worst
+path between the domains was timed again at zero slack.
 ``scripts/clock_pin_skew.tcl`` makes these measurements. The limits are slacks of this layout,
 so they must be measured again on any layout that changes.
 
@@ -581,14 +582,15 @@ within 0.2 ps. Three causes lie in the constraints:
 The hand-off's output setup on this port is thus 37.8 ps below the flow's timing of the
 project's constraints with the same reference register, 37.6 ps of it the reconvergence credit
 and 0.2 ps the view. The credit is not taken back, because the SoC's registers share no part of
-the block's tree with the launching register, and +79.2 ps is the output setup margin that the
-SoC should count on. The timer also notes that the
-case analysis on ``scan_en`` cannot reach inside the view. The views were written with
+the block's tree with the launching register, so the hand-off's own figure is the output setup
+margin that the SoC should count on, +80.2 ps on the views of release 1.2 (signoff-15). The
+timer also notes that the case analysis on ``scan_en`` cannot reach inside the view. The views were written with
 ``scan_en`` free, so that they keep the scan arcs for the shift mode, and they keep them in the
 functional mode too.
 
-The routed netlist timed with the hand-off constraints and without reconvergence removal gives
-hold slacks down to -27.2 ps at FF (``rtr_top.constraints_check``). Clock reconvergence
+The routed netlist timed with the hand-off constraints and without reconvergence removal gave
+hold slacks down to -27.2 ps at FF on the hand-off of release 1.0 (signoff-10). The records of
+releases 1.1 and 1.2 do not give this figure. Clock reconvergence
 pessimism removal must therefore be enabled in any analysis that reads the hand-off.
 
 Resets
@@ -732,9 +734,9 @@ Scan enable
 ``scan_en`` is held at 0 in the functional constraints. In the shift constraints of release
 1.1 it is no longer held at 1 but timed as an input on ``core_clk``, with the shift mode's
 budget of every port (at most 5,000 ps and at least 0 ps after the rising edge at the reference
-register). Its changes are then timed into the SE pins of the 22,743 scan flops and the 385
-clock gates and into the ``scan_en`` pins of the eight tiles, whose Liberty views keep their
-scan-enable checks. The shift paths stay timed, because no value of ``scan_en`` is assumed. With
+register). Its changes are then timed into the SE pins of the top's scan flops and clock gates
+(22,755 and 389 in release 1.2, with ECO 2's twelve flops and four clock gates) and into the
+``scan_en`` pins of the eight tiles, whose Liberty views keep their scan-enable checks. The shift paths stay timed, because no value of ``scan_en`` is assumed. With
 ``scan_en`` free the worst shift-path slacks equal those with it held at 1, and the sign-off
 command times every one of the 47,350 endpoints that it timed with the constraints of 1.0, and
 the 23,136 enables besides, with the same worst shift-mode setup slack of +3,924.8 ps at SS
@@ -745,7 +747,8 @@ the delay from the pin is 2,109.7 ps at SS and 1,017.7 ps at FF, and on the wors
 177.5 ps at SS and 109.1 ps at FF. The worst slacks of the paths from ``scan_en`` on the routed
 top of signoff-10 are below (clocks-1-top). On the top of release 1.1 the project's scan enable
 check gives the same slacks within 0.3 ps (+2,728.6 ps of setup at SS and +17.6 ps of hold at
-FF, signoff-12), and the sign-off command +2,768.6 ps of setup at SS.
+FF, signoff-12), and the sign-off command +2,768.6 ps of setup at SS. On the top of release
+1.2 the check gives +2,728.6 ps of setup at SS (signoff-15).
 
 ======  ===========  ===========  ======================  ======================
 Corner  Setup        Hold         Setup, sign-off         Hold, sign-off
@@ -779,8 +782,8 @@ Estimates
 
    * - Figures
      - Reason
-   * - every slack through a memory, the arrivals at the memory clock pins (the block's
-       insertion of 587.5 ps among them), and the block's Liberty views
+   * - every slack through a memory, the arrivals at the memory clock pins, the block's
+       insertion and skew, whose sinks include those pins, and the block's Liberty views
      - The memories' Liberty views are abstract and typical only. The tile's constraints
        derate them by 10% early and late.
    * - power and static drop

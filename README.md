@@ -70,7 +70,7 @@ ECO 1 from the routed top of 1.0, and ECO 2 from ECO 1's.
 | Clock skew, block | 100 ps | 80.6 ps (SS, 74,563 sinks) | own check |
 | Insertion delay, tile | 350 ps | 285.2 ps (SS) | own check |
 | Insertion delay, top | 600 ps | 589.0 ps (SS) | own check |
-| Skew the SoC may put between the clock pins | none | `ctl_clk` 56 ps late or 34 ps early (63 and 33 in 1.1) | own check, both extractions |
+| Skew the SoC may put between the clock pins | none | `ctl_clk` 56 ps late or 34 ps early (63 and 33 in 1.1) | own check with the hand-off's extraction (56.8 and 39.2 ps), eco-2-top with the sign-off extraction |
 | ECO 2's paths from FUNC_ENABLE into `core_clk` | at least the lead's hold slack, +34.2 ps | hold +58.0 ps at FF, setup +210.5 ps at SS | eco-2-top |
 | Static IR drop, block | 2.5% per rail | top 0.39% (2.76 mV) of its 1.5% share, tile 0.44% (3.08 mV) of its 1.0% | signoff-15-top, signoff-15-tile |
 | Tile utilization at RTL freeze | 52% | 51.9% | own check |
