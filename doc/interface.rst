@@ -8,6 +8,11 @@ functions stop and restart each function's classes. An AXI4-Lite slave holds
 the BARs, VF ranges, function enables, caps and counters. Every port is
 registered inside the block, on inputs and on outputs.
 
+Releases 1.0 to 1.2 serve 1,024 functions. The derivative of release 2.0,
+``rtr_top_f256``, serves 2,048 with the same ports, registers and transfer
+rules, release 1.2's function enables included. Where the two differ, both are
+given below.
+
 Ports
 -----
 
@@ -112,7 +117,8 @@ Flow-control events
 An event transfers in every cycle in which ``fc_valid`` is high. A stop event
 for function ``f`` and class ``c`` stops the picking of that queue, and a go
 event restarts it. Events for a function at or beyond the block's function
-count are ignored.
+count (INFO bits 15:0) are ignored. The derivative's count covers every 11-bit
+function number, so it ignores no event for this reason.
 
 Headers already picked are still delivered after a stop. After a stop event in
 cycle ``t``, at most 8 headers of that function and class appear on header out
@@ -187,14 +193,20 @@ BAR_SIZE                                       VF window, 0 for disabled
 FUNC_ENABLE                                    ``p`` (release 1.2)
 ==========================  ====  ===========  ======================================
 
-INFO reads 0x0148_0400 in release 1.2, whose revision is 1. Releases 1.0 and
-1.1 read revision 0 (0x0048_0400) and have no FUNC_ENABLE. In those releases
+INFO reads 0x0148_0400 in release 1.2, whose revision is 1, and 0x0148_0800 in
+the derivative, whose function count is 2,048. Releases 1.0 and 1.1 read
+revision 0 (0x0048_0400) and have no FUNC_ENABLE. In those releases
 0x168 + 0x80p is unmapped, so a write to it changes nothing and returns SLVERR,
 and a read returns 0 with SLVERR.
 
 The counters count in the ``core_clk`` domain, wrap at 32 bits, are cleared by
 ``core_rst_n`` alone and keep counting through ``ctl_rst_n``. TX counts include
 Unsupported Requests, and RX counts every received header.
+
+VF_COUNT and VF_OFFSET take any 11-bit value. A VF whose function number
+(VF_OFFSET plus its index) is at or beyond the function count does not exist,
+so a request to it is an Unsupported Request. The VFs of releases 1.x thus
+reach function 1,023 at most, and those of the derivative function 2,047.
 
 A TILE_CAP write whose resulting posted and non-posted caps sum to more than
 256 is refused with SLVERR and changes nothing. The caps and INIT_CREDITS take

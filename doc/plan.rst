@@ -30,10 +30,36 @@ Tile          rtr_tile    u_tile0 to u_tile7, one hardened   queues of FUNCS_PER
 levels. The tiles are instantiated without parameter overrides. The block
 serves ``FUNCS = 8 * FUNCS_PER_TILE`` functions.
 
-``FUNCS_PER_TILE`` is 128, so the block serves 1,024 functions (4 PFs and
-1,020 VFs). Functions 0 to 3 are the physical functions (PFs) and every other
-function is a virtual function (VF). The tile of function ``f`` is
-``f / FUNCS_PER_TILE`` and its index inside the tile is ``f % FUNCS_PER_TILE``.
+``FUNCS_PER_TILE`` is 128 in releases 1.0 to 1.2, so the block serves 1,024
+functions (4 PFs and 1,020 VFs). The derivative of release 2.0 sets it to 256
+and serves 2,048 functions (4 PFs and 2,044 VFs). Functions 0 to 3 are the
+physical functions (PFs) and every other function is a virtual function (VF).
+The tile of function ``f`` is ``f / FUNCS_PER_TILE`` and its index inside the
+tile is ``f % FUNCS_PER_TILE``, so the 11-bit function number divides as below.
+
+=====================  ===============================  ===================
+Field                  Releases 1.x                     Derivative
+=====================  ===============================  ===================
+tile                   ``f[9:7]``                       ``f[10:8]``
+index inside the tile  ``f[6:0]``                       ``f[7:0]``
+``f[10]``              0 for every function served      part of the tile
+=====================  ===============================  ===================
+
+Derivative
+~~~~~~~~~~
+
+The derivative's levels are ``rtr_tile_f256`` and ``rtr_top_f256``, with the
+same instance names. ``rtl/`` keeps the RTL as release 1.0 froze it, because
+ECO 1 and ECO 2 start from that release's database, and no unit has a second
+committed copy. ``make f256-sources`` copies ``rtl/`` and ``tb/`` into the
+build folder and applies release 1.2's patches from ``eco/eco2/`` and then
+``derivative/rtl.patch``. That patch sets ``FUNCS_PER_TILE`` to 256 and renames
+the modules and the top's eight tile instances, so that the derivative's top
+links its own tile and the views of both products can stand in one library.
+Any RTL change that the derivative's timing needs goes into the same patch.
+Release 1.2's function enables are part of the derivative, and so are the
+product's clocks, modes, ports, budgets, macros and pipeline except where a
+section below says otherwise.
 
 Cell counts
 -----------
@@ -113,6 +139,20 @@ chains, and the top's registers have ``TOP_CORE_SCAN_CHAINS`` (4) chains on
 each tile chain to a port of its own. Clock gates are ASAP7 ICG cells behind
 the ``rtr_clock_gate`` wrapper, with the test enable tied to ``scan_en``.
 
+Spare cells
+-----------
+
+The derivative carries spare cells at both levels from the floorplan on, so
+that a later change of function can be made in the metal layers alone. A spare
+group holds two scan flip-flops, a NAND2, a NOR2, inverters, a 2:1 multiplexer
+and a buffer, with their logic inputs tied through tie cells and their outputs
+left open. The flip-flops are on the ``core_clk`` tree and in the scan chains,
+so that full scan still covers every flip-flop and a metal change can use them
+as they are. A group stands about every 40 um in each standard-cell region
+outside the keep-out, which comes to about 1% of the logic cells. Their places
+are given in section "Floorplan, power grid and port constraints". Releases 1.x
+hold no spare cells.
+
 Header format and classes
 -------------------------
 
@@ -174,11 +214,14 @@ VF BAR only to the size of one VF, so the range test subtracts the base before
 it masks. With ``d = address - base`` (64 bits), the BAR hits when it is
 enabled, ``address >= base``, and ``v = d >> size_log2`` is less than the PF's
 VF count. The function is ``vf_offset[p] + v``. A VF index at or beyond the VF
-count, or a function number at or beyond ``FUNCS``, is a miss.
+count, or a function number at or beyond ``FUNCS``, is a miss. VF counts and
+offsets are 11 bits wide in both products, so only this bound differs between
+them.
 
 A request routed by ID addresses function ``((bus - bus_base) << 8) | fn``,
 where ``bus_base`` is a register. It hits when ``bus - bus_base`` is below
-``FUNCS / 256`` and the function exists. Functions 0 to 3 always exist, and any
+``FUNCS / 256`` (4 buses in releases 1.x and 8 in the derivative) and the
+function exists. Functions 0 to 3 always exist, and any
 other function exists when it lies in ``[vf_offset[p], vf_offset[p] +
 vf_count[p])`` for some PF ``p`` whose ``vf_enable[p]`` is set (release 1.2).
 The enables never affect routing by ID to functions 0 to 3 or the broadcast
@@ -221,6 +264,20 @@ The idle latency is therefore 10 cycles against the specification's limit of
 11. No register-file read lies on this path, because the head pointer is a
 flip-flop.
 The spare cycle is for the dispatch bus around the process-monitor keep-out.
+
+The derivative's spine is longer, and its spare cycle may go to the dispatch
+broadcast only, as a register between the dispatch register and the tiles'
+input registers, which makes the idle latency 11 cycles. The credit unit still
+charges the tile or the UR queue from the dispatch register in cycle 3, and the
+UR queue is still written from it, so neither credit loop moves. The tile
+output lanes to the merge, ``tout_credit_*`` and ``tfc_*`` must each close in
+one cycle. A register on the lanes or on ``tout_credit_*`` would make the
+merge's credit loop seven cycles, and the six entries of a class in a tile's
+merge buffer would then let one tile streaming alone deliver only 6 headers in
+7 cycles (729 M/s). A seventh entry would cost about 6,000 cells, more than the
+top has room for under its cell limit. A register on ``tfc_*`` could let a
+ninth header follow a stop event, against the bound of 8 in the interface
+specification, section "Flow-control events".
 
 Credits
 -------
@@ -302,7 +359,8 @@ Tile
 
 A tile holds the P and NP queues of ``FUNCS_PER_TILE`` functions in six
 macros and in flip-flops. It takes at most one enqueue and makes at most one
-pick in every cycle, and neither ever waits.
+pick in every cycle, and neither ever waits. The macros are the same in both
+products, so the derivative's 512 queues share the same 512 slots.
 
 Memories
 ~~~~~~~~
@@ -322,7 +380,8 @@ fakeregfile_128x64     2      link table and tail table
 The link table holds one 16-bit field for each of the 512 slots, four to a
 word. A field holds the next slot (9 bits) and that next slot's ``pass`` bit. It is written by
 the enqueue and read by the dequeue. The tail table holds one 32-bit field for
-each function, two to a word when ``FUNCS_PER_TILE`` is 256. A field holds the
+each function, one to a word in releases 1.x and two to a word in the
+derivative. A field holds the
 P tail (bits 8:0), the NP tail (17:9), the P requester hash (30:18) and the P
 ``mixed`` bit (31). It is read and written only by the enqueue.
 
@@ -340,8 +399,9 @@ so every timing figure that rests on them is an estimate.
 Tile ports
 ~~~~~~~~~~
 
-``W`` is ``TILE_FUNC_W``, the width of a function index inside the tile (8 for
-256 functions). Every input and output is registered inside the tile.
+``W`` is ``TILE_FUNC_W``, the width of a function index inside the tile, 7 in
+releases 1.x and 8 in the derivative. Every input and output is registered
+inside the tile.
 
 ===============  ====  =====  ==========================================
 Port             Dir   Width  Description

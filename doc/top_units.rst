@@ -218,7 +218,7 @@ edge, and registers for each class a one-hot tile choice, a bit that a tile
 requests, and a bit that the chosen tile goes before the UR queue. In cycle
 ``t`` the output register takes the head of the chosen tile through an AND-OR
 of the registered choice. Only the class choice, a few gates on flip-flops,
-lies in front of the 166-bit select.
+lies in front of the select of the chosen entry.
 
 A UR is written in cycle 3 from the dispatch register, which the merge does not
 see, so the UR queue joins the choice in cycle ``t`` itself. It is chosen when
@@ -341,13 +341,16 @@ at the end of its cycle.
 Storage and clock gates
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-With ``FUNCS_PER_TILE`` at 128 a merge entry holds 7 + 31 + 128 = 166 bits.
+A merge entry holds ``tout_func``, sideband bits 30:0 and the header, 7 + 31 +
+128 = 166 bits with ``FUNCS_PER_TILE`` at 128 and 8 + 31 + 128 = 167 bits in the
+derivative.
 
 ==================  ============================  ========  ===========
 Unit                Storage                       Bits      Clock gates
 ==================  ============================  ========  ===========
 rtr_merge           8 tiles x 2 classes x 6       15,936    96
-                    entries of 166 bits
+                    entries (16,032 bits in the
+                    derivative)
 rtr_merge           output and NP hold registers  345       2
 rtr_ur_queue        2 x 8 entries of 159 bits     2,544     16
 rtr_regs            BARs 24 x 70, VF counts and   1,938     269
