@@ -391,3 +391,78 @@ These findings concern release 1.1 (signoff-12) and its records, and release 1.2
        on top of them.
      - release run signoff-15
 
+
+Review of the derivative (release 2.0)
+--------------------------------------
+
+The derivative at 2,048 functions was reviewed before its design work by a
+reviewer with no part in it, who read the requirements, the whole plan with the
+project's specifications, the package, the record of the first synthesis and
+the figures of release 1.2. The reviewer looked for faults in operation at
+2,048 functions, at limits and mode changes, and against the budgets, and found
+the RTL parameterised for 256 functions throughout (widths, tile index, routing
+by ID, VF ranges and register fields). None of the tests and runs named below
+has been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-21
+     - FUNC_ENABLE and the derivative's timing fixes go into the one RTL
+       source in ``rtl/``. ECO 2's patch is then refused by sources that
+       already hold it, release 1.0's top synthesizes with FUNC_ENABLE, which
+       ECO 2 adds again by name, and a fix of the pick loop changes the
+       signed-off tile of release 1.2.
+     - high
+     - ``rtl/`` stays as release 1.0 froze it. The derivative is built from a
+       copy of it with release 1.2's RTL patch and ``derivative/rtl.patch``
+       (``FUNCS_PER_TILE`` 256, module names, timing changes), as release
+       1.2's top is.
+     - a rebuild of release 1.2 at the head of the repository whose ECO 2
+       ``final.def`` has the MD5 sum of signoff-15's (66c21f7c). Not yet run.
+   * - DR-22
+     - The top instantiates ``rtr_tile``, so where the views of both products
+       stand in one library a derivative top would link the product's tile,
+       whose function index has 7 bits.
+     - medium
+     - The derivative's patch renames the modules and the top's eight tile
+       instances to ``rtr_tile_f256`` and ``rtr_top_f256``, and the
+       derivative's macro entries and flow name them.
+     - the sign-off run of ``rtr_top_f256``, whose levels check links
+       ``rtr_tile_f256``. Not yet run.
+   * - DR-23
+     - The first plan raised insertion delay to 400 ps in the tile and 680 ps
+       at the top, against the requirements' 350 and 600 ps. The longer trees
+       also cost hold between the two clocks, which share no clock path, and
+       release 1.2 has only 1.2 ps of room over the SoC's lead of 33 ps.
+     - high
+     - The requirements' budgets hold, and the top's tree is designed for the
+       new outline. The skew that the SoC may put between the clock pins is
+       measured again, with hold padding where the lead falls below 33 ps.
+     - check-clocks-tile, check-clocks-top and check-clock-pin-skew on the
+       derivative's layouts. Not yet run.
+   * - DR-24
+     - A tile of 160 x 137 um left out the scan widening of 11,467 flops
+       (about 840 um2), so its cells would fill 57.7% of the free core,
+       against the target of 52%.
+     - medium
+     - A tile of about 166 x 143 um and a block of about 699 x 350 um.
+     - check-utilization at the derivative's RTL freeze. Not yet run.
+   * - DR-25
+     - The spare latency cycle was offered to the whole spine. On the tile
+       lanes it makes the merge's credit loop seven cycles, so one tile
+       streaming alone delivers 6 headers in 7 cycles (729 M/s), and a seventh
+       merge entry (about 6,000 cells) does not fit under the top's cell limit.
+     - high
+     - The spare cycle may go to the dispatch broadcast only, with the credit
+       charge and the UR queue write on the dispatch register. The tile lanes,
+       ``tout_credit_*`` and ``tfc_*`` close in one cycle each.
+     - testbench runs ``one_tile`` (one tile and one function alone at one
+       header a cycle) and ``workload`` (throughput figure) on
+       ``rtr_top_f256``. Not yet run.
