@@ -236,15 +236,10 @@ $(F256_TOP_RESULTS)/4_cts.odb : $(call stamp,$(F256_TOP_RESULTS)/3_place.odb flo
 $(F256_TOP)/cts.timing.rpt : $(call stamp,$(F256_TOP_RESULTS)/4_cts.odb flow/common/export.tcl)
 	STAGE=4_cts REPORT_TIMING=1 EXPORT=$(abspath $(F256_TOP))/cts $(call orfs_script,rtr_top_f256,flow/common/export.tcl,export_cts)
 
-# Top routing, held to floors of its own before detailed routing. The register file's AXI paths
-# on ctl_clk miss by 133 to 228 ps on global routes and by 24 to 65 ps on extracted wires, which
-# the ECO after detailed routing closes (runs route-5-top-f256 and route-6-top-f256). The setup floor lets
-# that miss through to detailed routing and no more. On global routes one ctl_clk branch, from a
-# leaf buffer of the tree to a buffer of the next level, takes 97 to 153 ps at the fast corner,
-# which missed hold at the register file's AXI inputs by up to 13.4 ps (route-12-top-f256); extracted,
-# ctl_clk's flops lie within 11 ps of each other (route-11-top-f256), and the ECO repairs hold to
-# 15 ps. The hold floor lets such a miss through.
-F256_TOP_GLOBAL_ROUTE_SETUP_FLOOR = -250
+# Top routing, held to floors of its own before detailed routing. The first pass lets the
+# register file's AXI paths on ctl_clk through, which miss by about 300 ps at placement
+# (place-1-top-f256) against the product's 133 to 228 ps on global routes.
+F256_TOP_GLOBAL_ROUTE_SETUP_FLOOR = -400
 F256_TOP_GLOBAL_ROUTE_HOLD_FLOOR = -30
 
 route-top-f256: $(F256_TOP_RESULTS)/5_route.odb
@@ -302,3 +297,63 @@ $(F256_TOP)/final.scan_chains.txt : $(call stamp,$(F256_TOP_RESULTS)/6_final.gds
 	  $(call orfs_script,rtr_top_f256,flow/common/scan_chains.tcl,scan_chains_final)
 	mv $@.partial $@
 
+
+# supply feed points of both levels' IR checks, from the top's floorplan (scripts/power_sources.py)
+.PHONY: power-sources-f256
+power-sources-f256: $(F256_TOP)/floorplan.def $(F256_TILE)/abstract/rtr_tile_f256.lef scripts/power_sources.py
+	python3 scripts/power_sources.py $(F256_TOP)/floorplan.def $(F256_TILE)/abstract/rtr_tile_f256.lef u_tile0 \
+	  signoff/rtr_top_f256.power.toml signoff/rtr_tile_f256.power.toml
+
+# the routed top's views: abstract with the reserved M7 tracks and the keep-out's channel open,
+# Liberty of each corner, each in a session of its own
+F256_KEEPOUT = 154.296 140.940 184.296 170.940
+F256_KEEPOUT_CHANNEL = M1 163.296 175.296 M3 168.498 174.024
+F256_TOP_TYPICAL_LIBS = 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $(abspath $(F256_TILE))/abstract/rtr_tile_f256.typical.lib'
+
+.PHONY: views-top-f256
+views-top-f256: $(F256_TOP)/abstract/rtr_top_f256.lef $(F256_TOP)/abstract/rtr_top_f256.slow.lib \
+    $(F256_TOP)/abstract/rtr_top_f256.fast.lib $(F256_TOP)/abstract/rtr_top_f256.typical.lib \
+    $(F256_TOP)/abstract/rtr_top_f256.pins
+
+$(F256_TOP)/abstract/rtr_top_f256.slow.lib $(F256_TOP)/abstract/rtr_top_f256.fast.lib \
+    $(F256_TOP)/abstract/rtr_top_f256.typical.lib : export CONSTRAINTS_DIR = $(abspath $(ECO_CONSTRAINTS))
+$(F256_TOP)/abstract/rtr_top_f256.slow.lib $(F256_TOP)/abstract/rtr_top_f256.fast.lib \
+    $(F256_TOP)/abstract/rtr_top_f256.typical.lib &: $(call stamp,$(F256_TOP)/final.slow.spef \
+    $(F256_TOP)/final.fast.spef flow/common/timing_model.tcl $(ECO_CONSTRAINTS)/rtr_top.func.sdc \
+    $(F256_TILE)/abstract/rtr_tile_f256.typical.lib)
+	mkdir -p $(F256_TOP)/abstract
+	for corner in slow fast typical; do \
+	  spef=$$corner; [ $$corner = typical ] && spef=slow; \
+	  VIEW_CORNER=$$corner STAGE=6_final SPEF=$(abspath $(F256_TOP))/final.$$spef.spef VIEWS=$(abspath $(F256_TOP))/abstract \
+	    $(call orfs_script,rtr_top_f256,flow/common/timing_model.tcl,timing_model_$$corner) $(F256_TOP_TYPICAL_LIBS) \
+	    || exit 1; \
+	done
+
+$(F256_TOP)/abstract/rtr_top_f256.lef $(F256_TOP)/abstract/rtr_top_f256.pins &: $(call stamp,$(F256_TOP)/final.def \
+    flow/common/abstract.tcl eco/abstract_keepout.tcl)
+	mkdir -p $(F256_TOP)/abstract
+	ABSTRACT_OPEN_LAYER=M7 STAGE=6_final VIEWS=$(abspath $(F256_TOP))/abstract \
+	  $(call orfs_script,rtr_top_f256,flow/common/abstract.tcl,abstract)
+	$(MAKE) --no-print-directory KEEPOUT_CHANNEL='$(F256_KEEPOUT_CHANNEL)' keepout-abstract-f256
+
+.PHONY: keepout-abstract-f256
+keepout-abstract-f256:
+	$(call keepout_abstract,rtr_top_f256,$(F256_TOP)/abstract)
+
+# The derivative's own checks: the product's, on the derivative's databases and RTL. The reset
+# bench instantiates the product's module names, so it runs from a copy that names the
+# derivative's.
+F256_CHECKS = $(BUILD)/checks_f256
+F256_CHECK_SETTINGS = CHECKS=$(F256_CHECKS) CHECK_TILE_LEVEL=rtr_tile_f256 CHECK_TOP_LEVEL=rtr_top_f256 \
+  CHECK_TILE_FINAL=$(F256_TILE)/final CHECK_TOP_FINAL=$(F256_TOP)/final CHECK_TILE_FLOORPLAN=$(F256_TILE)/floorplan.def \
+  CHECK_TOP_FLOORPLAN=$(F256_TOP)/floorplan.def CHECK_TILE_RULES=$(F256_TILE)/final.rules \
+  'CHECK_RTL=$(F256_RTL_SOURCES)' RESET_BENCH=$(F256_CHECKS)/reset_xcheck_tb.sv \
+  KEEPOUT_LEF=$(F256_TOP)/abstract/rtr_top_f256.lef 'KEEPOUT=$(F256_KEEPOUT)' 'KEEPOUT_CHANNEL=$(F256_KEEPOUT_CHANNEL)' \
+  KEEPOUT_DESIGN=rtr_top_f256
+
+.PHONY: own-checks-f256
+own-checks-f256: $(F256_SOURCE)/patched views-top-f256 $(F256_TOP)/final.rules.report $(F256_TILE)/final.rules.report
+	mkdir -p $(F256_CHECKS)
+	sed 's/\<rtr_top\>/rtr_top_f256/; s/\<rtr_tile\>/rtr_tile_f256/' tests/reset_xcheck_tb.sv > $(F256_CHECKS)/reset_xcheck_tb.sv
+	$(MAKE) --no-print-directory -k $(F256_CHECK_SETTINGS) check-reset check-scan-tile check-scan-top check-clocks-tile \
+	  check-clocks-top check-vt check-utilization check-flat check-rules check-clock-pin-skew check-scan-enable check-keepout

@@ -16,11 +16,12 @@ endef
 # An abstract against the keep-out and the channel, read by OpenROAD with the PDK's technology
 # LEF. KEEPOUT_LEF names the abstract.
 KEEPOUT_LEF ?= $(ECO2_TOP)/abstract/rtr_top.lef
+KEEPOUT_DESIGN = rtr_top
 
 .PHONY: check-keepout
 check-keepout: $(KEEPOUT_LEF) eco/check_keepout.tcl
 	TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef ABSTRACT=$(abspath $(KEEPOUT_LEF)) \
-	  DESIGN_NAME=rtr_top KEEPOUT='$(KEEPOUT)' KEEPOUT_CHANNEL='$(KEEPOUT_CHANNEL)' \
+	  DESIGN_NAME=$(KEEPOUT_DESIGN) KEEPOUT='$(KEEPOUT)' KEEPOUT_CHANNEL='$(KEEPOUT_CHANNEL)' \
 	  $(OPENROAD) -exit -no_init -no_splash -threads 1 eco/check_keepout.tcl > $(KEEPOUT_LEF).keepout 2>&1 \
 	  || { grep -E '^(PASS|FAIL)|Error' $(KEEPOUT_LEF).keepout; exit 1; }
 	grep -E '^(PASS|FAIL)' $(KEEPOUT_LEF).keepout

@@ -8,6 +8,7 @@ CHECK_TILE_FLOORPLAN = $(FLOW_BUILD)/rtr_tile/floorplan.def
 CHECK_TOP_FLOORPLAN = $(FLOW_BUILD)/rtr_top/floorplan.def
 CHECK_TOP_CONSTRAINTS = $(ECO_CONSTRAINTS)
 CHECK_RTL = $(ECO2_RTL_SOURCES)
+RESET_BENCH = tests/reset_xcheck_tb.sv
 CHECK_TILE_LEVEL = rtr_tile
 CHECK_TOP_LEVEL = rtr_top
 CHECK_TILE_RULES = $(FLOW_BUILD)/rtr_tile/final.rules
@@ -34,7 +35,7 @@ endef
 # four-state reset of both levels' RTL
 check-reset: $(ECO2_SOURCE)/patched
 	mkdir -p $(CHECKS)/reset
-	printf '%s\n' $(abspath $(CHECK_RTL) $(sort $(wildcard sim/*.sv)) tests/reset_xcheck_tb.sv) > $(CHECKS)/reset/files.f
+	printf '%s\n' $(abspath $(CHECK_RTL) $(sort $(wildcard sim/*.sv)) $(RESET_BENCH)) > $(CHECKS)/reset/files.f
 	$(call simulate_check,reset_xcheck_tb,$(CHECKS)/reset/files.f,$(CHECKS)/reset/sim.log,1); \
 	  $(call simulation_verdict,$(CHECKS)/reset/sim.log,$(CHECKS)/reset_xcheck.rpt)
 

@@ -1,4 +1,4 @@
-include = ["signoff/rtr_tile_f256.limits.toml"]
+include = ["signoff/rtr_tile_f256.limits.toml", "signoff/rtr_tile_f256.power.toml"]
 design = "designs/rtr_tile_f256.json"
 
 [files]

@@ -1,4 +1,4 @@
-include = ["signoff/rtr_top_f256.limits.toml"]
+include = ["signoff/rtr_top_f256.limits.toml", "signoff/rtr_top_f256.power.toml"]
 design = "designs/rtr_top_f256.json"
 patience = 3
 
