@@ -28,16 +28,18 @@ check-design-tile check-design-top: check-design-%:
 	signoff run signoff/rtr_$*.toml $(signoff_cores) --only lock,design,bench,coverage,mutants \
 	  --out $(BUILD)/signoff/rtr_$*.design
 
-# Landing checks. The top's design check takes longest, so it starts first and runs beside the
-# others, which follow one another. At most two steps run at once, and each step's threads are
-# pinned, 11 for the top's design check and 4 for any other, so that CI takes 15 cores at most.
-# The tile's stages keep their own 4 threads (flow/flow.mk).
+# Landing checks. The design checks of the two tops take longest: each builds its testbench,
+# whose main process the simulator compiles as one function on one core, for the bench, coverage
+# and mutant runs (ci-7). More threads do not shorten that, so the four design checks run side by
+# side on 3 threads each, beside one step on 3 threads that takes both tiles through placement and
+# runs their equivalence, floorplan and early sign-off checks, and the top's early run on the
+# routed tile's views. The tiles' stages keep their own thread counts (4 and 8, flow/flow.mk), so that the
+# step's results are those of a full build.
 CI_LOGS = $(BUILD)/ci
-CI_TOP_CORES = 11
-CI_CORES = 4
+CI_CORES = 3
 
 ci:
-	$(MAKE) --no-print-directory --keep-going -j2 ci-steps
+	$(MAKE) --no-print-directory --keep-going -j5 ci-steps
 
 # $(call ci_step,step,threads,targets)
 define ci_step
@@ -50,26 +52,27 @@ else \
 fi
 endef
 
-CI_STEPS = design-top place-tile equiv-tile check-floorplan early-tile views-tile early-top design-tile
+CI_STEPS = design-top design-top-f256 design-tile design-tile-f256 layout
 .PHONY: $(CI_STEPS:%=ci-%)
 ci-steps: $(CI_STEPS:%=ci-%)
 
 # the top's design check runs on release 1.2's RTL and bench, the patched copies that ECO 2 ships
 ci-design-top:
-	$(call ci_step,design-top,$(CI_TOP_CORES),check-design-top-eco2)
+	$(call ci_step,design-top,$(CI_CORES),check-design-top-eco2)
 
 ci-design-tile:
 	$(call ci_step,design-tile,$(CI_CORES),check-design-tile)
 
-ci-place-tile:
-	$(call ci_step,place-tile,$(CI_CORES),place-tile)
+ci-design-top-f256 ci-design-tile-f256: ci-design-%-f256:
+	$(call ci_step,design-$*-f256,$(CI_CORES),check-design-$*-f256)
 
-ci-equiv-tile ci-check-floorplan ci-early-tile ci-views-tile: ci-%: ci-place-tile
-	$(call ci_step,$*,$(CI_CORES),$*)
+# the tiles through placement and their checks, in series; the top's early run reads the routed
+# tile's timing views
+CI_LAYOUT = place-tile equiv-tile check-floorplan early-tile views-tile early-top place-tile-f256 equiv-tile-f256 \
+  check-floorplan-tile-f256
 
-# the top's early run reads the routed tile's timing views
-ci-early-top: ci-views-tile
-	$(call ci_step,early-top,$(CI_CORES),early-top)
+ci-layout:
+	$(call ci_step,layout,$(CI_CORES),$(CI_LAYOUT))
 
 # every level from its sources to GDS, the top through ECO 1 and ECO 2, the sign-off command on the
 # tile and ECO 2's top, then the project's own checks, which read the floorplans too; each own

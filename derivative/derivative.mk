@@ -464,3 +464,8 @@ signoff-tile-f256: final-tile-f256 views-tile-f256
 
 signoff-top-f256: signoff-tile-f256 final-top-f256
 	signoff run signoff/rtr_top_f256.toml $(signoff_cores) $(call signoff_flags,rtr_top_f256)
+
+# the floorplan rules on the placed tile
+.PHONY: check-floorplan-tile-f256
+check-floorplan-tile-f256: $(F256_TILE)/placed.def scripts/check_floorplan.tcl flow/common/padding_rule.tcl
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) floorplan-rules LEVEL=rtr_tile_f256 CHECK_DEF=$(F256_TILE)/placed.def
