@@ -370,3 +370,70 @@ The flow itself fails after placement when the functional constraints leave an e
 unconstrained, when a name in the constraints of either mode matches nothing, when a macro is
 loose, outside the die, off the manufacturing grid or overlapping another, when a supply pin is
 off its net or a supply net is in pieces, and when the placement is illegal.
+
+Derivative at 2,048 functions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's tile, ``rtr_tile_f256``, and top, ``rtr_top_f256``, keep the product's plan:
+two rows of four tiles facing a west-to-east spine, the upper row in MX, the same pins, edges,
+layers, reserved tracks, power grid rules and keep-out. Their flow settings
+(``flow/rtr_tile_f256/config.mk``, ``flow/rtr_top_f256/config.mk``) include the product's and
+change only the design, the netlist, the outline and the tile's views. The sizes below follow
+from the derivative's first synthesis (run synth-1-f256).
+
+Tile size
+^^^^^^^^^
+
+==============================================  ============
+Item                                            Value
+==============================================  ============
+Cell area after synthesis (52,863 cells)        7,464.1 um2
+Scan flops (11,978 flops, 5 sites wider each)   +873.2 um2
+Cell area to place                              8,337.3 um2
+Free core at 52%                                16,033 um2
+Macros and their row halos                      5,673.4 um2
+Core area at 52%                                21,706 um2
+==============================================  ============
+
+For a 2:1 block with channels ``c`` of 12 um and a spine ``S`` of at least 64 um,
+``4W + 3c = 2(2H + S)`` gives ``S = 2(W - H) + 1.5c``, so the tile must be at least 23 um wider
+than it is high. A core of 2,984 sites by 510 rows (161.136 x 137.7 um) with the product's
+margins gives a die of 163.296 x 139.872 um, 23.42 um wider than high, whose height is 0.032 um
+over a multiple of the M6 pitch and whose width is a multiple of the M5 pitch, as the product's.
+The core is a few rows and sites larger than 52% asks, to leave room for the spare cells. The
+utilization check measured 51.1% of the free core at the floorplan (8,439.4 of 16,515.2 um2,
+run route-2-tile-f256), and the floorplan rules 52.8% after placement.
+
+The macros stand in the product's columns, the attribute macros above the register files of
+the inner columns. The taller core would also hold them stacked on the banks in the outer
+columns, but that arrangement left 107 M4 spacing faults at the tail table's pins after
+detailed routing (route-1-tile-f256), where the product's columns routed clean
+(route-2-tile-f256). ``flow/rtr_tile/footprint.tcl`` takes the choice from
+``TILE_MACROS_STACKED``.
+
+Top outline and keep-out
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+========  =========================================================
+Item      Value
+========  =========================================================
+Tile      163.296 x 139.872 um
+Channels  12 um
+Spine     64.864 um (the smallest at or above the 2:1 outline on the M6 grid)
+Die       689.184 x 344.608 um (2.000 : 1)
+Keep-out  x 154.296 to 184.296 um, y 140.94 to 170.94 um
+========  =========================================================
+
+The keep-out is placed by the product's rule, centred on the channel between ``u_tile0`` and
+``u_tile1`` in the lower half of the spine, its lower edge on a row boundary. Its top lies
+1.4 um below the block's middle. The abstract opens the channel under it on M1 over its whole
+width and on M3 from x 166.986 to 172.908 um, the stretch that the routed top leaves free.
+
+Clock layers after routing
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The detailed router left a few clock nets above the leaf buffers with short runs on M1 to M5
+(one net of 0.18 um in the tile, 44 nets of 17.72 um at the top, routing of the first pass).
+Both levels therefore run ECO 1's steps (``eco/``) as a stage after routing, on a copy of the
+routed database, before the final report and GDS (``derivative/derivative.mk``). The stage
+leaves a level without such nets unchanged.
