@@ -518,6 +518,15 @@ module rtr_tb;
     return header;
   endfunction
 
+  // a completion, an I/O or type 1 configuration request, or a message to the root complex or
+  // gathered to it
+  function automatic logic [127:0] ur_any_setting(bit np);
+    kind_e kinds [$];
+    kinds = np ? '{KIND_CPL, KIND_IO, KIND_CFG1} : '{KIND_MSG_RC, KIND_MSG_GATHER};
+    return make_header(kinds[random_below(kinds.size())], random64() & ~64'h3, 16'(random32()), pick_rid(),
+                       chance(50), chance(50));
+  endfunction
+
   function automatic logic [127:0] ur_header(bit np, logic [15:0] rid);
     logic [127:0] header;
     header = headers.unsupported(np, rid);
@@ -950,13 +959,21 @@ module rtr_tb;
         return;
       end
     end
-    tick(40);
+
+    // the last credits return as the last headers leave their tiles
+    tick(IDLE_LATENCY + 2);
+    for (int waited = IDLE_LATENCY + 2; waited < 40 && !credits_home(); waited++)
+      tick();
     for (int c = 0; c < 2; c++) begin
       if (model.held[c] != model.credit_limit(c))
         fail($sformatf("class %0d: %0d credits held after the drain, expected %0d", c, model.held[c],
                        model.credit_limit(c)));
     end
   endtask
+
+  function automatic bit credits_home();
+    return model.held[0] == model.credit_limit(0) && model.held[1] == model.credit_limit(1);
+  endfunction
 
   function automatic void dump_pending();
     int shown;
@@ -1088,75 +1105,109 @@ module rtr_tb;
     latency = int'(deliveries[0].cycle - sent);
   endtask
 
-  // Every queue of one tile, 64 functions at a time. Two non-posted headers and then two posted ones
-  // go to each stopped function, which fills bank 0 of the tile and takes both classes to their caps. After the
-  // non-posted queues restart, three more non-posted headers follow, and only the last may not pass the
-  // stopped posted ones.
-  task automatic sweep_tile(int tile);
+  // Every queue of the tiles, 64 functions at a time. Two non-posted headers and then two posted
+  // ones go to each stopped function, which fills bank 0 of the tile and takes both classes to their
+  // caps. After the non-posted queues restart, three more non-posted headers follow, and only the last
+  // may not pass the stopped posted ones. Each part's posted queues are let go one by one among the
+  // next part's stop events, so that the next part's headers follow them in as credits return.
+  task automatic sweep_tiles(int first_tile, int last_tile);
     logic [15:0] requester_a;
     logic [15:0] requester_b;
     logic [15:0] requester_c;
+    int previous [$];
     requester_a = 16'h0208;
     requester_b = 16'h0310;
     requester_c = 16'h0420;
-    for (int part = 0; part < FUNCS_PER_TILE / 64; part++) begin
-      int funcs [$];
-      int wrong;
-      for (int k = 0; k < 64; k++)
-        funcs.push_back(func_of(tile, 64 * part + k));
+    for (int tile = first_tile; tile <= last_tile; tile++) begin
+      for (int part = 0; part < FUNCS_PER_TILE / 64; part++) begin
+        int funcs [$];
+        int wrong;
+        int left;
+        for (int k = 0; k < 64; k++)
+          funcs.push_back(func_of(tile, 64 * part + k));
 
-      // each stop acts before the first header of its queue can be picked
-      foreach (funcs[i]) begin
-        stop(funcs[i], 1'b0);
-        stop(funcs[i], 1'b1);
-        send(funcs[i], 1'b1, requester_b, chance(50), chance(50));
-        send(funcs[i], 1'b1, requester_c);
-        send(funcs[i], 1'b0, requester_a, chance(50), chance(50));
-        send(funcs[i], 1'b0, requester_a);
-      end
-      wait_sent();
-      tick(30);
-      wrong = 0;
-      foreach (funcs[i]) begin
-        if (model.pending_of(funcs[i], 0) != 2 || model.pending_of(funcs[i], 1) != 2)
-          wrong++;
-      end
-      if (wrong != 0)
-        fail($sformatf("tile %0d: %0d stopped functions do not hold their two posted and two non-posted headers",
-                       tile, wrong));
-      for (int c = 0; c < 2; c++) begin
-        if (model.held[c] + model.in_tile[tile][c] != model.cap[tile][c])
-          fail($sformatf("tile %0d class %0d: %0d headers inside and %0d credits held, cap %0d", tile, c,
-                         model.in_tile[tile][c], model.held[c], model.cap[tile][c]));
-      end
+        // each stop acts before the first header of its queue can be picked
+        foreach (funcs[i]) begin
+          stop(funcs[i], 1'b0);
+          stop(funcs[i], 1'b1);
+          if (i < previous.size())
+            go(previous[i], 1'b0);
+          send(funcs[i], 1'b1, requester_b, chance(50), chance(50));
+          send(funcs[i], 1'b1, requester_c);
+          send(funcs[i], 1'b0, requester_a, chance(50), chance(50));
+          send(funcs[i], 1'b0, requester_a);
+        end
+        wait_sent();
 
-      foreach (funcs[i]) begin
-        go(funcs[i], 1'b1);
-        send(funcs[i], 1'b1, requester_b, 1'b1);
-        send(funcs[i], 1'b1, requester_c, 1'b1, chance(50));
-        if (chance(50))
-          send(funcs[i], 1'b1, requester_a, 1'b1);
-        else
-          send(funcs[i], 1'b1, requester_b, 1'b0, chance(50));
+        // the part before has left
+        left = previous_left(previous);
+        for (int waited = 0; left != 0 && waited < 1000; waited++) begin
+          tick();
+          left = previous_left(previous);
+        end
+        if (left != 0)
+          fail($sformatf("tile %0d: %0d headers of the part before not delivered", tile, left));
+        previous.delete();
+
+        tick(IDLE_LATENCY + 2);
+        for (int waited = IDLE_LATENCY + 2; waited < 30 && !tile_full(tile); waited++)
+          tick();
+        wrong = 0;
+        foreach (funcs[i]) begin
+          if (model.pending_of(funcs[i], 0) != 2 || model.pending_of(funcs[i], 1) != 2)
+            wrong++;
+        end
+        if (wrong != 0)
+          fail($sformatf("tile %0d: %0d stopped functions do not hold their two posted and two non-posted headers",
+                         tile, wrong));
+        for (int c = 0; c < 2; c++) begin
+          if (model.held[c] + model.in_tile[tile][c] != model.cap[tile][c])
+            fail($sformatf("tile %0d class %0d: %0d headers inside and %0d credits held, cap %0d", tile, c,
+                           model.in_tile[tile][c], model.held[c], model.cap[tile][c]));
+        end
+
+        foreach (funcs[i]) begin
+          go(funcs[i], 1'b1);
+          send(funcs[i], 1'b1, requester_b, 1'b1);
+          send(funcs[i], 1'b1, requester_c, 1'b1, chance(50));
+          if (chance(50))
+            send(funcs[i], 1'b1, requester_a, 1'b1);
+          else
+            send(funcs[i], 1'b1, requester_b, 1'b0, chance(50));
+        end
+        wait_sent();
+        for (int waited = 0; model.in_tile[tile][1] > funcs.size() && waited < 400; waited++)
+          tick();
+        tick(2 * IDLE_LATENCY);
+        new_head_elsewhere(func_of(tile, part == 0 ? FUNCS_PER_TILE - 1 : 0), requester_b);
+        wrong = 0;
+        foreach (funcs[i]) begin
+          if (model.pending_of(funcs[i], 0) != 2 || model.pending_of(funcs[i], 1) != 1)
+            wrong++;
+        end
+        if (wrong != 0)
+          fail($sformatf("tile %0d: %0d functions do not hold exactly the one non-posted header that may not pass",
+                         tile, wrong));
+        previous = funcs;
       end
-      wait_sent();
-      for (int waited = 0; model.in_tile[tile][1] > funcs.size() && waited < 400; waited++)
-        tick();
-      tick(40);
-      new_head_elsewhere(func_of(tile, part == 0 ? FUNCS_PER_TILE - 1 : 0), requester_b);
-      wrong = 0;
-      foreach (funcs[i]) begin
-        if (model.pending_of(funcs[i], 0) != 2 || model.pending_of(funcs[i], 1) != 1)
-          wrong++;
-      end
-      if (wrong != 0)
-        fail($sformatf("tile %0d: %0d functions do not hold exactly the one non-posted header that may not pass",
-                       tile, wrong));
-      foreach (funcs[i])
-        go(funcs[i], 1'b0);
-      drain();
     end
+    foreach (previous[i])
+      go(previous[i], 1'b0);
+    drain();
   endtask
+
+  function automatic int previous_left(int funcs [$]);
+    int count;
+    count = 0;
+    foreach (funcs[i])
+      count += model.pending_of(funcs[i], 0) + model.pending_of(funcs[i], 1);
+    return count;
+  endfunction
+
+  function automatic bit tile_full(int tile);
+    return model.held[0] + model.in_tile[tile][0] == model.cap[tile][0] &&
+           model.held[1] + model.in_tile[tile][1] == model.cap[tile][1];
+  endfunction
 
   // Another function of the tile gets a new non-posted head with its pass bit set, while the
   // swept functions hold heads that may not pass. The witness is stopped while both of its headers
@@ -1166,7 +1217,7 @@ module rtr_tb;
     send(witness, 1'b1, requester, 1'b1);
     send(witness, 1'b1, requester, 1'b1);
     wait_sent();
-    tick(20);
+    tick(IDLE_LATENCY);
     go(witness, 1'b1);
     for (int waited = 0; model.pending_of(witness, 1) != 0 && waited < 60; waited++)
       tick();
@@ -1218,10 +1269,11 @@ module rtr_tb;
     wait_sent();
     wait_events();
 
-    // header out carries one header a cycle for all the tiles, so each pair waits until the earlier
-    // ones have nearly left and every tile has merge credits for both of its picks
+    // Header out carries one header a cycle for all the tiles, so each pair waits until the pairs
+    // before the last one have nearly left. Every tile then has merge credits for both of its picks,
+    // and the last pair has been picked before the new one arrives.
     for (int k = FUNCS_PER_TILE - 2 - int'(np); k >= 0; k -= 2) begin
-      for (int waited = 0; model.pending() > TILES * (k / 2 + 1) + 4; waited++) begin
+      for (int waited = 0; model.pending() > TILES * (k / 2 + 3) + 4; waited++) begin
         tick();
         if (waited > 200) begin
           fail($sformatf("falling pairs: %0d headers not delivered", model.pending() - TILES * (k / 2 + 1)));
@@ -1966,8 +2018,12 @@ module rtr_tb;
     check_counters();
   endtask
 
+  // A header that may leave does so within the idle latency, so the wait ends once the count is
+  // reached and no header sent so far can still be on its way.
   task automatic expect_held(int func, bit np, int count, string what);
-    tick(60);
+    tick(2 * IDLE_LATENCY);
+    for (int waited = 2 * IDLE_LATENCY; waited < 60 && model.pending_of(func, np) != count; waited++)
+      tick();
     if (model.pending_of(func, np) != count)
       fail($sformatf("%s: function %0d class %0d has %0d queued, expected %0d", what, func, np,
                      model.pending_of(func, np), count));
@@ -2089,8 +2145,7 @@ module rtr_tb;
     drain();
 
     // every queue of the first four tiles
-    for (int t = 0; t < TILES / 2; t++)
-      sweep_tile(t);
+    sweep_tiles(0, TILES / 2 - 1);
     check_counters();
   endtask
 
@@ -2151,6 +2206,12 @@ module rtr_tb;
       axi_expect(ADDR_TILE_CAP + 12'(4 * t), 32'h0080_0080);
     for (int a = 0; a < 6; a++)
       axi_expect(ADDR_RX_P + 12'(4 * a), 32'h0);
+    axi_sync();
+
+    // The UR counters pass bit 10 with one Unsupported Request a cycle under the register accesses
+    // that follow. Only kinds that no register setting routes are sent while registers change.
+    for (int i = 0; i < 2 * 1030; i++)
+      send_raw(ur_any_setting(1'(i)));
     for (int p = 0; p < PFS; p++) begin
       for (int b = 0; b < BARS_PER_PF; b++) begin
         for (int w = 0; w < 3; w++) begin
@@ -2299,12 +2360,6 @@ module rtr_tb;
     drain();
     bar_edges();
     check_counters();
-
-    // the UR counters past bit 10, one Unsupported Request a cycle
-    for (int i = 0; i < 2 * 1030; i++)
-      send_raw(ur_header(1'(i), 16'h0100));
-    drain();
-    check_counters();
   endtask
 
   task automatic test_stop_go();
@@ -2409,8 +2464,7 @@ module rtr_tb;
     drain();
 
     // every queue of the last four tiles
-    for (int t = TILES / 2; t < TILES; t++)
-      sweep_tile(t);
+    sweep_tiles(TILES / 2, TILES - 1);
     check_counters();
   endtask
 

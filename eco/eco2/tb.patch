@@ -1,7 +1,7 @@
 diff -uN a/tb/rtr_enable_tests.svh b/tb/rtr_enable_tests.svh
 --- a/tb/rtr_enable_tests.svh
 +++ b/tb/rtr_enable_tests.svh
-@@ -0,0 +1,766 @@
+@@ -0,0 +1,768 @@
 +  // function enables
 +
 +  typedef enum int {
@@ -432,7 +432,8 @@ diff -uN a/tb/rtr_enable_tests.svh b/tb/rtr_enable_tests.svh
 +    end
 +    axi_sync();
 +    wait_sent();
-+    tick(60);
++    for (int waited = 0; waited < 60 && model.pending() != 0; waited++)
++      tick();
 +    record_on = 1'b0;
 +
 +    if (edge_cycle < first + 2 || edge_cycle > first + 13)
@@ -479,7 +480,8 @@ diff -uN a/tb/rtr_enable_tests.svh b/tb/rtr_enable_tests.svh
 +    go(target, 1'b0);
 +    go(target, 1'b1);
 +    wait_events();
-+    tick(40);
++    for (int waited = 0; waited < 40 && model.pending() != 0; waited++)
++      tick();
 +    if (model.pending_of(target, 0) != 0 || model.pending_of(target, 1) != 0)
 +      fail($sformatf("function %0d: %0d and %0d headers left after its enable was cleared", target,
 +                     model.pending_of(target, 0), model.pending_of(target, 1)));
@@ -928,7 +930,7 @@ diff -uN a/tb/rtr_ref_pkg.sv b/tb/rtr_ref_pkg.sv
 diff -uN a/tb/rtr_tb.sv b/tb/rtr_tb.sv
 --- a/tb/rtr_tb.sv
 +++ b/tb/rtr_tb.sv
-@@ -1383,6 +1383,8 @@
+@@ -1435,6 +1435,8 @@
      tick(GO_DELAY);
    endtask
  
@@ -937,7 +939,7 @@ diff -uN a/tb/rtr_tb.sv b/tb/rtr_tb.sv
    // runs
  
    task automatic test_workload();
-@@ -2169,7 +2171,7 @@
+@@ -2230,7 +2232,7 @@
      axi_write(ADDR_INIT_CREDITS, 32'hFFFF_FFFF, 4'b1010);
      axi_write(ADDR_BUS_BASE, 32'hFFFF_FF5A, 4'b1110);
      axi_write(ADDR_BUS_BASE, 32'hFFFF_FF5A, 4'b0001);
@@ -946,7 +948,7 @@ diff -uN a/tb/rtr_tb.sv b/tb/rtr_tb.sv
                   12'h300, 12'h7FC, 12'hFFC};
      foreach (unmapped[i]) begin
        axi_expect(unmapped[i], 32'h0, RESP_SLVERR);
-@@ -2485,7 +2487,8 @@
+@@ -2539,7 +2541,8 @@
      $display("test %s", test_name);
      @(posedge core_clk);
      running = 1'b1;
