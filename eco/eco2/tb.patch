@@ -1,7 +1,7 @@
 diff -uN a/tb/rtr_enable_tests.svh b/tb/rtr_enable_tests.svh
 --- a/tb/rtr_enable_tests.svh
 +++ b/tb/rtr_enable_tests.svh
-@@ -0,0 +1,768 @@
+@@ -0,0 +1,807 @@
 +  // function enables
 +
 +  typedef enum int {
@@ -747,28 +747,67 @@ diff -uN a/tb/rtr_enable_tests.svh b/tb/rtr_enable_tests.svh
 +    check_counters();
 +  endtask
 +
++  // Each part runs in a process of its own, so that the simulator compiles each apart: in one
++  // process the parts made one function of 290,000 lines of C++, which took 17 minutes to compile on one core.
++  // The sign-off bench takes twelve runs, so there the register file's run of release 1.1 and the
++  // five enable runs go in turn in one, each from its own reset.
++  localparam int ENABLE_PARTS = 6;
++  int enable_part = -1;
++
++  function automatic void enable_part_done();
++    enable_part = test_name == "ur_axi_enable" ? enable_part + 1 : ENABLE_PARTS;
++  endfunction
++
 +  initial begin
 +    wait (running);
 +    if (enable_run(test_name)) begin
 +      case (test_name)
-+        "enable_bits": test_enable_bits();
-+        "enable_hits": test_enable_hits();
-+        "enable_edge": test_enable_edge();
-+        "enable_resets": test_enable_resets();
-+        "enable_regs": test_enable_regs();
-+        // The sign-off bench takes twelve runs, so there the register file's run of release 1.1
-+        // and the five enable runs go in turn in one, each from its own reset.
-+        default: begin
-+          test_ur_axi();
-+          test_enable_bits();
-+          test_enable_hits();
-+          test_enable_edge();
-+          test_enable_resets();
-+          test_enable_regs();
-+        end
++        "enable_bits": enable_part = 1;
++        "enable_hits": enable_part = 2;
++        "enable_edge": enable_part = 3;
++        "enable_resets": enable_part = 4;
++        "enable_regs": enable_part = 5;
++        default: enable_part = 0;
 +      endcase
++      wait (enable_part == ENABLE_PARTS);
 +      finish_run();
 +    end
++  end
++
++  initial begin
++    wait (enable_part == 0);
++    test_ur_axi();
++    enable_part_done();
++  end
++
++  initial begin
++    wait (enable_part == 1);
++    test_enable_bits();
++    enable_part_done();
++  end
++
++  initial begin
++    wait (enable_part == 2);
++    test_enable_hits();
++    enable_part_done();
++  end
++
++  initial begin
++    wait (enable_part == 3);
++    test_enable_edge();
++    enable_part_done();
++  end
++
++  initial begin
++    wait (enable_part == 4);
++    test_enable_resets();
++    enable_part_done();
++  end
++
++  initial begin
++    wait (enable_part == 5);
++    test_enable_regs();
++    enable_part_done();
 +  end
 diff -uN a/tb/rtr_ref_pkg.sv b/tb/rtr_ref_pkg.sv
 --- a/tb/rtr_ref_pkg.sv
