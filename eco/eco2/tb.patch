@@ -1,7 +1,7 @@
 diff -uN a/tb/rtr_enable_tests.svh b/tb/rtr_enable_tests.svh
 --- a/tb/rtr_enable_tests.svh
 +++ b/tb/rtr_enable_tests.svh
-@@ -0,0 +1,766 @@
+@@ -0,0 +1,807 @@
 +  // function enables
 +
 +  typedef enum int {
@@ -432,7 +432,8 @@ diff -uN a/tb/rtr_enable_tests.svh b/tb/rtr_enable_tests.svh
 +    end
 +    axi_sync();
 +    wait_sent();
-+    tick(60);
++    for (int waited = 0; waited < 60 && model.pending() != 0; waited++)
++      tick();
 +    record_on = 1'b0;
 +
 +    if (edge_cycle < first + 2 || edge_cycle > first + 13)
@@ -479,7 +480,8 @@ diff -uN a/tb/rtr_enable_tests.svh b/tb/rtr_enable_tests.svh
 +    go(target, 1'b0);
 +    go(target, 1'b1);
 +    wait_events();
-+    tick(40);
++    for (int waited = 0; waited < 40 && model.pending() != 0; waited++)
++      tick();
 +    if (model.pending_of(target, 0) != 0 || model.pending_of(target, 1) != 0)
 +      fail($sformatf("function %0d: %0d and %0d headers left after its enable was cleared", target,
 +                     model.pending_of(target, 0), model.pending_of(target, 1)));
@@ -745,28 +747,67 @@ diff -uN a/tb/rtr_enable_tests.svh b/tb/rtr_enable_tests.svh
 +    check_counters();
 +  endtask
 +
++  // Each part runs in a process of its own, so that the simulator compiles each apart: in one
++  // process the parts made one function of 290,000 lines of C++, which took 17 minutes to compile on one core.
++  // The sign-off bench takes twelve runs, so there the register file's run of release 1.1 and the
++  // five enable runs go in turn in one, each from its own reset.
++  localparam int ENABLE_PARTS = 6;
++  int enable_part = -1;
++
++  function automatic void enable_part_done();
++    enable_part = test_name == "ur_axi_enable" ? enable_part + 1 : ENABLE_PARTS;
++  endfunction
++
 +  initial begin
 +    wait (running);
 +    if (enable_run(test_name)) begin
 +      case (test_name)
-+        "enable_bits": test_enable_bits();
-+        "enable_hits": test_enable_hits();
-+        "enable_edge": test_enable_edge();
-+        "enable_resets": test_enable_resets();
-+        "enable_regs": test_enable_regs();
-+        // The sign-off bench takes twelve runs, so there the register file's run of release 1.1
-+        // and the five enable runs go in turn in one, each from its own reset.
-+        default: begin
-+          test_ur_axi();
-+          test_enable_bits();
-+          test_enable_hits();
-+          test_enable_edge();
-+          test_enable_resets();
-+          test_enable_regs();
-+        end
++        "enable_bits": enable_part = 1;
++        "enable_hits": enable_part = 2;
++        "enable_edge": enable_part = 3;
++        "enable_resets": enable_part = 4;
++        "enable_regs": enable_part = 5;
++        default: enable_part = 0;
 +      endcase
++      wait (enable_part == ENABLE_PARTS);
 +      finish_run();
 +    end
++  end
++
++  initial begin
++    wait (enable_part == 0);
++    test_ur_axi();
++    enable_part_done();
++  end
++
++  initial begin
++    wait (enable_part == 1);
++    test_enable_bits();
++    enable_part_done();
++  end
++
++  initial begin
++    wait (enable_part == 2);
++    test_enable_hits();
++    enable_part_done();
++  end
++
++  initial begin
++    wait (enable_part == 3);
++    test_enable_edge();
++    enable_part_done();
++  end
++
++  initial begin
++    wait (enable_part == 4);
++    test_enable_resets();
++    enable_part_done();
++  end
++
++  initial begin
++    wait (enable_part == 5);
++    test_enable_regs();
++    enable_part_done();
 +  end
 diff -uN a/tb/rtr_ref_pkg.sv b/tb/rtr_ref_pkg.sv
 --- a/tb/rtr_ref_pkg.sv
@@ -928,7 +969,7 @@ diff -uN a/tb/rtr_ref_pkg.sv b/tb/rtr_ref_pkg.sv
 diff -uN a/tb/rtr_tb.sv b/tb/rtr_tb.sv
 --- a/tb/rtr_tb.sv
 +++ b/tb/rtr_tb.sv
-@@ -1383,6 +1383,8 @@
+@@ -1435,6 +1435,8 @@
      tick(GO_DELAY);
    endtask
  
@@ -937,7 +978,7 @@ diff -uN a/tb/rtr_tb.sv b/tb/rtr_tb.sv
    // runs
  
    task automatic test_workload();
-@@ -2169,7 +2171,7 @@
+@@ -2230,7 +2232,7 @@
      axi_write(ADDR_INIT_CREDITS, 32'hFFFF_FFFF, 4'b1010);
      axi_write(ADDR_BUS_BASE, 32'hFFFF_FF5A, 4'b1110);
      axi_write(ADDR_BUS_BASE, 32'hFFFF_FF5A, 4'b0001);
@@ -946,7 +987,7 @@ diff -uN a/tb/rtr_tb.sv b/tb/rtr_tb.sv
                   12'h300, 12'h7FC, 12'hFFC};
      foreach (unmapped[i]) begin
        axi_expect(unmapped[i], 32'h0, RESP_SLVERR);
-@@ -2485,7 +2487,8 @@
+@@ -2539,7 +2541,8 @@
      $display("test %s", test_name);
      @(posedge core_clk);
      running = 1'b1;
