@@ -137,3 +137,27 @@ check-rules-tile: $(FLOW_BUILD)/rtr_tile/final.rules
 
 check-rules-top: $(CHECK_TOP_FINAL).rules
 	cat $<
+
+# Spare groups of a layout, each cell listed with its master and place in CHECK_DEF.spares. A
+# group that lacks a cell, a spare flop off core_clk, scan_en or the chains, an open input or a
+# cell that is not fixed fails. With SPARE_EXPECTED, every cell of an earlier listing must stand
+# where it stood.
+.PHONY: spare-rules spare-faults check-spares check-spares-tile-f256 check-spares-top-f256
+spare-rules:
+	DEF=$(abspath $(CHECK_DEF)) REPORT=$(abspath $(CHECK_DEF)).spares \
+	  $(if $(SPARE_EXPECTED),SPARE_EXPECTED=$(abspath $(SPARE_EXPECTED))) \
+	  $(call orfs_script,$(LEVEL),scripts/spare_cells.tcl,spare_cells) > $(CHECK_DEF).spares.log 2>&1 \
+	  || { grep -E '^(PASS|FAIL)|Error' $(CHECK_DEF).spares.log; exit 1; }
+	grep -E '^(PASS|FAIL|NOTE)' $(CHECK_DEF).spares
+
+# the derivative's groups as its floorplan placed them and on its routed layouts, and the
+# check's fault cases on its placed tile
+check-spares: check-spares-tile-f256 check-spares-top-f256 spare-faults
+
+spare-faults:
+	failed=0; for fault in tests/cases/spares/*.sh; do $$fault || failed=1; done; exit $$failed
+
+check-spares-tile-f256 check-spares-top-f256: check-spares-%-f256:
+	$(MAKE) --no-print-directory spare-rules LEVEL=rtr_$*_f256 CHECK_DEF=$(FLOW_BUILD)/rtr_$*_f256/floorplan.def
+	$(MAKE) --no-print-directory spare-rules LEVEL=rtr_$*_f256 CHECK_DEF=$(FLOW_BUILD)/rtr_$*_f256/final.def \
+	  SPARE_EXPECTED=$(FLOW_BUILD)/rtr_$*_f256/floorplan.def.spares
