@@ -158,10 +158,11 @@ spare-rules:
 # check's fault cases on its placed tile
 check-spares: check-spares-tile-f256 check-spares-top-f256 spare-faults
 
-spare-faults:
+spare-faults: $(FLOW_BUILD)/rtr_tile_f256/placed.def
 	failed=0; for fault in tests/cases/spares/*.sh; do $$fault || failed=1; done; exit $$failed
 
-check-spares-tile-f256 check-spares-top-f256: check-spares-%-f256:
+check-spares-tile-f256 check-spares-top-f256: check-spares-%-f256: $(FLOW_BUILD)/rtr_%_f256/floorplan.def \
+    $(FLOW_BUILD)/rtr_%_f256/final.def
 	$(MAKE) --no-print-directory spare-rules LEVEL=rtr_$*_f256 CHECK_DEF=$(FLOW_BUILD)/rtr_$*_f256/floorplan.def
 	$(MAKE) --no-print-directory spare-rules LEVEL=rtr_$*_f256 CHECK_DEF=$(FLOW_BUILD)/rtr_$*_f256/final.def \
 	  SPARE_EXPECTED=$(FLOW_BUILD)/rtr_$*_f256/floorplan.def.spares
