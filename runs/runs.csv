@@ -76,3 +76,5 @@ eco-2-power,2026-12-22,rtr_top_eco2,power,,,,,,,,signoff run --only power --reco
 signoff-15-tile,2026-12-22,rtr_tile,whole sign-off,0.082,0.000,0.013,0,0,14818,32311,release run of 1.2: make signoff RELEASE=1 in a clean clone of a21bfce; SIGNOFF PASS with the release bars and the record compared; figures equal to signoff-12-tile
 signoff-15-top,2026-12-22,rtr_top_eco2,whole sign-off,0.070,0.000,0.018,0,0,163034,67544,same make call; the top through ECO 1 (DEF 925892bf as in signoff-12) and ECO 2 (final.def 66c21f7c; final.v ba1d4279); SIGNOFF PASS with the release bars and the record compared (16 of 16); frozen 289 added 0 removed resized or moved 448 nets; own checks all pass and 11 fault cases refused; make exits 0 after 81 minutes
 ci-6,2026-12-22,both,CI,,,,,,,,.ci/run from a clean clone of a21bfce with an empty HOME and a bare environment on an otherwise idle machine (not ci-5's); passed in 26.8 minutes (1606 s) against ci-5's 24.0; the top's design check on release 1.2's RTL and bench (11 threads) is the critical path; its mutant check took 1604 s; the tile's steps took 387 s beside it
+spare-1-tile-f256,2026-12-22,rtr_tile_f256,GDS,0.090,0.000,0.005,15,0,14064,63427,70 spare groups at 16 um (630 cells) from a trial config change; slack is sign-off's; area is the flow's design area; cells exclude fill; sign-off gatesim fails to build the derivative's bench
+spare-1-top-f256,2026-12-22,rtr_top_f256,GDS,0.064,0.000,-0.0004,28,0,196606,79612,62 spare groups at 32 um (558 cells) from a trial config change; sign-off slack fails hold in shift at FF by 0.4 ps (scan_en to an SE pin) where the same top without groups held +17.8 ps; clock_layers 28 nets (32 without groups)
