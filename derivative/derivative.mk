@@ -50,6 +50,7 @@ F256_TILE_FINAL_RESULTS = $(F256_TILE)/layers/$(ORFS_RESULTS)/rtr_tile_f256/base
 F256_TOP_FINAL_WORK = $(F256_TOP)/layers/orfs
 F256_TOP_FINAL_RESULTS = $(F256_TOP)/layers/$(ORFS_RESULTS)/rtr_top_f256/base
 F256_TILE_CONFIG = flow/rtr_tile_f256/config.mk flow/rtr_tile/config.mk
+F256_SPARE_SCRIPTS = flow/common/spare_cells.tcl flow/common/spare_group.tcl
 
 .PHONY: floorplan-tile-f256 place-tile-f256 scan-tile-f256 cts-tile-f256 route-tile-f256 final-tile-f256
 .PHONY: views-tile-f256 picture-tile-f256 equiv-tile-f256
@@ -60,7 +61,7 @@ place-tile-f256: $(F256_TILE)/placed.def $(F256_TILE)/flow_checks.log
 
 $(F256_TILE_RESULTS)/2_floorplan.odb : $(call stamp,$(F256_TILE)/synth/rtr_tile_f256.v constraints/rtr_tile.func.sdc \
     $(F256_TILE_CONFIG) flow/rtr_tile/footprint.tcl flow/rtr_tile/pdn.tcl flow/rtr_tile/pdn_groups.tcl \
-    flow/rtr_tile/fastroute.tcl $(COMMON_SCRIPTS))
+    flow/rtr_tile/fastroute.tcl $(COMMON_SCRIPTS) $(F256_SPARE_SCRIPTS))
 	$(call orfs,rtr_tile_f256,clean_floorplan floorplan)
 
 $(F256_TILE)/floorplan.def : $(call stamp,$(F256_TILE_RESULTS)/2_floorplan.odb flow/common/export.tcl)
@@ -274,7 +275,8 @@ place-top-f256: $(F256_TOP)/placed.def $(F256_TOP)/flow_checks.log
 $(F256_TOP_RESULTS)/2_floorplan.odb : $(call stamp,$(F256_TOP)/synth/rtr_top_f256.v constraints/rtr_top.func.sdc \
     $(F256_TOP_CONFIG) flow/rtr_top/footprint.tcl flow/rtr_top/pdn.tcl flow/rtr_top/pdn_groups.tcl \
     flow/rtr_top/fastroute.tcl $(ROUTER_SETTINGS) \
-    $(COMMON_SCRIPTS) $(F256_TILE)/abstract/rtr_tile_f256.lef $(F256_TILE)/abstract/rtr_tile_f256.slow.lib \
+    $(COMMON_SCRIPTS) $(F256_SPARE_SCRIPTS) flow/rtr_top_f256/post_floorplan.tcl eco/keepout_channel.tcl \
+    $(F256_TILE)/abstract/rtr_tile_f256.lef $(F256_TILE)/abstract/rtr_tile_f256.slow.lib \
     $(F256_TILE)/abstract/rtr_tile_f256.fast.lib)
 	$(call orfs,rtr_top_f256,clean_floorplan floorplan)
 
@@ -381,7 +383,8 @@ power-sources-f256: $(F256_TOP)/floorplan.def $(F256_TILE)/abstract/rtr_tile_f25
 	  signoff/rtr_top_f256.power.toml signoff/rtr_tile_f256.power.toml
 
 # the routed top's views: abstract with the reserved M7 tracks and the keep-out's channel open,
-# Liberty of each corner, each in a session of its own
+# Liberty of each corner, each in a session of its own. The keep-out and the channel's stretches
+# are also set in flow/rtr_top_f256/config.mk, whose floorplan obstructs the stretches.
 F256_KEEPOUT = 154.296 140.940 184.296 170.940
 F256_KEEPOUT_CHANNEL = M1 163.296 175.296 M3 166.986 172.908
 F256_TOP_TYPICAL_LIBS = 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $(abspath $(F256_TILE))/abstract/rtr_tile_f256.typical.lib'

@@ -144,14 +144,16 @@ Spare cells
 
 The derivative carries spare cells at both levels from the floorplan on, so
 that a later change of function can be made in the metal layers alone. A spare
-group holds two scan flip-flops, a NAND2, a NOR2, inverters, a 2:1 multiplexer
-and a buffer, with their logic inputs tied through tie cells and their outputs
-left open. The flip-flops are on the ``core_clk`` tree and in the scan chains,
-so that full scan still covers every flip-flop and a metal change can use them
-as they are. A group stands about every 40 um in each standard-cell region
-outside the keep-out, which comes to about 1% of the logic cells. Their places
-are given in section "Floorplan, power grid and port constraints". Releases 1.x
-hold no spare cells.
+group holds two scan flip-flops, a NAND2, a NOR2, two inverters, an AO22 and a
+buffer, with their logic inputs tied low through a tie cell and their outputs
+left open. The kit has no 2:1 multiplexer, and the AO22 with one of the
+inverters on its select serves as one. The flip-flops are on the ``core_clk``
+tree and in the scan chains, so that full scan still covers every flip-flop and
+a metal change can use them as they are. Groups stand in every standard-cell
+region outside the keep-out, at most 40 um apart, at a pitch that brings the
+spare logic cells to about 1% of the level's logic cells: 16 um in the tile
+(70 groups) and 32 um at the top (62 groups). Section "Spare cells" gives
+the group, its placement and its check. Releases 1.x hold no spare cells.
 
 Header format and classes
 -------------------------
@@ -443,3 +445,5 @@ a header that has left the tile, for the credit unit.
 .. include:: model.rst
 
 .. include:: floorplan.rst
+
+.. include:: spare_cells.rst

@@ -1,5 +1,5 @@
 Spare cells
-===========
+-----------
 
 Both levels of the derivative, ``rtr_tile_f256`` and ``rtr_top_f256``, carry groups of spare
 cells from the floorplan on, so that a later change of function can be made in the metal layers

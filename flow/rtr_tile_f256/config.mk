@@ -15,3 +15,7 @@ export CONSTRAINTS_LEVEL = rtr_tile
 # Macros in the product's columns: with the attribute macros stacked on the banks, 107 M4
 # spacing faults stayed at the tail table's pins after detailed routing (route-1-tile-f256).
 export TILE_MACROS_STACKED = 0
+
+# spare groups, placed fixed at the tap step (floorplan section of the derivative)
+export POST_TAPCELL_TCL = $(FLOW_SCRIPTS)/common/spare_cells.tcl
+export SPARE_PITCH = 16

@@ -19,3 +19,12 @@ export CORE_AREA = 1.08 0 688.068 344.52
 
 # the product top's constraints, which name ports only
 export CONSTRAINTS_LEVEL = rtr_top
+
+# spare groups, placed fixed at the tap step (floorplan section of the derivative)
+export POST_TAPCELL_TCL = $(FLOW_SCRIPTS)/common/spare_cells.tcl
+export SPARE_PITCH = 32
+
+# the keep-out and its channel's open stretches, as derivative/derivative.mk gives them
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/rtr_top_f256/post_floorplan.tcl
+export KEEPOUT = 154.296 140.940 184.296 170.940
+export KEEPOUT_CHANNEL = M1 163.296 175.296 M3 166.986 172.908
