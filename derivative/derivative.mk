@@ -435,7 +435,8 @@ own-checks-f256: $(F256_SOURCE)/patched views-top-f256 $(F256_TOP)/final.rules.r
 	mkdir -p $(F256_CHECKS)
 	sed 's/\<rtr_top\>/rtr_top_f256/; s/\<rtr_tile\>/rtr_tile_f256/' tests/reset_xcheck_tb.sv > $(F256_CHECKS)/reset_xcheck_tb.sv
 	$(MAKE) --no-print-directory -k $(F256_CHECK_SETTINGS) check-reset check-scan-tile check-scan-top check-clocks-tile \
-	  check-clocks-top check-vt check-utilization check-flat check-rules check-clock-pin-skew check-scan-enable check-keepout
+	  check-clocks-top check-vt check-utilization check-flat check-rules check-clock-pin-skew check-scan-enable check-keepout \
+	  check-spares
 
 # a picture of the routed top, drawn by OpenROAD from the DEF
 .PHONY: picture-top-f256

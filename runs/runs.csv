@@ -78,3 +78,15 @@ signoff-15-top,2026-12-22,rtr_top_eco2,whole sign-off,0.070,0.000,0.018,0,0,1630
 ci-6,2026-12-22,both,CI,,,,,,,,.ci/run from a clean clone of a21bfce with an empty HOME and a bare environment on an otherwise idle machine (not ci-5's); passed in 26.8 minutes (1606 s) against ci-5's 24.0; the top's design check on release 1.2's RTL and bench (11 threads) is the critical path; its mutant check took 1604 s; the tile's steps took 387 s beside it
 spare-1-tile-f256,2026-12-22,rtr_tile_f256,GDS,0.090,0.000,0.005,15,0,14064,63427,70 spare groups at 16 um (630 cells) from a trial config change; slack is sign-off's; area is the flow's design area; cells exclude fill; sign-off gatesim fails to build the derivative's bench
 spare-1-top-f256,2026-12-22,rtr_top_f256,GDS,0.064,0.000,-0.0004,28,0,196606,79612,62 spare groups at 32 um (558 cells) from a trial config change; sign-off slack fails hold in shift at FF by 0.4 ps (scan_en to an SE pin) where the same top without groups held +17.8 ps; clock_layers 28 nets (32 without groups)
+synth-1-f256-tile,2026-12-22,rtr_tile_f256,synthesis,0.001,0.000,,,,12239.3,52863,first synthesis of the derivative: release 1.2's RTL at FUNCS_PER_TILE 256 by the product's script; 11978 registers; SLVT 5.1%; slack is the synthesis estimate; synth-1-tile gave 61225 cells and 11467 registers at 256 functions with the script of that day
+synth-1-f256-top,2026-12-22,rtr_top_f256,synthesis,0.002,0.000,,,,9795.7,49925,tiles as black boxes; 22853 registers; SLVT 2.7%; slack is the synthesis estimate; synth-1-top gave 50048 cells and 22637 registers
+route-1-tile-f256,2026-12-22,rtr_tile_f256,detailed route,,,,0,107,,,first outline (163.296 x 139.872 um) with the attribute macros stacked on the banks; placed setup -0.026 ns at SS; 107 M4 spacing faults at the tail table's pins stayed after the router's rounds; not taken further
+route-2-tile-f256,2026-12-22,rtr_tile_f256,GDS,0.066,0.000,0.0135,0,0,,,macros in the product's columns; placed setup +0.038 ns at SS; utilization 51.1% at the floorplan; one clock net with 0.18 um on M1 to M4, joined on the clock layers by the stage after routing (setup +0.066 and hold +0.0135 after it); no spare cells yet
+route-1-top-f256,2026-12-22,rtr_top_f256,GDS,0.0665,0.000,0.0184,0,0,,,on route-2-tile-f256's views before its clock-layer stage; placed setup -0.317 ns on ctl_clk's AXI input paths before any timing repair (core_clk -0.030 at a scan input); +0.046 at global route; 44 clock nets with 17.72 um on M1 to M5
+signoff-16-tile,2026-12-22,rtr_tile_f256,whole sign-off,0.080,0.000,0.0129,0,0,22841,52857,first pass on route-2-tile-f256: SIGNOFF FAIL with 21 passed; failed bench coverage mutants gatesim power ir (the bench still named the product's module) and record (no row yet)
+signoff-16-top,2026-12-22,rtr_top_f256,sign-off (stopped),,,,,,,,first pass on route-1-top-f256; stopped after 13 minutes because a make of the own checks rebuilt the top under it (the tile's clock-layer stage had changed its views); not a result
+rebuild-1,2026-12-22,rtr_top_eco2,ECO 2 to GDS,,,,,,,,make final-top-eco2 in a clean clone of 6dff7fa with the derivative's make rules in: ECO 1's final DEF 925892bf and ECO 2's final.def 66c21f7c and final.v ba1d4279 as in signoff-15; release 1.2 rebuilt unchanged in 11.8 minutes
+route-3-tile-f256,2026-12-22,rtr_tile_f256,GDS,0.0639,0.000,0.0059,0,0,,,second pass with 70 spare groups at 16 um; placed setup +0.033 ns at SS; utilization 51.7% at the floorplan (53603 cells); no clock net left below M5; all four rules 0
+route-2-top-f256,2026-12-22,rtr_top_f256,GDS,,,,0,0,,,second pass with 62 spare groups at 32 um on route-3-tile-f256; the clock-layer stage joined 37 nets in two rounds; the abstract refused the keep-out channel because the free M3 stretch had moved to x 166.014 to 170.532 um
+route-3-top-f256,2026-12-22,rtr_top_f256,GDS,0.0788,0.000,0.0176,0,0,,,the channel's stretches obstructed from the floorplan; placed setup -0.236 ns on ctl_clk's AXI inputs before timing repair; +0.054 at global route; no clock net below M6 after the stage; all four rules 0; abstract with the keep-out channel open
+signoff-17-tile,2026-12-22,rtr_tile_f256,whole sign-off,0.090,0.000,0.0053,0,0,22841,52857,second pass on route-3-tile-f256 with --record: SIGNOFF PASS with 27 passed; power 53.5 mW
