@@ -1108,8 +1108,8 @@ module rtr_tb;
   // Every queue of the tiles, 64 functions at a time. Two non-posted headers and then two posted
   // ones go to each stopped function, which fills bank 0 of the tile and takes both classes to their
   // caps. After the non-posted queues restart, three more non-posted headers follow, and only the last
-  // may not pass the stopped posted ones. Each part's posted queues are let go one by one among the
-  // next part's stop events, so that the next part's headers follow them in as credits return.
+  // may not pass the stopped posted ones. Each part's posted queues are let go among the next part's
+  // stop events, so that the next part's headers follow them in as credits return.
   task automatic sweep_tiles(int first_tile, int last_tile);
     logic [15:0] requester_a;
     logic [15:0] requester_b;
@@ -1126,12 +1126,15 @@ module rtr_tb;
         for (int k = 0; k < 64; k++)
           funcs.push_back(func_of(tile, 64 * part + k));
 
-        // each stop acts before the first header of its queue can be picked
+        // Each stop acts before the first header of its queue can be picked. The part before lets
+        // its posted queues go four at a time, so that they share the pick as they drain.
         foreach (funcs[i]) begin
           stop(funcs[i], 1'b0);
           stop(funcs[i], 1'b1);
-          if (i < previous.size())
-            go(previous[i], 1'b0);
+          if (i % 4 == 3) begin
+            for (int k = i - 3; k <= i && k < previous.size(); k++)
+              go(previous[k], 1'b0);
+          end
           send(funcs[i], 1'b1, requester_b, chance(50), chance(50));
           send(funcs[i], 1'b1, requester_c);
           send(funcs[i], 1'b0, requester_a, chance(50), chance(50));

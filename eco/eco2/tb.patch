@@ -930,7 +930,7 @@ diff -uN a/tb/rtr_ref_pkg.sv b/tb/rtr_ref_pkg.sv
 diff -uN a/tb/rtr_tb.sv b/tb/rtr_tb.sv
 --- a/tb/rtr_tb.sv
 +++ b/tb/rtr_tb.sv
-@@ -1435,6 +1435,8 @@
+@@ -1438,6 +1438,8 @@
      tick(GO_DELAY);
    endtask
  
@@ -939,7 +939,7 @@ diff -uN a/tb/rtr_tb.sv b/tb/rtr_tb.sv
    // runs
  
    task automatic test_workload();
-@@ -2230,7 +2232,7 @@
+@@ -2233,7 +2235,7 @@
      axi_write(ADDR_INIT_CREDITS, 32'hFFFF_FFFF, 4'b1010);
      axi_write(ADDR_BUS_BASE, 32'hFFFF_FF5A, 4'b1110);
      axi_write(ADDR_BUS_BASE, 32'hFFFF_FF5A, 4'b0001);
@@ -948,7 +948,7 @@ diff -uN a/tb/rtr_tb.sv b/tb/rtr_tb.sv
                   12'h300, 12'h7FC, 12'hFFC};
      foreach (unmapped[i]) begin
        axi_expect(unmapped[i], 32'h0, RESP_SLVERR);
-@@ -2539,7 +2541,8 @@
+@@ -2542,7 +2544,8 @@
      $display("test %s", test_name);
      @(posedge core_clk);
      running = 1'b1;
