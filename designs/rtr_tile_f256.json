@@ -47,7 +47,8 @@
       "+test=np_pass",
       "+test=rid_hash",
       "+test=credits",
-      "+test=reset"
+      "+test=reset",
+      "+test=tail_pairs"
     ]
   },
   "spec": "doc/plan.rst",
