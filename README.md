@@ -128,6 +128,72 @@ Open items, each also in the integration notes, section "Open items":
   of release 1.2 for each mutant. ci-6 ran on a newer machine than ci-5, so the
   two times are not strictly comparable. No fix was tried.
 
+## Derivative at 2,048 functions
+
+The derivative sets `FUNCS_PER_TILE` to 256, so that the block serves the
+requirements' 2,048 functions (4 PFs and 2,044 VFs) with the same clocks,
+ports, macros, budgets and release 1.2's function. Its levels are
+`rtr_tile_f256` and `rtr_top_f256`, laid out anew
+([derivative/derivative.mk](derivative/derivative.mk), `flow/rtr_tile_f256/`,
+`flow/rtr_top_f256/`). Its RTL and benches are copies of `rtl/` and `tb/` with
+release 1.2's patches and then the derivative's own (`derivative/rtl.patch`,
+`derivative/tb.patch`), so that `rtl/` and the layouts of releases 1.0 to 1.2
+stay as they were. With the derivative's rules in, `make final-top-eco2` in a
+clean clone rebuilt release 1.2 unchanged (run rebuild-1: ECO 2's final DEF
+66c21f7c, its netlist ba1d4279, ECO 1's DEF 925892bf). Both levels carry spare
+cells (doc/spare_cells.rst), and a clock-layer stage after routing joins the
+clock nets that the router left below the clock layers.
+
+**RTL freeze.** The derivative's RTL is frozen as it stands since commit
+17e69fd: no placed or routed path of either level called for an RTL change, so
+`derivative/rtl.patch` holds only `FUNCS_PER_TILE` and the module names. At the
+freeze the tile's cells take 51.7% of its free core (route-3-tile-f256), the
+tile's outline is 163.296 x 139.872 um and the top's 689.184 x 344.608 um
+(2.000 : 1, channels of 12 um, spine 64.864 um). The floorplan document,
+section "Derivative at 2,048 functions", derives them.
+
+![routed derivative block](doc/top_f256_layout.png)
+
+The first full pass, after which this is not yet signed off (closure and
+release 2.0 follow):
+
+| Figure | Limit | `rtr_tile_f256` | `rtr_top_f256` | Run |
+| --- | --- | --- | --- | --- |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed | TOP_VERDICT | signoff-17-tile, signoff-17-top |
+| Logic cells / placed cells | 54,000 / 36,000 placed, by the limits | 52,857 / 60,289 | 49,925 / 70,674 | signoff-17, own check |
+| Setup, func, SS (sign-off) | 0 ps | +90.1 ps | TOP_SETUP | signoff-17 |
+| Hold, func, FF (sign-off) | 0 ps | +5.3 ps | TOP_HOLD | signoff-17 |
+| Flat timing, func: setup SS / hold SS / hold FF | 0 ps | | +53.5 / +32.3 / +5.9 ps | own check |
+| Flat timing, shift: setup SS / hold FF | 0 ps | | +2,871.0 / +5.9 ps | own check |
+| Insertion delay, SS | 350 / 600 ps | 296.6 ps | 646.1 ps (not met; `ctl_clk` 614.7 ps) | own check |
+| Clock skew, SS | 80 / 100 ps | 57.9 ps | 97.9 ps | own check |
+| Skew the SoC may put between the clock pins | lead 33 ps (DR-23) | | `ctl_clk` 66.4 ps late or 26.3 ps early (not met) | own check |
+| Utilization at the floorplan | 52% | 51.7% | | own check |
+| Channels | 12 um | | 12.000 um | own check |
+| SLVT share | 35% | 0.8% | 9.9% | own check |
+| Four rules (clock layers, padding, M6, M7 tracks) | 0 | 0, 0, 0, - | 0, 0, 0, 0 | own check |
+| Scan shift | every chain | 4 chains of 3,028 to 3,030 flops | 37 chains | own check |
+| Four-state reset | every control output known | known from cycle 8 | known from cycle 8 | own check |
+| Spare cells | about 1% | 70 groups, 1.06% of logic cells | 62 groups, 0.99% | own check |
+| Keep-out in the abstract | open on M1 to M5 | | open, channel on M1 and M3 | own check |
+| Power, typical, workload | none | 53.5 mW | TOP_POWER | signoff-17 |
+
+Open items of the derivative:
+
+- The top's clock tree misses the insertion budget at SS: its own flops arrive
+  548 to 646 ps after the pin (`ctl_clk`'s 574 to 615 ps), against 600 ps, on a
+  trunk that runs about 140 um down the middle channel and 345 um along the
+  spine to each end. The product's settings were kept, and no tree for the new
+  outline was tried (DR-23 asks for one).
+- The lead that the SoC may give `ctl_clk` over `core_clk` is 26.3 ps, under
+  the 33 ps of DR-23, and no hold padding was added yet.
+- The derivative's limits hold no outline goal yet.
+- The spare flops are clocked without a gate (264 sinks in all), and the reset
+  check simulates the RTL, which holds no spare cell.
+- The top's placed timing, before any timing repair, misses by 236 ps on the
+  AXI input paths of `ctl_clk` (route-3-top-f256). The tree stage's repair
+  closes them (+54 ps at global route), as in the product.
+
 ## Using it
 
 The sign-off command `signoff` must be installed; the rest of the tools, and
@@ -136,7 +202,7 @@ which of them runs each step, are listed in [tools/README.rst](tools/README.rst)
 | Command | What it does |
 | --- | --- |
 | `bash .ci/run` | the landing checks (runs `make ci`) |
-| `make ci` | design, testbench, coverage and mutants of the tile and of release 1.2's top, the tile through global placement, equivalence of its netlist, the floorplan rules and early sign-off at both levels |
+| `make ci` | design, testbench, coverage and mutants of release 1.2's tile and top and of the derivative's tile and top, both tiles through global placement with the equivalence of their netlists and the floorplan rules, and early sign-off of release 1.2's levels |
 | `make sim` | every testbench run in the simulator |
 | `make model` | the Murphi models of the protocol and of the tile pipeline |
 | `make final-tile views-tile` | the tile to GDS and its views for the top |
@@ -149,11 +215,16 @@ which of them runs each step, are listed in [tools/README.rst](tools/README.rst)
 | `make handoff HANDOFF_RUN=NAME` | GDS, abstract, Liberty and constraints of each corner, netlist, SPEF, pin order, scan chains, rules report and a manifest naming the commit and run, for each level in `build/handoff/` |
 | `make handoff-read` | the top's hand-off read into the static timer with a one-instance netlist, at each corner |
 | `make power-sources` | the drop check's feed points of both levels, from the top's floorplan |
+| `make f256-sources` | the derivative's RTL and testbenches, patched copies of `rtl/` and `tb/` |
+| `make final-tile-f256 views-tile-f256 final-top-f256 views-top-f256` | the derivative's levels to GDS, through the clock-layer stage, and their views |
+| `make signoff-top-f256` | the sign-off command on the derivative's tile, then its top (`RECORD=1` writes their figures) |
+| `make own-checks-f256` | the own checks on the derivative's databases and RTL, the spare cells' check included |
+| `make power-sources-f256` | the drop check's feed points of the derivative's levels |
 
 Build results go to `build/`; a stage is redone when the content of one of its
-inputs changes. `make ci` runs the top's design check beside the other steps,
-which follow one another, on 15 cores at most, and writes each step's log to
-`build/ci/`. The specification is in doc/: the plan, the interface
+inputs changes. `make ci` runs the four design checks side by side, on 3 threads each, with a
+step that takes both tiles through placement, whose stages keep their own thread
+counts (4 and 8), and writes each step's log to `build/ci/`. The specification is in doc/: the plan, the interface
 specification, the tile schedule, the top units, the floorplan, the models, the
 own checks, the design review and the integration notes. runs/ holds the table
 of runs and a record of each run that decided something.
