@@ -425,7 +425,8 @@ has been run yet.
        (``FUNCS_PER_TILE`` 256, module names, timing changes), as release
        1.2's top is.
      - a rebuild of release 1.2 at the head of the repository whose ECO 2
-       ``final.def`` has the MD5 sum of signoff-15's (66c21f7c). Not yet run.
+       ``final.def`` has the MD5 sum of signoff-15's (66c21f7c). Run rebuild-1 (commit 6dff7fa)
+       rebuilt 66c21f7c.
    * - DR-22
      - The top instantiates ``rtr_tile``, so where the views of both products
        stand in one library a derivative top would link the product's tile,
@@ -435,7 +436,7 @@ has been run yet.
        instances to ``rtr_tile_f256`` and ``rtr_top_f256``, and the
        derivative's macro entries and flow name them.
      - the sign-off run of ``rtr_top_f256``, whose levels check links
-       ``rtr_tile_f256``. Not yet run.
+       ``rtr_tile_f256``. Run signoff-17-top.
    * - DR-23
      - The first plan raised insertion delay to 400 ps in the tile and 680 ps
        at the top, against the requirements' 350 and 600 ps. The longer trees
@@ -446,14 +447,17 @@ has been run yet.
        new outline. The skew that the SoC may put between the clock pins is
        measured again, with hold padding where the lead falls below 33 ps.
      - check-clocks-tile, check-clocks-top and check-clock-pin-skew on the
-       derivative's layouts. Not yet run.
+       derivative's layouts. Run own-2-f256: the tile meets its
+       budgets (296.6 ps, 57.9 ps), the top does not (646.1 ps insertion at
+       SS, lead 26.3 ps). Open.
    * - DR-24
      - A tile of 160 x 137 um left out the scan widening of 11,467 flops
        (about 840 um2), so its cells would fill 57.7% of the free core,
        against the target of 52%.
      - medium
      - A tile of about 166 x 143 um and a block of about 699 x 350 um.
-     - check-utilization at the derivative's RTL freeze. Not yet run.
+     - check-utilization at the derivative's RTL freeze: 51.7% on a tile
+       of 163.296 x 139.872 um (route-3-tile-f256).
    * - DR-25
      - The spare latency cycle was offered to the whole spine. On the tile
        lanes it makes the merge's credit loop seven cycles, so one tile
@@ -465,4 +469,5 @@ has been run yet.
        ``tout_credit_*`` and ``tfc_*`` close in one cycle each.
      - testbench runs ``one_tile`` (one tile and one function alone at one
        header a cycle) and ``workload`` (throughput figure) on
-       ``rtr_top_f256``. Not yet run.
+       ``rtr_top_f256``. Run signoff-17-top, whose ``one_tile`` run prints the
+       lowest single-tile or single-function rate as the throughput figure.
