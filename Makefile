@@ -38,7 +38,9 @@ check-design-tile check-design-top: check-design-%:
 CI_LOGS = $(BUILD)/ci
 CI_CORES = 3
 
+# The patched copies of the sources are made first, since the steps share them.
 ci:
+	$(MAKE) --no-print-directory eco2-sources f256-sources
 	$(MAKE) --no-print-directory --keep-going -j5 ci-steps
 
 # $(call ci_step,step,threads,targets)
