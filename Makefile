@@ -28,15 +28,19 @@ check-design-tile check-design-top: check-design-%:
 	signoff run signoff/rtr_$*.toml $(signoff_cores) --only lock,design,bench,coverage,mutants \
 	  --out $(BUILD)/signoff/rtr_$*.design
 
-# Landing checks. The design checks of the two tops take longest: each builds its testbench,
-# whose main process the simulator compiles as one function on one core, for the bench, coverage
-# and mutant runs (ci-7). More threads do not shorten that, so the four design checks run side by
-# side on 3 threads each, beside one step on 3 threads that takes both tiles through placement and
-# runs their equivalence, floorplan and early sign-off checks, and the top's early run on the
-# routed tile's views. The tiles' stages keep their own thread counts (4 and 8, flow/flow.mk), so that the
-# step's results are those of a full build.
+# Landing checks. The design checks of the two tops take longest, most of it in their mutant
+# runs, which spread over the threads that the check is given. On 3 threads each (ci-7) the
+# tiles' design checks took 346 and 540 s and the layout step 668 s, while the tops' ran past
+# 29 minutes, so the tops take most of the 15 cores and the rest take one or two. The layout step
+# takes both tiles through placement, runs their equivalence, floorplan and early sign-off
+# checks, and the top's early run on the routed tile's views; the tiles' stages keep their own
+# thread counts (4 and 8, flow/flow.mk), so that its results are those of a full build.
 CI_LOGS = $(BUILD)/ci
-CI_CORES = 3
+CI_TOP_CORES = 5
+CI_TOP_F256_CORES = 5
+CI_TILE_CORES = 1
+CI_TILE_F256_CORES = 2
+CI_LAYOUT_CORES = 2
 
 # The patched copies of the sources are made first, since the steps share them.
 ci:
@@ -60,13 +64,16 @@ ci-steps: $(CI_STEPS:%=ci-%)
 
 # the top's design check runs on release 1.2's RTL and bench, the patched copies that ECO 2 ships
 ci-design-top:
-	$(call ci_step,design-top,$(CI_CORES),check-design-top-eco2)
+	$(call ci_step,design-top,$(CI_TOP_CORES),check-design-top-eco2)
 
 ci-design-tile:
-	$(call ci_step,design-tile,$(CI_CORES),check-design-tile)
+	$(call ci_step,design-tile,$(CI_TILE_CORES),check-design-tile)
 
-ci-design-top-f256 ci-design-tile-f256: ci-design-%-f256:
-	$(call ci_step,design-$*-f256,$(CI_CORES),check-design-$*-f256)
+ci-design-top-f256:
+	$(call ci_step,design-top-f256,$(CI_TOP_F256_CORES),check-design-top-f256)
+
+ci-design-tile-f256:
+	$(call ci_step,design-tile-f256,$(CI_TILE_F256_CORES),check-design-tile-f256)
 
 # the tiles through placement and their checks, in series; the top's early run reads the routed
 # tile's timing views
@@ -74,7 +81,7 @@ CI_LAYOUT = place-tile equiv-tile check-floorplan early-tile views-tile early-to
   check-floorplan-tile-f256
 
 ci-layout:
-	$(call ci_step,layout,$(CI_CORES),$(CI_LAYOUT))
+	$(call ci_step,layout,$(CI_LAYOUT_CORES),$(CI_LAYOUT))
 
 # every level from its sources to GDS, the top through ECO 1 and ECO 2, the sign-off command on the
 # tile and ECO 2's top, then the project's own checks, which read the floorplans too; each own
