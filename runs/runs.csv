@@ -90,3 +90,7 @@ route-3-tile-f256,2026-12-22,rtr_tile_f256,GDS,0.0639,0.000,0.0059,0,0,,,second 
 route-2-top-f256,2026-12-22,rtr_top_f256,GDS,,,,0,0,,,second pass with 62 spare groups at 32 um on route-3-tile-f256; the clock-layer stage joined 37 nets in two rounds; the abstract refused the keep-out channel because the free M3 stretch had moved to x 166.014 to 170.532 um
 route-3-top-f256,2026-12-22,rtr_top_f256,GDS,0.0788,0.000,0.0176,0,0,,,the channel's stretches obstructed from the floorplan; placed setup -0.236 ns on ctl_clk's AXI inputs before timing repair; +0.054 at global route; no clock net below M6 after the stage; all four rules 0; abstract with the keep-out channel open
 signoff-17-tile,2026-12-22,rtr_tile_f256,whole sign-off,0.090,0.000,0.0053,0,0,22841,52857,second pass on route-3-tile-f256 with --record: SIGNOFF PASS with 27 passed; power 53.5 mW
+own-2-f256,2026-12-22,both,own checks,0.0535,0.000,0.0059,,,,,make own-checks-f256 on route-3-tile-f256 and route-3-top-f256: every check passes but the top's clocks (insertion 646.1 ps core_clk and 614.7 ps ctl_clk at SS against 600; skew 97.9 ps); flat func SS setup +53.5 ps SS hold +32.3 FF hold +5.9; clock pins lag 66.4 lead 26.3 ps; spares and their two fault cases pass
+signoff-17-top,2026-12-22,rtr_top_f256,sign-off (killed),,,,,,,,on route-3-top-f256; killed twice by the kernel for memory beside CI and other sign-off runs; in the second try 24 checks had passed (timing setup +0.078 at SS) when mutants drc and levels were still running; not a result
+ci-7,2026-12-22,both,CI,,,,,,,,.ci/run from a clean clone of 8a36603 with an empty HOME beside other runs; the four design checks on 3 threads each; stopped after 32 minutes: the derivative's top design check failed its mutants (25 of 30 and 13 of 20 with the bench of 08e54aa) after 1758 s and release 1.2's top was still running; tiles and layout ended within 668 s
+ci-8,2026-12-22,both,CI,,,,,,,,.ci/run from a clean clone of 6c72d37 with an empty HOME beside a sign-off run and other benches' runs; passed in 26.0 minutes (1559 s); design-top 1055 s on 5 threads (mutants 27 of 30 and 18 of 20; runs 32.5 s); design-top-f256 1558 s on 5 (26 of 30 and 18 of 20; runs 127 s); design-tile 730 s on 1; design-tile-f256 660 s on 2 (28 of 30 and 20 of 20); layout 672 s on 2; the kernel killed one mutant proof of release 1.2's top for memory

@@ -91,7 +91,7 @@ ECO 1 from the routed top of 1.0, and ECO 2 from ECO 1's.
 | Cells, top | about 18,000 | 48,650 logic cells (release 1.2's synthesized RTL), 67,544 placed | signoff-15-top |
 | Cells, block | about 234,000 | 273,666 logic cells, 326,032 placed | signoff-15 |
 | Power, typical, on the workload | none | 410.5 mW (eco-2-power, compared in signoff-15-top) | signoff-15-top |
-| CI time | 20 minutes (aim), no longer than ci-5 for 1.2 | 26.8 minutes on release 1.2 (not met; see open items); 24.0 minutes on 1.1 | ci-6, ci-5 |
+| CI time | 30 minutes, with the derivative | 26.0 minutes (1,559 s), the derivative's checks included; ci-6 on release 1.2 alone took 26.8 | ci-8 |
 
 The memories have typical-only timing and power views, so the slacks through
 them, the memory clock arrivals, the power and the drop are estimates. The top
@@ -116,17 +116,22 @@ Open items, each also in the integration notes, section "Open items":
 - ECO 2's route needed eight rounds that close the sites of new cells which
   the held wiring shuts in; the limit is twenty.
 - The testbench runs take 41 s together in signoff-15 against the sign-off
-  command's advice of 40 s, since release 1.2 adds about 11,000 cycles in `ur_axi_enable` and
-  the tests of release 1.1's design about 4,000 in `backlog`.
+  command's advice of 40 s. At the head of the repository the same runs take
+  31.5 s, with waits that end on their cause and every check kept (run
+  bench-time-1); the commit of release 1.2 keeps its bench.
 - Surviving mutants in signoff-15: in the tile, the free-slot search of bank 1,
   the tail table's write clock and a slot's return; at the top, the free-slot
   search of bank 1, the masked search of one tile's pick order and the setting
   of a free slot in one tile's enqueue (runs mutants-3 and signoff-15).
-- CI takes 26.8 minutes on release 1.2 (ci-6, a21bfce), past ci-5's 24.0 on
-  release 1.1, against an aim of 20. The top's design check on eleven threads
-  is the whole critical path (1,606 s): its mutant check runs the longer bench
-  of release 1.2 for each mutant. ci-6 ran on a newer machine than ci-5, so the
-  two times are not strictly comparable. No fix was tried.
+- CI took 26.8 minutes on release 1.2 (ci-6). Its critical path was the top's
+  design check, and in it the compile of the testbench: the register file's run
+  and the five enable runs of release 1.2 made one function of 290,000 lines of
+  C++, which took 17 minutes to compile on one core, for the bench, the
+  coverage and the mutant builds alike. Each of those runs now has a process of
+  its own, and the bench compiles in 1 min 12 s on 3 threads. CI now also
+  covers the derivative. ci-8 passed in 26.0 minutes, the derivative's top design
+  check last at 1,558 s, on a machine that other runs shared (release 1.2's top
+  design check took 1,055 s).
 
 ## Derivative at 2,048 functions
 
