@@ -63,7 +63,9 @@ Sign-off
 signoff-16 was the first pass. Its tile run failed only the checks that need the bench, which
 then still named the product's module, and the record, and its top run was stopped because a
 make of the own checks rebuilt the top under it. signoff-17 ran on route-3 with the derivative's
-benches and ``--record``::
+first benches: the tile passed, and the top's run was killed twice by the kernel for memory
+beside CI and other runs. signoff-18 ran on route-3 with the benches of c3efd88 and
+``--record``::
 
   SIGNOFF PASS rtr_tile_f256: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
   TOP_VERDICT_LINE

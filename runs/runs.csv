@@ -94,3 +94,4 @@ own-2-f256,2026-12-22,both,own checks,0.0535,0.000,0.0059,,,,,make own-checks-f2
 signoff-17-top,2026-12-22,rtr_top_f256,sign-off (killed),,,,,,,,on route-3-top-f256; killed twice by the kernel for memory beside CI and other sign-off runs; in the second try 24 checks had passed (timing setup +0.078 at SS) when mutants drc and levels were still running; not a result
 ci-7,2026-12-22,both,CI,,,,,,,,.ci/run from a clean clone of 8a36603 with an empty HOME beside other runs; the four design checks on 3 threads each; stopped after 32 minutes: the derivative's top design check failed its mutants (25 of 30 and 13 of 20 with the bench of 08e54aa) after 1758 s and release 1.2's top was still running; tiles and layout ended within 668 s
 ci-8,2026-12-22,both,CI,,,,,,,,.ci/run from a clean clone of 6c72d37 with an empty HOME beside a sign-off run and other benches' runs; passed in 26.0 minutes (1559 s); design-top 1055 s on 5 threads (mutants 27 of 30 and 18 of 20; runs 32.5 s); design-top-f256 1558 s on 5 (26 of 30 and 18 of 20; runs 127 s); design-tile 730 s on 1; design-tile-f256 660 s on 2 (28 of 30 and 20 of 20); layout 672 s on 2; the kernel killed one mutant proof of release 1.2's top for memory
+signoff-18-tile,2026-12-22,rtr_tile_f256,whole sign-off,0.090,0.000,0.0053,0,0,22841,52857,on route-3-tile-f256 with the derivative benches of c3efd88 and --record: SIGNOFF PASS with 27 passed; power 52.6 mW

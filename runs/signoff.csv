@@ -11,6 +11,18 @@ rtr_tile,setup_slack_ns,0.082023
 rtr_tile,synth_cells,28132
 rtr_tile,timed_endpoints,28318
 rtr_tile,wire_length_um,232983
+rtr_tile_f256,cell_area_um2,9197.3
+rtr_tile_f256,core_area_um2,22188.4
+rtr_tile_f256,die_area_um2,22840.5
+rtr_tile_f256,excepted_endpoints,0
+rtr_tile_f256,exceptions,2
+rtr_tile_f256,hold_slack_ns,0.005333
+rtr_tile_f256,period_ns,1.176
+rtr_tile_f256,power_mw,52.5497
+rtr_tile_f256,setup_slack_ns,0.090149
+rtr_tile_f256,synth_cells,52857
+rtr_tile_f256,timed_endpoints,51792
+rtr_tile_f256,wire_length_um,410653
 rtr_top,bench_idle_latency_cycles,10
 rtr_top,bench_throughput_mrps,850
 rtr_top,cell_area_um2,13253.6

@@ -38,6 +38,11 @@ with scan chain 36 at 2,040 flops. Every figure below comes from signoff-15 and
 its own checks unless the row names another run. The tools, their versions and
 which of them runs each step are listed in [tools/README.rst](tools/README.rst).
 
+The derivative at 2,048 functions, `rtr_tile_f256` and `rtr_top_f256`, has
+been through its first full pass and its RTL is frozen. It is not signed off.
+Its figures and open items are in the section "Derivative at 2,048 functions"
+below.
+
 ## Releases
 
 | Release | Commit | Levels | Release run |
@@ -164,10 +169,10 @@ release 2.0 follow):
 
 | Figure | Limit | `rtr_tile_f256` | `rtr_top_f256` | Run |
 | --- | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed | TOP_VERDICT | signoff-17-tile, signoff-17-top |
-| Logic cells / placed cells | 54,000 / 36,000 placed, by the limits | 52,857 / 60,289 | 49,925 / 70,674 | signoff-17, own check |
-| Setup, func, SS (sign-off) | 0 ps | +90.1 ps | TOP_SETUP | signoff-17 |
-| Hold, func, FF (sign-off) | 0 ps | +5.3 ps | TOP_HOLD | signoff-17 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed | TOP_VERDICT | signoff-18-tile, signoff-18-top |
+| Logic cells / placed cells | the sign-off command's size check | 52,857 / 60,289 | 49,925 / 70,674 | signoff-18, own check |
+| Worst setup (sign-off) | 0 ps | +90.1 ps | TOP_SETUP | signoff-18 |
+| Worst hold (sign-off) | 0 ps | +5.3 ps | TOP_HOLD | signoff-18 |
 | Flat timing, func: setup SS / hold SS / hold FF | 0 ps | | +53.5 / +32.3 / +5.9 ps | own check |
 | Flat timing, shift: setup SS / hold FF | 0 ps | | +2,871.0 / +5.9 ps | own check |
 | Insertion delay, SS | 350 / 600 ps | 296.6 ps | 646.1 ps (not met; `ctl_clk` 614.7 ps) | own check |
@@ -181,7 +186,11 @@ release 2.0 follow):
 | Four-state reset | every control output known | known from cycle 8 | known from cycle 8 | own check |
 | Spare cells | about 1% | 70 groups, 1.06% of logic cells | 62 groups, 0.99% | own check |
 | Keep-out in the abstract | open on M1 to M5 | | open, channel on M1 and M3 | own check |
-| Power, typical, workload | none | 53.5 mW | TOP_POWER | signoff-17 |
+| Power, typical, workload | none | 52.6 mW | TOP_POWER | signoff-18 |
+| Throughput, lowest of one tile or one function alone | 850 M/s | | 850 M/s | ci-8 |
+| Idle latency | 11 cycles | | 10 cycles | ci-8 |
+| Mutants caught, all / control | 85% / 70% | 93% / 100% (28 of 30, 20 of 20) | 87% / 90% (26 of 30, 18 of 20) | ci-8 |
+| Testbench run time | 40 s (advice) | 19.4 s | 127 s | ci-8 |
 
 Open items of the derivative:
 
@@ -195,6 +204,10 @@ Open items of the derivative:
 - The derivative's limits hold no outline goal yet.
 - The spare flops are clocked without a gate (264 sinks in all), and the reset
   check simulates the RTL, which holds no spare cell.
+- The derivative's top bench runs take 127 s together, over the sign-off
+  command's advice of 40 s. Most of it is the sweep of every queue of every
+  tile, which the mutant check needs (a quarter sweep left 25 of 30 and 13 of
+  20 caught).
 - The top's placed timing, before any timing repair, misses by 236 ps on the
   AXI input paths of `ctl_clk` (route-3-top-f256). The tree stage's repair
   closes them (+54 ps at global route), as in the product.
