@@ -68,7 +68,16 @@ beside CI and other runs. signoff-18 ran on route-3 with the benches of c3efd88 
 ``--record``::
 
   SIGNOFF PASS rtr_tile_f256: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
-  TOP_VERDICT_LINE
+  SIGNOFF FAIL rtr_top_f256 (not signed off): 26 passed; failed: power, ir, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's power, ir and levels checks stopped on the tile's report::
+
+  ERROR levels       0 of 1 items passed, 0 s
+          error run: macro.report: there is no file build/signoff/rtr_tile_f256/report.json
+
+The top's run began at 21:30, while signoff-18-tile was still running, and that run empties its
+folder first. The tile's run passed 14 minutes later. The top's other checks passed: setup
++88.2 ps and hold +16.7 ps over all corners, drc, lvs, gatesim, 26 of 30 and 18 of 20 mutants.
 
 Own checks
 ----------

@@ -65,3 +65,16 @@ rtr_top_eco2,setup_slack_ns,0.070357
 rtr_top_eco2,synth_cells,48656
 rtr_top_eco2,timed_endpoints,118414
 rtr_top_eco2,wire_length_um,1.23161e+06
+rtr_top_f256,bench_idle_latency_cycles,10
+rtr_top_f256,bench_throughput_mrps,850
+rtr_top_f256,cell_area_um2,13524.9
+rtr_top_f256,core_area_um2,236681
+rtr_top_f256,die_area_um2,237498
+rtr_top_f256,excepted_endpoints,0
+rtr_top_f256,exceptions,1
+rtr_top_f256,hold_slack_ns,0.016749
+rtr_top_f256,period_ns,1.176
+rtr_top_f256,setup_slack_ns,0.088225
+rtr_top_f256,synth_cells,49917
+rtr_top_f256,timed_endpoints,119308
+rtr_top_f256,wire_length_um,1.32171e+06

@@ -169,10 +169,10 @@ release 2.0 follow):
 
 | Figure | Limit | `rtr_tile_f256` | `rtr_top_f256` | Run |
 | --- | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed | TOP_VERDICT | signoff-18-tile, signoff-18-top |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed | SIGNOFF FAIL, 26 passed; power, ir and levels found no report of the tile | signoff-18-tile, signoff-18-top |
 | Logic cells / placed cells | the sign-off command's size check | 52,857 / 60,289 | 49,925 / 70,674 | signoff-18, own check |
-| Worst setup (sign-off) | 0 ps | +90.1 ps | TOP_SETUP | signoff-18 |
-| Worst hold (sign-off) | 0 ps | +5.3 ps | TOP_HOLD | signoff-18 |
+| Worst setup (sign-off) | 0 ps | +90.1 ps | +88.2 ps | signoff-18 |
+| Worst hold (sign-off) | 0 ps | +5.3 ps | +16.7 ps | signoff-18 |
 | Flat timing, func: setup SS / hold SS / hold FF | 0 ps | | +53.5 / +32.3 / +5.9 ps | own check |
 | Flat timing, shift: setup SS / hold FF | 0 ps | | +2,871.0 / +5.9 ps | own check |
 | Insertion delay, SS | 350 / 600 ps | 296.6 ps | 646.1 ps (not met; `ctl_clk` 614.7 ps) | own check |
@@ -186,7 +186,7 @@ release 2.0 follow):
 | Four-state reset | every control output known | known from cycle 8 | known from cycle 8 | own check |
 | Spare cells | about 1% | 70 groups, 1.06% of logic cells | 62 groups, 0.99% | own check |
 | Keep-out in the abstract | open on M1 to M5 | | open, channel on M1 and M3 | own check |
-| Power, typical, workload | none | 52.6 mW | TOP_POWER | signoff-18 |
+| Power, typical, workload | none | 52.6 mW | not measured (the power check stopped for the tile's missing report) | signoff-18 |
 | Throughput, lowest of one tile or one function alone | 850 M/s | | 850 M/s | ci-8 |
 | Idle latency | 11 cycles | | 10 cycles | ci-8 |
 | Mutants caught, all / control | 85% / 70% | 93% / 100% (28 of 30, 20 of 20) | 87% / 90% (26 of 30, 18 of 20) | ci-8 |
@@ -194,6 +194,10 @@ release 2.0 follow):
 
 Open items of the derivative:
 
+- The top's sign-off run (signoff-18-top) began while the tile's run was still
+  writing its report, and its power, ir and levels checks read no report of the
+  tile. Its other 26 checks passed, drc and mutants among them. The top's run
+  must be repeated after a whole run of the tile.
 - The top's clock tree misses the insertion budget at SS: its own flops arrive
   548 to 646 ps after the pin (`ctl_clk`'s 574 to 615 ps), against 600 ps, on a
   trunk that runs about 140 um down the middle channel and 345 um along the
