@@ -197,7 +197,9 @@ Open items of the derivative:
 - The top's sign-off run (signoff-18-top) began while the tile's run was still
   writing its report, and its power, ir and levels checks read no report of the
   tile. Its other 26 checks passed, drc and mutants among them. The top's run
-  must be repeated after a whole run of the tile.
+  must be repeated after a whole run of the tile. The repeat on 14 threads
+  (signoff-19-top) ran out of memory after 14 minutes; one on 8 threads with
+  nothing beside it is next.
 - The top's clock tree misses the insertion budget at SS: its own flops arrive
   548 to 646 ps after the pin (`ctl_clk`'s 574 to 615 ps), against 600 ps, on a
   trunk that runs about 140 um down the middle channel and 345 um along the
