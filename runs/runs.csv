@@ -96,4 +96,4 @@ ci-7,2026-12-22,both,CI,,,,,,,,.ci/run from a clean clone of 8a36603 with an emp
 ci-8,2026-12-22,both,CI,,,,,,,,.ci/run from a clean clone of 6c72d37 with an empty HOME beside a sign-off run and other benches' runs; passed in 26.0 minutes (1559 s); design-top 1055 s on 5 threads (mutants 27 of 30 and 18 of 20; runs 32.5 s); design-top-f256 1558 s on 5 (26 of 30 and 18 of 20; runs 127 s); design-tile 730 s on 1; design-tile-f256 660 s on 2 (28 of 30 and 20 of 20); layout 672 s on 2; the kernel killed one mutant proof of release 1.2's top for memory
 signoff-18-tile,2026-12-22,rtr_tile_f256,whole sign-off,0.090,0.000,0.0053,0,0,22841,52857,on route-3-tile-f256 with the derivative benches of c3efd88 and --record: SIGNOFF PASS with 27 passed; power 52.6 mW
 signoff-18-top,2026-12-22,rtr_top_f256,whole sign-off,0.088,0.000,0.0167,0,0,237498,49917,on route-3-top-f256 with --record: SIGNOFF FAIL with 26 passed; power ir and levels found no report of the tile (its run was still writing it when the top's began); drc lvs gatesim and mutants (26 of 30 and 18 of 20) pass; 75 minutes beside other runs
-signoff-19-top,2026-12-22,rtr_top_f256,sign-off (killed),,,,,,,,repeat of signoff-18-top after the tile's report was written; killed by the kernel for memory after 14 minutes on 14 threads, with 21 checks passed and power ir levels drc and mutants not reached; not a result
+signoff-19-top,2026-12-22,rtr_top_f256,sign-off (killed),,,,,,,,repeat of signoff-18-top after the tile's report was written; killed by the kernel for memory after 14 minutes on 14 threads, with 17 checks passed and power ir levels drc and mutants not reached; not a result
