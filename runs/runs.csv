@@ -97,3 +97,10 @@ ci-8,2026-12-22,both,CI,,,,,,,,.ci/run from a clean clone of 6c72d37 with an emp
 signoff-18-tile,2026-12-22,rtr_tile_f256,whole sign-off,0.090,0.000,0.0053,0,0,22841,52857,on route-3-tile-f256 with the derivative benches of c3efd88 and --record: SIGNOFF PASS with 27 passed; power 52.6 mW
 signoff-18-top,2026-12-22,rtr_top_f256,whole sign-off,0.088,0.000,0.0167,0,0,237498,49917,on route-3-top-f256 with --record: SIGNOFF FAIL with 26 passed; power ir and levels found no report of the tile (its run was still writing it when the top's began); drc lvs gatesim and mutants (26 of 30 and 18 of 20) pass; 75 minutes beside other runs
 signoff-19-top,2026-12-22,rtr_top_f256,sign-off (killed),,,,,,,,repeat of signoff-18-top after the tile's report was written; killed by the kernel for memory after 14 minutes on 14 threads, with 17 checks passed and power ir levels drc and mutants not reached; not a result
+bench-time-before,2026-12-22,rtr_top_eco2,design check,,,,,,,,signoff run --only lock,design,bench -j 4 on 17e69fd; bench runs 40.8 s (the note says 41 s) for 60030 cycles
+bench-time-after,2026-12-22,rtr_top_eco2,design check,,,,,,,,same sources on 647dddc with --only lock,design,bench,coverage,mutants -j 3; runs 31.5 s for 50538 cycles; coverage 100% of lines and branches; mutants 28 of 30 and 18 of 20 (one control mutant more than signoff-15 survived)
+bench-time-after-2,2026-12-22,rtr_top_eco2,design check,,,,,,,,same on c3efd88 with -j 1 beside the derivative's top check; runs 34.1 s for 50612 cycles; coverage 100%; mutants 28 of 30 and 19 of 20 as in signoff-15
+tile-f256-design-2,2026-12-22,rtr_tile_f256,design check,,,,,,,,signoff run --only lock,design,bench,coverage,mutants -j 1 on the tile bench of 08e54aa; 10 runs pass in 19.5 s; coverage 100%; mutants 28 of 30 and 20 of 20; design fails only on the missing flow/rtr_tile_f256/config.mk
+top-f256-design-1,2026-12-22,rtr_top_f256,design check,,,,,,,,same for the top on 08e54aa (quarter sweeps) with -j 3; 12 runs pass in 82 s; coverage 100%; mutants 25 of 30 and 13 of 20 below the targets
+top-f256-design-2,2026-12-22,rtr_top_f256,design check,,,,,,,,same on c3efd88 (full sweeps); 12 runs pass in 92 s; coverage 100%; the mutant check was stopped by a proof killed for want of memory and wrote no report; partial count 26 of 30 and 8 of the first 9 control mutants
+top-f256-design-3,2026-12-22,rtr_top_f256,design check,,,,,,,,same on c3efd88 with -j 4; 12 runs pass in 99 s; coverage 100%; mutants 26 of 30 and 18 of 20 (targets 85% and 70%); survivors 2 19 28 29 96 106
