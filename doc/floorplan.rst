@@ -328,8 +328,8 @@ Tile ports                                       Mode   Max (ps)  Min (ps)
 every data port                                  shift  5,000     0
 ===============================================  =====  ========  ========
 
-At the top, the scan ports take half of their chain's clock period in ``func`` (chains 0 to 35 on
-``core_clk``, chain 36 on ``ctl_clk``), and the resets half of their own clock's period.
+At the top, the scan ports take 200 ps in ``func`` (chains 0 to 35 on ``core_clk``, chain 36 on
+``ctl_clk``), and the resets half of their own clock's period.
 
 Checks of the floorplan
 ~~~~~~~~~~~~~~~~~~~~~~~

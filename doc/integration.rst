@@ -610,8 +610,8 @@ Reset           Effect of this reset alone
 ==============  =================================================================================
 ``core_rst_n``  Empties every queue and buffer, clears the credit state, the occupancies and the
                 counters, and marks every function and class as stopped. The caps and
-                INIT_CREDITS that the register file holds at the end of the reset are copied
-                and used after it. The register file keeps its contents.
+                INIT_CREDITS that the register file holds in cycle ``e`` are copied and used
+                after it. The register file keeps its contents.
 ``ctl_rst_n``   Returns the register file and the AXI4-Lite slave to their reset values. Every
                 BAR is then disabled, so every request routed by address becomes an Unsupported
                 Request. The datapath keeps running, and queued headers, credits, the copied
@@ -626,9 +626,14 @@ Step  Action
 ====  =========================================================================================
 1     Start both clocks, ``ctl_clk`` edge-aligned, with ``scan_en`` at 0 and both resets low.
       The transaction layer holds no header credits.
-2     Hold ``core_rst_n`` low for at least two ``core_clk`` cycles. The specification sets no
-      minimum for ``ctl_rst_n`` and no order between the two. The testbench holds both low for 8
-      ``core_clk`` cycles and releases them together.
+2     Hold ``core_rst_n`` low for at least two ``core_clk`` cycles, and until the register file
+      has reset. Its last low cycle must be no earlier than the ``core_clk`` cycle that ends with
+      cycle ``a + 1`` of ``ctl_rst_n``. When both resets fall together, four ``core_clk`` cycles
+      meet this at either phase of ``ctl_clk`` (interface specification, section "Resets").
+      A shorter reset can
+      copy the register file's power-up contents as caps and INIT_CREDITS and leave the block
+      without header credits. The specification sets no minimum for ``ctl_rst_n``. The
+      testbench holds both low for 8 ``core_clk`` cycles and releases them together.
 3     From ``e + 2`` the block returns credits of each class one a cycle, until the transaction
       layer holds the smallest of INIT_CREDITS, the smallest tile cap and the UR queue depth
       (8 with the reset values).

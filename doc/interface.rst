@@ -85,7 +85,7 @@ without a credit, or while ``core_rst_n`` is asserted, is a protocol error and
 its outcome is undefined.
 
 After ``core_rst_n`` ends the block returns credits of each class one a cycle,
-from the second cycle after the reset, until the transaction layer holds the
+from cycle ``e + 2`` (section "Resets"), until the transaction layer holds the
 smallest of ``INIT_CREDITS``, the smallest tile cap of the class and the UR
 queue depth (8). It then returns one credit for each header that it has charged
 to a tile or UR queue and that has since left, whenever the credit rule of the
@@ -107,9 +107,11 @@ When both classes have a header and both readies allow, the block alternates
 between the classes. Within a class, the merge serves the eight tiles and the
 UR queue round robin.
 
-An idle function's header appears on header out 10 cycles after it is on
-header in, with ``hdr_out_ready_*`` held high (design specification, section
-"Pipeline").
+With ``hdr_out_ready_*`` held high, the block takes and delivers one header a
+cycle (850 M/s) for one function, one tile or the whole block, in either class
+or both, Unsupported Requests included. An idle function's header appears on
+header out 10 cycles after it is on header in, with ``hdr_out_ready_*`` held
+high (design specification, section "Pipeline").
 
 Flow-control events
 -------------------
@@ -163,7 +165,8 @@ Registers
 ---------
 
 All registers are 32 bits wide. ``p`` is a PF (0 to 3), ``b`` a BAR of that PF
-(0 to 2 for the PF BARs, 3 to 5 for the VF BARs), ``t`` a tile (0 to 7).
+(0 to 2 for the PF BARs, 3 to 5 for the VF BARs), ``t`` a tile (0 to 7). Bits
+outside a register's fields are ignored on write and read 0.
 
 ==========================  ====  ===========  ======================================
 Address                     Kind  Reset        Contents
@@ -205,7 +208,8 @@ Unsupported Requests, and RX counts every received header.
 
 VF_COUNT and VF_OFFSET take any 11-bit value. A VF whose function number
 (VF_OFFSET plus its index) is at or beyond the function count does not exist,
-so a request to it is an Unsupported Request. The VFs of releases 1.x thus
+so that VF BAR does not hit it, and the request is an Unsupported Request
+unless another enabled BAR hits it. The VFs of releases 1.x thus
 reach function 1,023 at most, and those of the derivative function 2,047.
 
 A TILE_CAP write whose resulting posted and non-posted caps sum to more than
@@ -299,8 +303,7 @@ cleared still leave on header out, and flow-control events for those functions
 still apply.
 
 Only byte strobe 0 writes the field. A write to FUNC_ENABLE without strobe 0
-changes nothing and returns OKAY. Bits 31:3 of the write data are ignored, and
-bits 31:3 read 0.
+changes nothing and returns OKAY.
 
 Resets
 ------
@@ -321,14 +324,27 @@ AXI4-Lite readies and valids low            ``a + 1`` to ``e``
 first AXI4-Lite transfer                    the edge that ends ``e + 1``
 ==========================================  ====================================
 
+At power-up, ``core_rst_n`` must also stay low until the register file has
+reset. Its last low cycle must be no earlier than the ``core_clk`` cycle that
+ends with cycle ``a + 1`` of ``ctl_rst_n``. When both resets fall together,
+that is the third or the fourth ``core_clk`` cycle of the reset, by the phase of
+``ctl_clk``, so four cycles meet it at either phase. The caps and INIT_CREDITS
+are copied while ``core_rst_n`` is asserted, and a copy of the register file's
+power-up contents can leave a class with no credits, or a tile with caps that
+the TILE_CAP rule would refuse, until the next ``core_rst_n``. TILE_CAP and
+INIT_CREDITS read back their reset values all the same.
+
 ``core_rst_n`` alone empties every queue and buffer, clears the credit state,
 the occupancies and the counters, and marks every function and class as
 stopped. The register file keeps its contents, so FUNC_ENABLE and the BARs
-stay as programmed. The caps and INIT_CREDITS that the register file holds at
-the end of the reset are the ones used after it.
+stay as programmed. The caps and INIT_CREDITS that the register file holds in
+cycle ``e`` are the ones used after it. A write at the edge that ends cycle
+``e - 1`` or earlier is taken, and one at a later edge is not.
 
 ``ctl_rst_n`` alone returns the register file and the AXI4-Lite slave to their
-reset values. An address or data word presented in the first cycle after the
+reset values. The register file takes its reset values at the ``ctl_clk`` edge
+that ends cycle ``a + 1``, and the edge rule of section "Registers" applies to
+that edge. An address or data word presented in the first cycle after the
 reset is held by its valid and taken at the end of ``e + 1``. The datapath
 keeps running and sees the reset values. FUNC_ENABLE is then 0x7 in every PF,
 and every BAR_SIZE and VF_COUNT is 0. Every BAR is therefore disabled and no VF
@@ -378,7 +394,9 @@ P and NP header of one function both ready    the P header leaves first when
                                               it is the older and the NP header
                                               may not pass it, and otherwise
                                               the order is free
-NP header with IDO behind a stopped P header  passes it when the requester IDs
-of another requester                          differ and the P queue has one
-                                              requester hash
+NP header with IDO behind a stopped P header  passes it when its requester
+of another requester                          hash differs from the one
+                                              requester hash of the P queue
+                                              (design specification, section
+                                              "Ordering")
 ============================================  =================================

@@ -221,7 +221,9 @@ offsets are 11 bits wide in both products, so only this bound differs between
 them.
 
 A request routed by ID addresses function ``((bus - bus_base) << 8) | fn``,
-where ``bus_base`` is a register. It hits when ``bus - bus_base`` is below
+where ``bus_base`` is a register and ``bus - bus_base`` is taken modulo 256.
+For example, with ``bus_base`` at 253, bus 0 is the block's fourth bus. The
+request hits when ``bus - bus_base`` is below
 ``FUNCS / 256`` (4 buses in releases 1.x and 8 in the derivative) and the
 function exists. Functions 0 to 3 always exist, and any
 other function exists when it lies in ``[vf_offset[p], vf_offset[p] +
@@ -267,13 +269,14 @@ The idle latency is therefore 10 cycles against the specification's limit of
 flip-flop.
 The spare cycle is for the dispatch bus around the process-monitor keep-out.
 
-The derivative's spine is longer, and its spare cycle may go to the dispatch
-broadcast only, as a register between the dispatch register and the tiles'
-input registers, which makes the idle latency 11 cycles. The credit unit still
-charges the tile or the UR queue from the dispatch register in cycle 3, and the
-UR queue is still written from it, so neither credit loop moves. The tile
-output lanes to the merge, ``tout_credit_*`` and ``tfc_*`` must each close in
-one cycle. A register on the lanes or on ``tout_credit_*`` would make the
+The derivative keeps this pipeline and its idle latency of 10 cycles. Were its
+longer spine to need the spare cycle, it could go to the dispatch broadcast
+only, as a register between the dispatch register and the tiles' input
+registers. The credit unit would still charge the tile or the UR queue from the
+dispatch register in cycle 3, and the UR queue would still be written from it,
+so neither credit loop would move. The tile output lanes to the merge,
+``tout_credit_*`` and ``tfc_*`` must each close in one cycle. A register on the
+lanes or on ``tout_credit_*`` would make the
 merge's credit loop seven cycles, and the six entries of a class in a tile's
 merge buffer would then let one tile streaming alone deliver only 6 headers in
 7 cycles (729 M/s). A seventh entry would cost about 6,000 cells, more than the
@@ -346,7 +349,7 @@ to every queued posted request, stopped or not.
 
 In the merge, an NP header from a tile leaves only after every P header that
 the same tile sent before it (see Merge ordering). A P header that a tile has already picked is therefore never passed
-by a later NP header of the same tile. The UR queues follow the same rule between UR P and UR NP.
+by a later NP header of the same tile. A UR NP leaves after every older UR P.
 
 Both rules are conservative. A non-posted request also waits for posted
 requests of its function that arrived after it while an older one is still
