@@ -630,10 +630,10 @@ Step  Action
       has reset. Its last low cycle must be no earlier than the ``core_clk`` cycle that ends with
       cycle ``a + 1`` of ``ctl_rst_n``. When both resets fall together, four ``core_clk`` cycles
       meet this at either phase of ``ctl_clk`` (interface specification, section "Resets").
-      A shorter reset can
-      copy the register file's power-up contents as caps and INIT_CREDITS and leave the block
-      without header credits. The specification sets no minimum for ``ctl_rst_n``. The
-      testbench holds both low for 8 ``core_clk`` cycles and releases them together.
+      A shorter reset can copy the register file's power-up contents as caps and INIT_CREDITS
+      and leave the block without header credits. The specification sets no minimum for
+      ``ctl_rst_n``. The testbench holds both low for 8 ``core_clk`` cycles and releases them
+      together.
 3     From ``e + 2`` the block returns credits of each class one a cycle, until the transaction
       layer holds the smallest of INIT_CREDITS, the smallest tile cap and the UR queue depth
       (8 with the reset values).

@@ -61,12 +61,13 @@ The AXI4-Lite readies and valids take the ``ctl_rst_n`` port into their inputs,
 so they are low in the same cycles as the registered reset and a transfer can
 be accepted in the first cycle after the edge that samples the port high.
 
-``core_rst_n`` must be held low for at least two ``core_clk`` cycles, and at
-power-up until the register file has reset (interface specification, section
-"Resets"), because the caps and INIT_CREDITS are copied from it during the
-reset. The tile enters reset one cycle after the top, so with a one-cycle
-pulse a header that the tile sends in the cycle after the top's reset would
-enter a merge buffer that has already left reset.
+``core_rst_n`` must be held low for at least two ``core_clk`` cycles. The tile
+enters reset one cycle after the top, so with a one-cycle pulse a header that
+the tile sends in the cycle after the top's reset would enter a merge buffer
+that has already left reset. At power-up ``core_rst_n`` must also stay low
+until the register file has reset (interface specification, section "Resets"),
+because the credit unit copies the caps and INIT_CREDITS from it during the
+reset.
 
 Header in and classification
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
