@@ -32,7 +32,7 @@ on the tile and on ECO 2's top, then the own checks on ECO 2's database.
 The sign-off command gave SIGNOFF PASS with the release bars on both levels (`rtr_tile` 29 checks passed, `rtr_top_eco2` 31). The record check compared both levels with `runs/signoff.csv`,
 whose rows of `rtr_top_eco2` runs of their own wrote first (eco-2-record, and
 eco-2-power for the power). Release 1.2 is **signed off**.
-Every own check passed, and each of the eleven fault cases was refused by its check. `signoff/pending` is empty. `make handoff` on the same build wrote
+Every own check passed, and each of the eleven fault cases was refused by its check. `signoff/pending` holds no row of release 1.2's levels. `make handoff` on the same build wrote
 the views that the integration notes describe, the top's from ECO 2's database,
 with scan chain 36 at 2,040 flops. Every figure below comes from signoff-15 and
 its own checks unless the row names another run. The tools, their versions and
@@ -165,7 +165,9 @@ section "Derivative at 2,048 functions", derives them.
 ![routed derivative block](doc/top_f256_layout.png)
 
 The first full pass, after which this is not yet signed off (closure and
-release 2.0 follow):
+release 2.0 follow). Its layouts are route-3 of both levels, whose RTL,
+constraints and layout scripts are those of commit 2be2f82 and have not changed
+since, and signoff-18 ran them with the benches of commit c3efd88:
 
 | Figure | Limit | `rtr_tile_f256` | `rtr_top_f256` | Run |
 | --- | --- | --- | --- | --- |
@@ -192,7 +194,9 @@ release 2.0 follow):
 | Mutants caught, all / control | 85% / 70% | 93% / 100% (28 of 30, 20 of 20) | 87% / 90% (26 of 30, 18 of 20) | ci-8 |
 | Testbench run time | 40 s (advice) | 19.4 s | 127 s | ci-8 |
 
-Open items of the derivative:
+Open items of the derivative (the failed checks among them stand in
+`signoff/pending`: `rtr_top_f256` power, ir and levels, and the own check
+`check_clocks_top_f256`):
 
 - The top's sign-off run (signoff-18-top) began while the tile's run was still
   writing its report, and its power, ir and levels checks read no report of the
