@@ -68,7 +68,7 @@ signoff-12-top,2026-12-22,rtr_top_eco1,whole sign-off,0.075,0.000,0.018,0,0,1630
 ci-5,2026-12-22,both,CI,,,,,,,,.ci/run from a clean clone of 7c75fa3 (v1.1 and its records) with an empty HOME and a bare environment on an otherwise idle machine; passed in 24.0 minutes (1441 s); the top's design check (11 threads) is the critical path at 1441 s against 1911 s in ci-4; the tile's steps in series took 729 s beside it
 hold-trace-1,2026-12-22,rtr_top_eco1,flat timing,0.034,0.000,0.024,,,,,trace of the flat SS hold that ECO 1 took from +34.1 to +24.2 ps: scan_in[33] to a merge flop of tile 7 whose capture clock arrives 9.9 ps later through the rerouted trunk _024106_; FF hold +13.2 ps on both tops
 eco-2-top,2026-12-22,rtr_top_eco2,ECO on the routed top,0.057,0.000,0.018,0,0,163034,67544,functional ECO 2 (FUNC_ENABLE) patched at named pins of ECO 1's routed top: 289 cells added (12 scan flops and 4 clock gates among them); 0 removed resized or moved; 448 nets routed with every other net held; routed in round 8 of 20; four rule counts 0; slacks are the flow's (setup SS; hold FF); new paths into core_clk: setup +210.5 ps at SS and hold +58.0 ps at FF
-eco-2-record,2026-12-22,rtr_top_eco2,sign-off figures,0.070,0.000,0.018,0,0,163034,67544,signoff run --only size,placement,routing,bench,timing,frozen,power --record on the working build of ECO 2; every check passed; frozen 289 cells added and 448 nets rerouted; its power (15.2 mW) was Liberty's alone because the working build held no whole run of the tile
+eco-2-record,2026-12-22,rtr_top_eco2,sign-off figures,0.070,0.000,0.018,0,0,163034,67544,"signoff run --only size,placement,routing,bench,timing,frozen,power --record on the working build of ECO 2; every check passed; frozen 289 cells added and 448 nets rerouted; its power (15.2 mW) was Liberty's alone because the working build held no whole run of the tile"
 signoff-13-tile,2026-12-22,rtr_tile,whole sign-off,0.082,0.000,0.013,0,0,14818,32311,make signoff RELEASE=1 in a clean clone of 4b3e63e; SIGNOFF PASS with the release bars; figures equal to signoff-12-tile
 signoff-13-top,2026-12-22,rtr_top_eco2,sign-off (stopped),,,,,,,,same make call; grid FAIL: 335760 supply pins on no net (the fill put back and the new cells had no global connections); mended in 22d94f6 and the call stopped
 signoff-14-tile,2026-12-22,rtr_tile,whole sign-off,0.082,0.000,0.013,0,0,14818,32311,make signoff RELEASE=1 in a clean clone of 22d94f6; SIGNOFF PASS with the release bars; the top's sign-off was cut off with the machine's shutdown and left no record
@@ -81,7 +81,7 @@ spare-1-top-f256,2026-12-22,rtr_top_f256,GDS,0.064,0.000,-0.0004,28,0,196606,796
 synth-1-f256-tile,2026-12-22,rtr_tile_f256,synthesis,0.001,0.000,,,,12239.3,52863,first synthesis of the derivative: release 1.2's RTL at FUNCS_PER_TILE 256 by the product's script; 11978 registers; SLVT 5.1%; slack is the synthesis estimate; synth-1-tile gave 61225 cells and 11467 registers at 256 functions with the script of that day
 synth-1-f256-top,2026-12-22,rtr_top_f256,synthesis,0.002,0.000,,,,9795.7,49925,tiles as black boxes; 22853 registers; SLVT 2.7%; slack is the synthesis estimate; synth-1-top gave 50048 cells and 22637 registers
 route-1-tile-f256,2026-12-22,rtr_tile_f256,detailed route,,,,0,107,,,first outline (163.296 x 139.872 um) with the attribute macros stacked on the banks; placed setup -0.026 ns at SS; 107 M4 spacing faults at the tail table's pins stayed after the router's rounds; not taken further
-route-2-tile-f256,2026-12-22,rtr_tile_f256,GDS,0.066,0.000,0.0135,0,0,,,macros in the product's columns; placed setup +0.038 ns at SS; utilization 51.1% at the floorplan; one clock net with 0.18 um on M1 to M4, joined on the clock layers by the stage after routing (setup +0.066 and hold +0.0135 after it); no spare cells yet
+route-2-tile-f256,2026-12-22,rtr_tile_f256,GDS,0.066,0.000,0.0135,0,0,,,"macros in the product's columns; placed setup +0.038 ns at SS; utilization 51.1% at the floorplan; one clock net with 0.18 um on M1 to M4, joined on the clock layers by the stage after routing (setup +0.066 and hold +0.0135 after it); no spare cells yet"
 route-1-top-f256,2026-12-22,rtr_top_f256,GDS,0.0665,0.000,0.0184,0,0,,,on route-2-tile-f256's views before its clock-layer stage; placed setup -0.317 ns on ctl_clk's AXI input paths before any timing repair (core_clk -0.030 at a scan input); +0.046 at global route; 44 clock nets with 17.72 um on M1 to M5
 signoff-16-tile,2026-12-22,rtr_tile_f256,whole sign-off,0.080,0.000,0.0129,0,0,22841,52857,first pass on route-2-tile-f256: SIGNOFF FAIL with 21 passed; failed bench coverage mutants gatesim power ir (the bench still named the product's module) and record (no row yet)
 signoff-16-top,2026-12-22,rtr_top_f256,sign-off (stopped),,,,,,,,first pass on route-1-top-f256; stopped after 13 minutes because a make of the own checks rebuilt the top under it (the tile's clock-layer stage had changed its views); not a result
@@ -96,11 +96,12 @@ ci-7,2026-12-22,both,CI,,,,,,,,.ci/run from a clean clone of 8a36603 with an emp
 ci-8,2026-12-22,both,CI,,,,,,,,.ci/run from a clean clone of 6c72d37 with an empty HOME beside a sign-off run and other benches' runs; passed in 26.0 minutes (1559 s); design-top 1055 s on 5 threads (mutants 27 of 30 and 18 of 20; runs 32.5 s); design-top-f256 1558 s on 5 (26 of 30 and 18 of 20; runs 127 s); design-tile 730 s on 1; design-tile-f256 660 s on 2 (28 of 30 and 20 of 20); layout 672 s on 2; the kernel killed one mutant proof of release 1.2's top for memory
 signoff-18-tile,2026-12-22,rtr_tile_f256,whole sign-off,0.090,0.000,0.0053,0,0,22841,52857,on route-3-tile-f256 with the derivative benches of c3efd88 and --record: SIGNOFF PASS with 27 passed; power 52.6 mW
 signoff-18-top,2026-12-22,rtr_top_f256,whole sign-off,0.088,0.000,0.0167,0,0,237498,49917,on route-3-top-f256 with --record: SIGNOFF FAIL with 26 passed; power ir and levels found no report of the tile (its run was still writing it when the top's began); drc lvs gatesim and mutants (26 of 30 and 18 of 20) pass; 75 minutes beside other runs
-signoff-19-top,2026-12-22,rtr_top_f256,sign-off (killed),,,,,,,,repeat of signoff-18-top after the tile's report was written; killed by the kernel for memory after 14 minutes on 14 threads, with 17 checks passed and power ir levels drc and mutants not reached; not a result
-bench-time-before,2026-12-22,rtr_top_eco2,design check,,,,,,,,signoff run --only lock,design,bench -j 4 on 17e69fd; bench runs 40.8 s (the note says 41 s) for 60030 cycles
-bench-time-after,2026-12-22,rtr_top_eco2,design check,,,,,,,,same sources on 647dddc with --only lock,design,bench,coverage,mutants -j 3; runs 31.5 s for 50538 cycles; coverage 100% of lines and branches; mutants 28 of 30 and 18 of 20 (one control mutant more than signoff-15 survived)
+signoff-19-top,2026-12-22,rtr_top_f256,sign-off (killed),,,,,,,,"repeat of signoff-18-top after the tile's report was written; killed by the kernel for memory after 14 minutes on 14 threads, with 17 checks passed and power ir levels drc and mutants not reached; not a result"
+bench-time-before,2026-12-22,rtr_top_eco2,design check,,,,,,,,"signoff run --only lock,design,bench -j 4 on 17e69fd; bench runs 40.8 s (the note says 41 s) for 60030 cycles"
+bench-time-after,2026-12-22,rtr_top_eco2,design check,,,,,,,,"same sources on 647dddc with --only lock,design,bench,coverage,mutants -j 3; runs 31.5 s for 50538 cycles; coverage 100% of lines and branches; mutants 28 of 30 and 18 of 20 (one control mutant more than signoff-15 survived)"
 bench-time-after-2,2026-12-22,rtr_top_eco2,design check,,,,,,,,same on c3efd88 with -j 1 beside the derivative's top check; runs 34.1 s for 50612 cycles; coverage 100%; mutants 28 of 30 and 19 of 20 as in signoff-15
-tile-f256-design-2,2026-12-22,rtr_tile_f256,design check,,,,,,,,signoff run --only lock,design,bench,coverage,mutants -j 1 on the tile bench of 08e54aa; 10 runs pass in 19.5 s; coverage 100%; mutants 28 of 30 and 20 of 20; design fails only on the missing flow/rtr_tile_f256/config.mk
+tile-f256-design-2,2026-12-22,rtr_tile_f256,design check,,,,,,,,"signoff run --only lock,design,bench,coverage,mutants -j 1 on the tile bench of 08e54aa; 10 runs pass in 19.5 s; coverage 100%; mutants 28 of 30 and 20 of 20; design fails only on the missing flow/rtr_tile_f256/config.mk"
 top-f256-design-1,2026-12-22,rtr_top_f256,design check,,,,,,,,same for the top on 08e54aa (quarter sweeps) with -j 3; 12 runs pass in 82 s; coverage 100%; mutants 25 of 30 and 13 of 20 below the targets
 top-f256-design-2,2026-12-22,rtr_top_f256,design check,,,,,,,,same on c3efd88 (full sweeps); 12 runs pass in 92 s; coverage 100%; the mutant check was stopped by a proof killed for want of memory and wrote no report; partial count 26 of 30 and 8 of the first 9 control mutants
 top-f256-design-3,2026-12-22,rtr_top_f256,design check,,,,,,,,same on c3efd88 with -j 4; 12 runs pass in 99 s; coverage 100%; mutants 26 of 30 and 18 of 20 (targets 85% and 70%); survivors 2 19 28 29 96 106
+ci-9,2026-12-23,both,CI,,,,,,,,.ci/run from a clean clone of 9d3f05e with an empty HOME and nothing else running; passed in 22.2 minutes (1331 s); design-top 1208 s on 5 threads (mutants 28 of 30 and 19 of 20 with one set aside as in signoff-15); design-top-f256 1330 s on 5 (26 of 30 and 18 of 20; bench runs 95 s in all against the 40 s advice); design-tile 518 s on 1 (27 of 30 and 20 of 20); design-tile-f256 493 s on 2 (28 of 30 and 20 of 20); layout 479 s on 2
