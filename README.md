@@ -25,7 +25,11 @@ eco-2-top). The tile is unchanged. Release 1.2's RTL and top testbench are
 patches in `eco/eco2/` that make applies to copies, so `rtl/` and the layouts of
 1.0 and 1.1 stay as they were.
 
-Release 1.2 is commit a21bfce, the commit that signoff-15 built; the commits after it add documents and run records only. One `make signoff RELEASE=1` in a clean
+Release 1.2 is commit a21bfce, the commit that signoff-15 built. Later commits
+add the derivative, documents and run records, split release 1.2's bench runs
+into processes of their own, and make some layout scripts serve both products;
+`make final-top-eco2` in a clean clone of 6dff7fa rebuilt release 1.2's layouts
+unchanged (rebuild-1). One `make signoff RELEASE=1` in a clean
 clone (signoff-15, recorded in runs/) rebuilt both levels from their RTL to GDS,
 the top through ECO 1 and ECO 2, ran the sign-off command with its release bars
 on the tile and on ECO 2's top, then the own checks on ECO 2's database.
