@@ -1644,6 +1644,64 @@ module rtr_tb;
     read_backlog();
   endtask
 
+  // Interface specification, "Header out": when both classes have a header and both readies allow,
+  // the block alternates between the classes. A backlog of each class, on functions of their own so
+  // that no ordering rule holds a header back, is built with both readies low in every tile; then
+  // both readies rise together. Every delivery while each class still has more than ALT_TAIL
+  // headers in the block must be of the other class than the one before it, in the next cycle.
+  localparam int ALT_PER_CLASS = 48;
+  localparam int ALT_TAIL = 4;
+  localparam int ALT_SETTLE = 40;  // cycles after the last send, four idle latencies of either product
+
+  task automatic alternate_classes(int funcs [$]);
+    int left [2];
+    int checked;
+    int waited;
+    deliveries.delete();
+    record_on = 1'b1;
+    ready_mode[0] = 1;
+    ready_mode[1] = 1;
+    for (int i = 0; i < ALT_PER_CLASS; i++) begin
+      send(funcs[(2 * i) % funcs.size()], 1'b0);
+      send(funcs[(2 * i + 1) % funcs.size()], 1'b1);
+    end
+    wait_sent();
+    tick(ALT_SETTLE);
+    if (deliveries.size() != 0)
+      fail($sformatf("alternation: %0d headers delivered with both readies low", deliveries.size()));
+    if (model.pending() != 2 * ALT_PER_CLASS)
+      fail($sformatf("alternation: %0d headers in the block, expected %0d", model.pending(), 2 * ALT_PER_CLASS));
+    ready_mode[0] = 0;
+    ready_mode[1] = 0;
+    for (waited = 0; model.pending() != 0 && waited < 8 * ALT_PER_CLASS; waited++)
+      tick();
+    left[0] = ALT_PER_CLASS;
+    left[1] = ALT_PER_CLASS;
+    checked = 0;
+    foreach (deliveries[i]) begin
+      if (i > 0 && left[0] > ALT_TAIL && left[1] > ALT_TAIL) begin
+        if (deliveries[i].np == deliveries[i - 1].np) begin
+          fail($sformatf("alternation: headers %0d and %0d of the drain both of class %0d, with %0d posted and %0d non-posted left",
+                         i - 1, i, deliveries[i].np, left[0], left[1]));
+          return;
+        end
+        if (deliveries[i].cycle != deliveries[i - 1].cycle + 1) begin
+          fail($sformatf("alternation: header %0d of the drain %0d cycles after the one before",
+                         i, deliveries[i].cycle - deliveries[i - 1].cycle));
+          return;
+        end
+        checked++;
+      end
+      left[deliveries[i].np]--;
+    end
+    $display("alternation: %0d posted and %0d non-posted headers, %0d deliveries checked, %0d cycles to drain",
+             ALT_PER_CLASS, ALT_PER_CLASS, checked, waited);
+    if (checked != 2 * (ALT_PER_CLASS - ALT_TAIL - 1))
+      fail($sformatf("alternation: %0d deliveries checked, expected %0d", checked,
+                     2 * (ALT_PER_CLASS - ALT_TAIL - 1)));
+    record_on = 1'b0;
+  endtask
+
   task automatic test_np_hold();
     int funcs [$];
     longint window_from;
@@ -1674,6 +1732,8 @@ module rtr_tb;
     ready_mode[1] = 0;
     gen_only_p = 1'b0;
     tick(100);
+    drain();
+    alternate_classes(funcs);
     drain();
     check_counters();
   endtask
