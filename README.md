@@ -27,7 +27,8 @@ patches in `eco/eco2/` that make applies to copies, so `rtl/` and the layouts of
 
 Release 1.2 is commit a21bfce, the commit that signoff-15 built. Later commits
 add the derivative, documents and run records, split release 1.2's bench runs
-into processes of their own, and make some layout scripts serve both products;
+into processes of their own, add a check of the class alternation on header out
+to the top bench's run `np_hold`, and make some layout scripts serve both products;
 `make final-top-eco2` in a clean clone of 6dff7fa rebuilt release 1.2's layouts
 unchanged (rebuild-1). One `make signoff RELEASE=1` in a clean
 clone (signoff-15, recorded in runs/) rebuilt both levels from their RTL to GDS,
