@@ -1649,6 +1649,7 @@ module rtr_tb;
   // that no ordering rule holds a header back, is built with both readies low in every tile; then
   // both readies rise together. Every delivery while each class still has more than ALT_TAIL
   // headers in the block must be of the other class than the one before it, in the next cycle.
+  // The drain raises both readies in one cycle.
   localparam int ALT_PER_CLASS = 48;
   localparam int ALT_TAIL = 4;
   localparam int ALT_SETTLE = 40;  // cycles after the last send, four idle latencies of either product
@@ -1656,7 +1657,6 @@ module rtr_tb;
   task automatic alternate_classes(int funcs [$]);
     int left [2];
     int checked;
-    int waited;
     deliveries.delete();
     record_on = 1'b1;
     ready_mode[0] = 1;
@@ -1671,10 +1671,7 @@ module rtr_tb;
       fail($sformatf("alternation: %0d headers delivered with both readies low", deliveries.size()));
     if (model.pending() != 2 * ALT_PER_CLASS)
       fail($sformatf("alternation: %0d headers in the block, expected %0d", model.pending(), 2 * ALT_PER_CLASS));
-    ready_mode[0] = 0;
-    ready_mode[1] = 0;
-    for (waited = 0; model.pending() != 0 && waited < 8 * ALT_PER_CLASS; waited++)
-      tick();
+    drain();
     left[0] = ALT_PER_CLASS;
     left[1] = ALT_PER_CLASS;
     checked = 0;
@@ -1694,8 +1691,8 @@ module rtr_tb;
       end
       left[deliveries[i].np]--;
     end
-    $display("alternation: %0d posted and %0d non-posted headers, %0d deliveries checked, %0d cycles to drain",
-             ALT_PER_CLASS, ALT_PER_CLASS, checked, waited);
+    $display("alternation: %0d posted and %0d non-posted headers, %0d deliveries checked",
+             ALT_PER_CLASS, ALT_PER_CLASS, checked);
     if (checked != 2 * (ALT_PER_CLASS - ALT_TAIL - 1))
       fail($sformatf("alternation: %0d deliveries checked, expected %0d", checked,
                      2 * (ALT_PER_CLASS - ALT_TAIL - 1)));
@@ -1734,7 +1731,6 @@ module rtr_tb;
     tick(100);
     drain();
     alternate_classes(funcs);
-    drain();
     check_counters();
   endtask
 

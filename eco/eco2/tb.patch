@@ -978,7 +978,7 @@ diff -uN a/tb/rtr_tb.sv b/tb/rtr_tb.sv
    // runs
  
    task automatic test_workload();
-@@ -2293,7 +2295,7 @@
+@@ -2289,7 +2291,7 @@
      axi_write(ADDR_INIT_CREDITS, 32'hFFFF_FFFF, 4'b1010);
      axi_write(ADDR_BUS_BASE, 32'hFFFF_FF5A, 4'b1110);
      axi_write(ADDR_BUS_BASE, 32'hFFFF_FF5A, 4'b0001);
@@ -987,7 +987,7 @@ diff -uN a/tb/rtr_tb.sv b/tb/rtr_tb.sv
                   12'h300, 12'h7FC, 12'hFFC};
      foreach (unmapped[i]) begin
        axi_expect(unmapped[i], 32'h0, RESP_SLVERR);
-@@ -2602,7 +2604,8 @@
+@@ -2598,7 +2600,8 @@
      $display("test %s", test_name);
      @(posedge core_clk);
      running = 1'b1;
