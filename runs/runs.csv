@@ -107,3 +107,5 @@ top-f256-design-3,2026-12-22,rtr_top_f256,design check,,,,,,,,same on c3efd88 wi
 ci-9,2026-12-23,both,CI,,,,,,,,.ci/run from a clean clone of 9d3f05e with an empty HOME and nothing else running; passed in 22.2 minutes (1331 s); design-top 1208 s on 5 threads (mutants 28 of 30 and 19 of 20 with one set aside as in signoff-15); design-top-f256 1330 s on 5 (26 of 30 and 18 of 20; bench runs 95 s in all against the 40 s advice); design-tile 518 s on 1 (27 of 30 and 20 of 20); design-tile-f256 493 s on 2 (28 of 30 and 20 of 20); layout 479 s on 2
 alternation-1,2026-12-24,rtr_top,testbench,,,,,,,,"np_hold with the class alternation phase of ade9861, in the simulator on 4 threads: passes on rtl/ and on release 1.2's and the derivative's patched copies (86 deliveries checked, drained in 99 cycles); with rtr_merge.sv line 199 changed to 'pick_p && pick_np' it fails on all three at the second header of the drain; the sign-off command's bench check (-j 4, three side by side) passed on rtr_top, rtr_top_eco2 and rtr_top_f256, the derivative's runs taking 97 s in all"
 ci-10,2026-12-24,both,CI,,,,,,,,".ci/run from a clean clone of ade9861 with an empty HOME and nothing else running; passed in 22.6 minutes (about 1356 s); design-top 1243 s on 5 threads (mutants 28 of 30 and 19 of 20 with one set aside, as in ci-9); design-top-f256 1354 s on 5 (26 of 30 and 18 of 20; bench runs 92 s in all against the 40 s advice); design-tile 535 s on 1 (27 of 30 and 20 of 20); design-tile-f256 496 s on 2 (28 of 30 and 20 of 20); layout 498 s on 2"
+alternation-2,2026-12-24,rtr_top,testbench,,,,,,,,"np_hold of a53d360, whose alternation phase drains through the bench's drain task, in the simulator on 4 threads: passes on rtl/ and on release 1.2's and the derivative's patched copies (86 deliveries checked); with rtr_merge.sv line 199 changed to 'pick_p && pick_np' it fails on all three at the second header of the drain; the sign-off command's bench check on rtr_top (-j 8) passed 16 of 16"
+ci-11,2026-12-24,both,CI,,,,,,,,.ci/run from a clean clone of a53d360 with an empty HOME and nothing else running; passed in 21.4 minutes (about 1285 s); design-top 1205 s on 5 threads (mutants 28 of 30 and 19 of 20 with one set aside); design-top-f256 1283 s on 5 (26 of 30 and 18 of 20; bench runs 89 s in all against the 40 s advice); design-tile 481 s on 1 (27 of 30 and 20 of 20); design-tile-f256 448 s on 2 (28 of 30 and 20 of 20); layout 429 s on 2; np_hold's alternation phase checked 86 deliveries on both tops

@@ -101,7 +101,7 @@ ECO 1 from the routed top of 1.0, and ECO 2 from ECO 1's.
 | Cells, top | about 18,000 | 48,650 logic cells (release 1.2's synthesized RTL), 67,544 placed | signoff-15-top |
 | Cells, block | about 234,000 | 273,666 logic cells, 326,032 placed | signoff-15 |
 | Power, typical, on the workload | none | 410.5 mW (eco-2-power, compared in signoff-15-top) | signoff-15-top |
-| CI time | 30 minutes, with the derivative | 22.6 minutes (about 1,356 s) alone on the machine, the derivative's checks included; 26.0 minutes in ci-8 beside a sign-off run | ci-10 |
+| CI time | 30 minutes, with the derivative | 21.4 minutes (about 1,285 s) alone on the machine, the derivative's checks included; 26.0 minutes in ci-8 beside a sign-off run | ci-11 |
 
 The memories have typical-only timing and power views, so the slacks through
 them, the memory clock arrivals, the power and the drop are estimates. The top
@@ -144,8 +144,8 @@ Open items, each also in the integration notes, section "Open items":
   design check took 1,055 s). ci-9, alone on the machine at commit 9d3f05e,
   passed in 22.2 minutes, and release 1.2's top mutants came out 28 of 30 and
   19 of 20 as in signoff-15 (ci-8 had 27 and 18, with one proof killed for
-  memory). ci-10, alone on the machine at commit ade9861, which adds the class
-  alternation check to the top bench's run `np_hold`, passed in 22.6 minutes
+  memory). ci-11, alone on the machine at commit a53d360, with the class
+  alternation check in the top bench's run `np_hold`, passed in 21.4 minutes
   with the same mutant counts at both levels of both products.
 
 ## Derivative at 2,048 functions
@@ -201,8 +201,8 @@ since, and signoff-18 ran them with the benches of commit c3efd88:
 | Power, typical, workload | none | 52.6 mW | not measured (the power check stopped for the tile's missing report) | signoff-18 |
 | Throughput, lowest of one tile or one function alone | 850 M/s | | 850 M/s | ci-8 |
 | Idle latency | 11 cycles | | 10 cycles | ci-8 |
-| Mutants caught, all / control | 85% / 70% | 93% / 100% (28 of 30, 20 of 20) | 87% / 90% (26 of 30, 18 of 20) | ci-8, ci-9, ci-10 |
-| Testbench run time | 40 s (advice) | 19.4 s (ci-8) | 92 s (ci-10; 95 s in ci-9, 127 s in ci-8 beside other runs) | ci-8, ci-9, ci-10 |
+| Mutants caught, all / control | 85% / 70% | 93% / 100% (28 of 30, 20 of 20) | 87% / 90% (26 of 30, 18 of 20) | ci-8, ci-9, ci-11 |
+| Testbench run time | 40 s (advice) | 19.4 s (ci-8) | 89 s (ci-11; 95 s in ci-9, 127 s in ci-8 beside other runs) | ci-8, ci-9, ci-11 |
 
 Open items of the derivative (the failed checks among them stand in
 `signoff/pending`: `rtr_top_f256` power, ir and levels, and the own check
@@ -224,7 +224,7 @@ Open items of the derivative (the failed checks among them stand in
 - The derivative's limits hold no outline goal yet.
 - The spare flops are clocked without a gate (264 sinks in all), and the reset
   check simulates the RTL, which holds no spare cell.
-- The derivative's top bench runs take 92 s together (ci-10), over the sign-off
+- The derivative's top bench runs take 89 s together (ci-11), over the sign-off
   command's advice of 40 s. Most of it is the sweep of every queue of every
   tile, which the mutant check needs (a quarter sweep left 25 of 30 and 13 of
   20 caught).
